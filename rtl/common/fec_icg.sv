@@ -1,0 +1,19 @@
+// ============================================================================
+// fec_icg.sv : integrated clock gate with scan test enable
+// ============================================================================
+
+module fec_icg (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_L u_cell (
+    .CLK  (clk),
+    .ENA  (en),
+    .SE   (test_en),
+    .GCLK (gclk)
+  );
+
+endmodule
