@@ -54,11 +54,11 @@ package fec_pkg;
 
   // Row bank of group g, diagonal bank of group g
   function automatic int row_bank(input logic [GROUP_BITS-1:0] group);
-    return 2 * int'(group % ROW_GROUPS);
+    return 2 * (int'(group) % ROW_GROUPS);
   endfunction
 
   function automatic int diag_bank(input logic [GROUP_BITS-1:0] group);
-    return 2 * int'(group % DIAG_GROUPS) + 1;
+    return 2 * (int'(group) % DIAG_GROUPS) + 1;
   endfunction
 
 endpackage

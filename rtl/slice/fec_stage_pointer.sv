@@ -1,0 +1,35 @@
+// ============================================================================
+// fec_stage_pointer.sv : output stage read pointer beside the ready pin
+// ============================================================================
+
+module fec_stage_pointer import fec_pkg::*; #(
+  parameter int INDEX_BITS = $clog2(STAGE_DEPTH)
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  ready,
+  input  logic [INDEX_BITS:0]   write_pointer,
+  output logic [INDEX_BITS-1:0] read_index
+);
+
+  localparam int POINTER_BITS = INDEX_BITS + 1;
+
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic                    not_empty;
+  logic [POINTER_BITS-1:0] advanced_pointer;
+
+  // Ready arrives late and only selects between two settled values
+  assign not_empty        = write_pointer != read_pointer;
+  assign advanced_pointer = not_empty ? read_pointer + 1'b1 : read_pointer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+    end else if (ready) begin
+      read_pointer <= advanced_pointer;
+    end
+  end
+
+  assign read_index = read_pointer[INDEX_BITS-1:0];
+
+endmodule
