@@ -1,0 +1,122 @@
+.. ===========================================================================
+.. design_review.rst : review findings, fixes and covering tests
+.. ===========================================================================
+
+========================
+Kongur-FEC Design Review
+========================
+
+
+1 Scope
+=======
+
+The architecture plan was reviewed against the Kongur-FEC requirements before
+design work, by working concrete cases through it and recomputing its budgets.
+Findings DR-1 to DR-9 come from the first review. Cases R2-1 to R2-6 come from
+a second review of the amended plan. Every fix below is part of the Kongur-FEC
+Block Specification. A finding is rated high when it loses or corrupts data or
+breaks a limit, and medium when it costs rate or margin only.
+
+
+2 Findings
+==========
+
+The findings, their fixes and the test or run that covers each are listed
+below. Bench runs are runs of the top-level testbench, and the Murphi models
+are the tracker model and the bank pipeline model.
+
+=====  ========================================  ========  ====================================  ==============================
+ID     Failing case                              Severity  Fix                                   Covered by
+=====  ========================================  ========  ====================================  ==============================
+DR-1   At 4 banks G(g-2,3) is left solved. In    high      Every stream into an empty context    bench run review, the tracker
+       group g, (0,5) and (7,4) are lost, and              or one tagged with another group is   model
+       the peel of R(g,0) XORs (0,5) into bank             a WRITE stream that retags it and
+       1 context 3 before any member of G(g,3)             holds the lock, peels included
+       has arrived. The later peel of G(g,3)
+       delivers (7,4) XORed with the stale
+       packet
+DR-2   When tx_out_ready falls during a parity   high      Every command that produces data      bench run backpressure
+       readout, about five beats are in flight             issues against a credit of the stage
+       and a 2-entry stage overflows. Recovered            that takes it. Each stage holds 8
+       and forwarded beats on rx_out fail the              entries, the length of the credit
+       same way                                            loop
+DR-3   XORs to one word issue in cycles 20 and   high      The bypass holds each result from     the bank pipeline model, bench
+       21. The second reads the old word before            the cycle after B2 forms it, and B2   run review
+       the first result is written or bypassed             compares with the six newest results
+       and overwrites it, so one operand is
+       lost
+DR-4   At 3 banks a late R(g,7) peel XORs into   high      A context that is the target of a     the tracker model, bench run
+       G(g,4). An arrival of group g+1 for                 claimed or running peel is protected  review
+       diagonal 4 abandons G(g,4), since it is             and never abandoned. The arrival
+       open and not peeling, and the rest of               waits
+       the peel lands in G(g+1,4)
+DR-5   After two configuration writes the        high      A continuous handshake loop starts a  bench run resets, bench run
+       request toggle is back at 0. A core                 full transfer after the reset of      apb
+       reset alone clears the core copy and its            either domain
+       toggle, so no transfer is seen and the
+       two copies disagree. An APB reset alone
+       fails the other way
+DR-6   The first group after power-up closes at  high      Positions at or beyond the group      bench run short
+       length 10. The parity record of R(0,1)              length count as zero on both sides
+       includes never-written store entries at             and are never read
+       positions 10 to 15, and the decoder
+       rebuilds a lost record with its own
+       stale entries there
+DR-7   A sender's core reset 10 packets into     high      Packets after a sender's core reset   bench run loopback, bench run
+       group 1 restarts it at group 0. The peer            are marked, now by the epoch of       resets
+       still holds group 0 with every member               R2-3, the decoder empties its window
+       bit set and drops 74 good packets as                on the mark, and open contexts time
+       duplicates                                          out
+DR-8   A crossbar in the spine fed by every      high      Each pair's channel holds its own     slice global-route congestion
+       decoder bank puts 2,048 wires over one              operand select, so only the receive   map, runs/
+       168 um macro column, where about 1,600              FIFO head and one merged read bus,
+       of the 2,600 M6 tracks are usable                   512 wires, cross a column
+DR-9   tx_out_ready enters at the south centre   medium    Both read pointers sit in the south   placed and routed ready-path
+       with 260 ps of input delay and must set             band beside the slice's ready pins,   timing at SS, runs/
+       a pointer in the north band of slice 0,             and the registered pointer drives
+       about 600 um away, which leaves about 40            the output select
+       ps at SS
+R2-1   Under the lock rule of DR-1, a packet     medium    The lock and arrival_busy of the      bench run workload, bench run
+       that XORs into the context that the                 arrival stream just ahead do not      review
+       packet ahead is still filling by WRITE              stall the next arrival, because
+       waits for its last beat. Every such                 arrivals issue strictly in order
+       boundary gets a bubble, and a lossless
+       stream falls below one beat every 2
+       cycles
+R2-2   With one idle timeout for both sides,     high      A separate DEC_TIMEOUT, set longer    bench run short, bench run
+       the decoder abandons the equations of a             than the peer's ENC_TIMEOUT plus the  review
+       group that its sender closed early just             parity readout and the largest path
+       before their parities arrive, which                 skew
+       leave only after that timeout plus the
+       readout and the path skew
+R2-3   A one-bit restart flag misses a restart   high      A 4-bit epoch on every packet,        bench run loopback, bench run
+       whose first flagged packet is lost                  advanced at every core reset of the   resets, bench run review
+       before an unflagged one arrives, and a              sender. A newer epoch empties the
+       second restart within the first group,              window once no peel is queued or
+       since no unflagged packet comes between.            running
+       The restarted packets are then dropped
+       as duplicates
+R2-4   A peel of group g whose lost packet's     high      The peel runs in mode NONE. The       the tracker model, bench run
+       other context holds a newer group either            recovered packet is delivered and     review
+       retags that context back to g, which                its other equation is not updated
+       destroys the newer equation, or waits
+       for ever
+R2-5   An equation that has turned SOLVABLE      high      Protection starts at SOLVABLE.        the tracker model, bench run
+       waits behind another peel. A newer                  SOLVABLE and PEELING entries, peel    review
+       group's arrival abandons it before its              targets, locked entries and targets
+       peel starts, and the claimed packet is              of an arrival stream are never
+       never delivered although its other                  abandoned
+       equation counts it present
+R2-6   After a core reset alone the encoder      high      Ready stays low until the core has    bench run resets
+       restarts at group 0 and sends packets               taken a fresh configuration, and the
+       before the configuration loop has                   resets have minimum lengths of 8
+       brought its new epoch, so the peer drops            core_clk and 4 apb_clk cycles
+       them as duplicates. A reset shorter than
+       the synchronizers can leave the crossing
+       half cleared
+=====  ========================================  ========  ====================================  ==============================
+
+The tracker model checks DR-1, DR-4, R2-4 and R2-5 at its smallest size, and
+every counterexample it gives becomes a directed case of the review run. The
+bank pipeline model checks DR-3 at every spacing of two operations. DR-8 and
+DR-9 are layout findings and are covered by the runs recorded in runs/.

@@ -1,0 +1,530 @@
+.. ===========================================================================
+.. interface.rst : ports, packets, registers and ordering rules
+.. ===========================================================================
+
+==================================
+Kongur-FEC Interface Specification
+==================================
+
+
+1 Design
+========
+
+``fec_top`` sits between the MAC to the north and the transport engine to the
+south. The receive stream comes in from the MAC on rx_in and leaves for the
+transport engine on rx_out, with lost packets rebuilt and parity packets
+removed. The transmit stream comes in from the transport engine on tx_in and
+leaves for the MAC on tx_out, with parity packets added. Each stream is a
+1024-bit valid/ready interface with sideband, timed to ``core_clk``. The
+registers are reached over APB on ``apb_clk``, which is asynchronous to
+``core_clk``. The code, the decoder's decisions and the encoder's order are
+defined in the Kongur-FEC Block Specification, sections 2 and 4. This
+document gives what is seen at the ports.
+
+
+2 Ports
+=======
+
+2.1 Clocks and resets
+---------------------
+
+The clock and reset ports are listed below.
+
+============  ===  ====  ====================================================
+Port          Dir  Bits  Description
+============  ===  ====  ====================================================
+core_clk      in   1     core clock, 741 ps
+core_rst_n    in   1     core reset, active low, asserted asynchronously and
+                         released through a synchronizer
+apb_clk       in   1     APB clock, 10 ns, asynchronous to core_clk
+apb_rst_n     in   1     APB reset, active low, handled like core_rst_n
+============  ===  ====  ====================================================
+
+2.2 Receive input
+-----------------
+
+The receive input comes from the MAC. Its ports are timed to ``core_clk`` with
+an external delay of 260 ps.
+
+=============  ===  ====  ===================================================
+Port           Dir  Bits  Description
+=============  ===  ====  ===================================================
+rx_in_valid    in   1     beat valid
+rx_in_ready    out  1     beat accepted when high, registered
+rx_in_sop      in   1     first beat of a packet
+rx_in_eop      in   1     last beat of a packet
+rx_in_kind     in   2     0 data, 1 row parity, 2 diagonal parity, 3 reserved
+rx_in_group    in   16    group g
+rx_in_slot     in   3     slot s of a data packet, row index s or diagonal
+                          index d of a parity packet
+rx_in_path     in   3     path p of a data packet
+rx_in_length   in   7     group length L of a parity packet, 1 to 64
+rx_in_epoch    in   4     epoch of the sender
+rx_in_record   in   64    record of the packet
+rx_in_data     in   1024  payload beat
+=============  ===  ====  ===================================================
+
+2.3 Receive output
+------------------
+
+The receive output goes to the transport engine. Its ports are timed to
+``core_clk`` with an external delay of 330 ps.
+
+================  ===  ====  ================================================
+Port              Dir  Bits  Description
+================  ===  ====  ================================================
+rx_out_valid      out  1     beat valid
+rx_out_ready      in   1     beat taken when high
+rx_out_sop        out  1     first beat of a packet
+rx_out_eop        out  1     last beat of a packet
+rx_out_recovered  out  1     1 for a packet rebuilt by the decoder
+rx_out_group      out  16    group g
+rx_out_slot       out  3     slot s
+rx_out_path       out  3     path p
+rx_out_epoch      out  4     epoch of the packet
+rx_out_record     out  64    record of the packet
+rx_out_data       out  1024  payload beat
+================  ===  ====  ================================================
+
+2.4 Transmit input
+------------------
+
+The transmit input comes from the transport engine. Its ports are timed to
+``core_clk`` with an external delay of 330 ps.
+
+=============  ===  ====  ===================================================
+Port           Dir  Bits  Description
+=============  ===  ====  ===================================================
+tx_in_valid    in   1     beat valid
+tx_in_ready    out  1     beat accepted when high, registered
+tx_in_sop      in   1     first beat of a packet
+tx_in_eop      in   1     last beat of a packet
+tx_in_record   in   64    record of the packet
+tx_in_data     in   1024  payload beat
+=============  ===  ====  ===================================================
+
+2.5 Transmit output
+-------------------
+
+The transmit output goes to the MAC. Its ports are timed to ``core_clk`` with
+an external delay of 260 ps.
+
+=============  ===  ====  ===================================================
+Port           Dir  Bits  Description
+=============  ===  ====  ===================================================
+tx_out_valid   out  1     beat valid
+tx_out_ready   in   1     beat taken when high
+tx_out_sop     out  1     first beat of a packet
+tx_out_eop     out  1     last beat of a packet
+tx_out_kind    out  2     0 data, 1 row parity, 2 diagonal parity
+tx_out_group   out  16    group g
+tx_out_slot    out  3     slot s of a data packet, row or diagonal index of a
+                          parity packet
+tx_out_path    out  3     path p of a data packet, 0 for a parity packet
+tx_out_length  out  7     0 for a data packet, L for a parity packet
+tx_out_epoch   out  4     epoch of the encoder
+tx_out_record  out  64    record of the packet
+tx_out_data    out  1024  payload beat
+=============  ===  ====  ===================================================
+
+2.6 APB
+-------
+
+The APB ports are timed to ``apb_clk`` with an external delay of 5 ns.
+
+=============  ===  ====  ===================================================
+Port           Dir  Bits  Description
+=============  ===  ====  ===================================================
+apb_psel       in   1     select
+apb_penable    in   1     access phase
+apb_pwrite     in   1     1 for a write
+apb_paddr      in   12    byte address
+apb_pwdata     in   32    write data
+apb_prdata     out  32    read data
+apb_pready     out  1     1 outside reset, so every access has no wait state
+apb_pslverr    out  1     1 for an access to an unmapped address
+=============  ===  ====  ===================================================
+
+2.7 Scan
+--------
+
+The scan ports are listed below. Bits 0 to 3 belong to the chains of slices
+0 to 3, bit 4 to the top's core_clk chain and bit 5 to its apb_clk chain.
+
+=========  ===  ====  =======================================================
+Port       Dir  Bits  Description
+=========  ===  ====  =======================================================
+scan_en    in   1     shift enable and test enable of every clock gate, 0 in
+                      functional mode
+scan_in    in   6     chain inputs
+scan_out   out  6     chain outputs
+=========  ===  ====  =======================================================
+
+
+3 Stream protocol
+=================
+
+The four streams follow one set of rules.
+
+* A beat transfers at a rising edge of ``core_clk`` where valid and ready are
+  both 1.
+* valid never depends combinationally on ready.
+* A source holds valid and every field stable from the cycle in which it
+  raises valid until the beat transfers. The block's outputs obey this rule,
+  and the block expects it of its inputs.
+* A packet is exactly 32 beats, with sop on beat 0 and eop on beat 31. valid
+  may be low between beats of a packet on every stream.
+* On rx_in and tx_in the fields other than sop, eop and data are sampled on
+  the sop beat. On rx_out and tx_out every field except sop, eop and data is
+  held constant over all 32 beats of a packet.
+* rx_out and tx_out each carry one packet at a time and never interleave two.
+* ``rx_in_ready`` and ``tx_in_ready`` are registered. The block acts on
+  ``rx_out_ready`` and ``tx_out_ready`` in the cycle in which they are high.
+* Quarter i of a data port (bits 256i+255 to 256i) belongs to slice i. A
+  forwarded packet leaves with exactly the data beats with which it arrived.
+
+A beat on rx_in or tx_in that arrives with no packet in progress and no sop is
+dropped and counted as a framing error. A packet always takes 32 beats by
+count, whatever its sop and eop bits say.
+
+
+4 Packet formats
+================
+
+4.1 Receive input
+-----------------
+
+The fields of each kind of packet on rx_in are listed below. Positions at or
+beyond L count as present zero packets in a parity (the Kongur-FEC Block
+Specification, section 2.3).
+
+=========  ============  =====  ======  ======  ==========================
+Kind       slot          path   length  epoch   record and data
+=========  ============  =====  ======  ======  ==========================
+0 data     s             p      any     sender  the packet's own
+1 row      row index s   any    L       sender  XOR over the members of
+                                                R(g,s) below position L
+2 diag.    diagonal d    any    L       sender  XOR over the members of
+                                                G(g,d) below position L
+=========  ============  =====  ======  ======  ==========================
+
+Kind 3, and a parity length of 0 or above 64, are framing errors.
+
+4.2 Receive output
+------------------
+
+rx_out carries only data packets. Their fields are listed below.
+
+=============  =========  ==============  ==============  ======================
+Packet         recovered  group, slot,    epoch           record and data
+                          path
+=============  =========  ==============  ==============  ======================
+forwarded      0          as received     as received     as received
+recovered      1          of the lost     decoder's E     rebuilt, equal to the
+                          packet                          original
+=============  =========  ==============  ==============  ======================
+
+4.3 Transmit input and output
+-----------------------------
+
+tx_in carries the record and the payload of each data packet. The encoder
+gives each packet its group, slot and path from its sequence number, which
+starts at 0 after a core reset. The fields on tx_out are listed below.
+
+=========  ====  ===========  ====  ======  =======  ===========================
+Packet     kind  slot         path  length  epoch    record and data
+=========  ====  ===========  ====  ======  =======  ===========================
+data       0     s            p     0       encoder  as taken on tx_in
+row        1     row index    0     L       encoder  XOR over the members below
+                                                     position L
+diagonal   2     diagonal d   0     L       encoder  XOR over the members below
+                                                     position L
+=========  ====  ===========  ====  ======  =======  ===========================
+
+Every data packet leaves on tx_out in the order in which it was taken. After
+the last beat of packet (s,p) the row R(g,s) follows when p = 7 and the
+diagonal G(g,(7 - p) mod 8) when s = 7, the row first when both apply. Every
+parity of group g leaves before the first packet of group g+1. A group is
+closed early by the idle timeout or by FLUSH. Its remaining parities then
+leave in the order given in the Kongur-FEC Block Specification, section 4.12,
+in which the order among the diagonals is free. L is 64 for a full group.
+
+
+5 Receive outcomes
+==================
+
+The decoder decides each packet at its sop beat as the Kongur-FEC Block
+Specification, sections 4.2 to 4.10, sets out. What each outcome shows at the
+ports is listed below.
+
+=======================================  =============  ========================
+Packet                                   rx_out         Counters
+=======================================  =============  ========================
+data packet, first copy in its group     forwarded      RX_DATA
+data packet, a copy of one already       dropped        RX_DATA, RX_DUPLICATE
+present or claimed
+data packet, a context holds a newer     forwarded      RX_DATA, RX_STALE
+group, or an older epoch
+parity packet, first copy                not sent       RX_PARITY
+parity packet, a second copy             not sent       RX_PARITY, RX_DUPLICATE
+parity packet, a newer group in its      not sent       RX_PARITY, RX_STALE
+context, or an older epoch
+lost data packet whose equation          recovered      RX_RECOVERED
+becomes solvable
+equation abandoned with its parity and   none           RX_UNRECOVERED
+a missing member
+packet with a framing error              data only,     RX_FRAME_ERR, and the
+                                         forwarded      counters above
+=======================================  =============  ========================
+
+Every data packet of the current epoch is delivered on rx_out at most once
+while its group is held by the decoder, either as it arrived or recovered. A
+lost packet is recovered only when one of its equations becomes solvable
+before its contexts are reused or time out. A packet that arrives after its
+group has left the decoder's window is forwarded without protection, so a
+late copy of a packet delivered earlier is then delivered again.
+
+
+6 APB registers
+===============
+
+6.1 Access
+----------
+
+Accesses follow APB with no wait states. A transfer completes at the edge that
+ends its access phase (``apb_psel`` and ``apb_penable`` high, ``apb_pready``
+high). ``apb_prdata`` is valid in the access phase of a read. Address bits 1
+and 0 are ignored. An access to an address above 0x034 reads 0, ignores its
+write data and completes with ``apb_pslverr`` = 1. A write to a read-only
+register is ignored and completes without an error. Bits not listed read 0 and
+ignore writes.
+
+6.2 Register map
+----------------
+
+The registers are listed below. The counters live in the core domain and are
+read from the latest snapshot (section 6.4).
+
+=======  ==============  ======  ==========  =================================
+Offset   Name            Access  Reset       Content
+=======  ==============  ======  ==========  =================================
+0x000    CTRL            RW      0x00000000  FLUSH and FREEZE
+0x004    ENC_TIMEOUT     RW      0x00001000  encoder idle timeout
+0x008    DEC_TIMEOUT     RW      0x00010000  decoder timeout
+0x00C    STATUS          RO      0x00000000  epochs and configuration state
+0x010    RX_DATA         RO      0x00000000  data packets taken on rx_in
+0x014    RX_PARITY       RO      0x00000000  parity packets taken on rx_in
+0x018    RX_RECOVERED    RO      0x00000000  packets rebuilt and delivered
+0x01C    RX_DUPLICATE    RO      0x00000000  copies dropped
+0x020    RX_STALE        RO      0x00000000  packets older than a context
+                                             or of an older epoch
+0x024    RX_UNRECOVERED  RO      0x00000000  equations abandoned with their
+                                             parity and a missing member
+0x028    RX_FRAME_ERR    RO      0x00000000  framing errors on rx_in
+0x02C    TX_DATA         RO      0x00000000  data packets sent on tx_out
+0x030    TX_PARITY       RO      0x00000000  parity packets sent on tx_out
+0x034    TX_FRAME_ERR    RO      0x00000000  framing errors on tx_in
+=======  ==============  ======  ==========  =================================
+
+The counters are 32 bits wide and wrap. A core reset clears them.
+
+6.3 Fields
+----------
+
+The fields of CTRL, the timeouts and STATUS are listed below.
+
+=============  =====  ======  =====  =========================================
+Register       Bits   Access  Reset  Field
+=============  =====  ======  =====  =========================================
+CTRL           0      W1      0      FLUSH. Writing 1 requests that the open
+                                     encoder group be closed. Reads 0
+CTRL           1      RW      0      FREEZE. While 1 the counter registers
+                                     hold their values
+ENC_TIMEOUT    23:0   RW      4096   core cycles after the last data
+                                     packet's sop before the open group is
+                                     closed, 0 off
+DEC_TIMEOUT    23:0   RW      65536  core cycles of the decoder timeout, 0 off
+STATUS         3:0    RO      0      encoder epoch (the APB side's copy)
+STATUS         4      RO      0      core configured (cfg_valid in the latest
+                                     snapshot)
+STATUS         11:8   RO      0      decoder epoch E
+STATUS         12     RO      0      E_valid
+=============  =====  ======  =====  =========================================
+
+The rule for setting ``DEC_TIMEOUT`` against the peer's ``ENC_TIMEOUT`` is
+given in the Kongur-FEC Integration Notes, section 4.
+
+6.4 Snapshots
+-------------
+
+A new snapshot of the core's counters and status reaches the APB side once
+every handshake loop, at most 8 apb_clk and 8 core_clk cycles (about 86 ns).
+STATUS always shows the latest snapshot. The counter registers show it too,
+except while FREEZE is 1. A write to ENC_TIMEOUT, DEC_TIMEOUT or FLUSH reaches
+the core within two loops.
+
+
+7 Where requests meet
+=====================
+
+7.1 Inside the decoder
+----------------------
+
+The outcome of each case in which two requests meet on one word, context or
+port is listed below. Where the order is free, the testbench must accept every
+order named.
+
+======================================  ======================================
+Case                                    Outcome
+======================================  ======================================
+Two operations on one bank word issued  They take effect in issue order at
+1 to 6 cycles apart                     every spacing. The bypass supplies the
+                                        newest result, and the reservation rule
+                                        never lets a read and a write of one
+                                        bank meet in one cycle
+Two XOR streams into one context        Order free. The context holds the XOR
+(arrivals of group g, or an arrival     of both, word by word
+and a peel in mode XOR)
+A WRITE stream and a second operation   The first packet in rx_in order retags
+into an empty context                   the context with its WRITE stream. The
+                                        next arrival into the same context
+                                        issues its XOR stream right behind it,
+                                        beat by beat after the WRITE. Any other
+                                        arrival or claim waits until the last
+                                        WRITE beat has issued
+Arrival of group g into a context       The arrival waits until the peel's last
+that a peel is filling by WRITE         beat has issued
+Arrival of a newer group into a         The arrival waits until the entry is no
+SOLVABLE or PEELING entry, or into a    longer protected. Nothing of the packet
+peel target                             issues, and rx_in_ready falls once the
+                                        receive FIFO is full
+Peel of group g whose other equation's  The peel takes the older equation over
+context holds an older open equation    by WRITE, and RX_UNRECOVERED counts the
+that is not protected                   old one if it had its parity and a
+                                        missing member
+Peel of group g whose other equation's  The recovered packet is delivered. The
+context holds a newer group             newer equation is left untouched
+Two peels whose lost packets share one  The second becomes SOLVABLE only after
+other equation                          the first peel has ended
+Late copy of a claimed packet           Dropped and counted RX_DUPLICATE,
+                                        whether the recovered packet has left
+                                        or not. If one of its contexts holds a
+                                        newer group by then, it is forwarded and
+                                        counted RX_STALE instead
+Packet of a newer epoch while a peel    The packet waits until no peel is
+runs or is queued                       queued or running. The recovered
+                                        packets are delivered before the window
+                                        is emptied
+Forwarded and recovered packets ready   Order free between packets. Packets are
+at one boundary of rx_out               never interleaved
+Timeout tick and the last beat of an    Order free. The entry is either kept
+arrival of the same group in one cycle  or abandoned
+Timeout of a protected entry            The entry is abandoned only once it is
+                                        no longer protected
+======================================  ======================================
+
+Forwarded packets leave rx_out in the order in which they arrived. Recovered
+packets leave in the order in which their peels run.
+
+7.2 Transmit side
+-----------------
+
+The cases on the transmit side are listed below.
+
+======================================  ======================================
+Case                                    Outcome
+======================================  ======================================
+Idle timeout and the sop of a new data  Order free. The packet either joins
+packet in one cycle                     the open group or starts the next
+FLUSH and the idle timeout together     The group is closed once
+FLUSH with an empty group               No effect
+tx_out_ready low during a parity        The readout pauses and resumes, and no
+readout                                 beat is lost or repeated
+======================================  ======================================
+
+7.3 Registers
+-------------
+
+The cases on the APB side are listed below.
+
+======================================  ======================================
+Case                                    Outcome
+======================================  ======================================
+APB read and a snapshot arriving at     A read returns the value in its access
+the edge that ends its access phase     phase. The new snapshot is seen by the
+                                        next read
+Several counter reads with FREEZE 0     Each read may come from a different
+                                        snapshot
+Write of FREEZE = 1 and a snapshot at   Order free. The held counters are those
+the same edge                           of either snapshot, all ten from the
+                                        same one
+Two writes of a timeout within one      Only the last value reaches the core
+loop
+Two FLUSH requests within one loop      One flush
+======================================  ======================================
+
+To read a consistent set of counters, software writes FREEZE = 1, reads the
+counters and writes FREEZE = 0.
+
+
+8 Resets
+========
+
+8.1 Behaviour
+-------------
+
+Each reset acts on its own domain. Every ready output of a domain is low while
+that domain is in reset, so no port accepts a transfer while the logic behind
+it is in reset. What each reset does alone is listed below.
+
+===============  =============================================================
+Reset            Behaviour
+===============  =============================================================
+core_rst_n       ``rx_in_ready`` and ``tx_in_ready`` fall as soon as the pin
+                 falls and stay low until the core has taken its first
+                 configuration after the reset, one to two loops after the
+                 reset ends. ``rx_out_valid`` and ``tx_out_valid`` fall by the
+                 second core_clk edge. A packet in progress on rx_out or tx_out
+                 is cut short, and its receiver must discard it. A packet
+                 partly taken on rx_in or tx_in is discarded. The
+                 decoder's window empties, E_valid clears, and the counters
+                 clear. The encoder restarts at group 0 with its epoch advanced
+                 by one. The APB side keeps working, and its registers keep
+                 their values
+apb_rst_n        ``apb_pready`` is low while the APB domain is in reset, so an
+                 access completes only after it. The APB registers return to
+                 their reset values. The core keeps running on its current
+                 configuration until the first loop after the reset, which
+                 brings it ENC_TIMEOUT and DEC_TIMEOUT at their reset values
+                 and restores the APB copy of the encoder epoch. The streams
+                 are not interrupted, and no flush results
+both             The core waits for the APB side. The first loop after both
+                 resets gives the encoder epoch 1
+===============  =============================================================
+
+While the core is in reset, the counter registers and STATUS keep the values
+of the last snapshot before it. The first snapshot after the reset shows the
+counters counting from 0.
+
+Software that needs other timeouts than the reset values writes them while
+``core_rst_n`` is still asserted. The first loop after the core reset then
+carries them together with the new epoch.
+
+8.2 Minimum lengths
+-------------------
+
+A reset must be asserted for at least the length below with both clocks
+running. The derivation is given in the Kongur-FEC Block Specification,
+section 6.3.
+
+==========  ===================  ===================================
+Reset       Minimum              First access after the release
+==========  ===================  ===================================
+core_rst_n  8 core_clk cycles    a stream beat waits for its ready,
+                                 which rises only once the core is
+                                 configured
+apb_rst_n   4 apb_clk cycles     an access in the first cycle after
+                                 the release gets wait states until
+                                 the synchronized reset ends, two
+                                 apb_clk edges later
+==========  ===================  ===================================
