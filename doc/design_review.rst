@@ -13,9 +13,11 @@ Kongur-FEC Design Review
 The architecture plan was reviewed against the Kongur-FEC requirements before
 design work, by working concrete cases through it and recomputing its budgets.
 Findings DR-1 to DR-9 come from the first review. Cases R2-1 to R2-6 come from
-a second review of the amended plan. Every fix below is part of the Kongur-FEC
-Block Specification. A finding is rated high when it loses or corrupts data or
-breaks a limit, and medium when it costs rate or margin only.
+a second review of the amended plan. Cases R3-1 to R3-3 are later changes to
+the decoder rules, each given with the case that the earlier rule fails. Every
+fix below is part of the Kongur-FEC Block Specification. A finding is rated
+high when it loses or corrupts data or breaks a limit, and medium when it costs
+rate or margin only.
 
 
 2 Findings
@@ -114,9 +116,30 @@ R2-6   After a core reset alone the encoder      high      Ready stays low until
        them as duplicates. A reset shorter than
        the synchronizers can leave the crossing
        half cleared
+R3-1   Row R(g,2) loses the packets on paths 1,  high      An equation is not solvable while     model tests, bench run vectors
+       5 and 7. Diagonals 1 and 5 solve and                its other context is a peel target.   (cascade)
+       both claim into row 2. The first peel to            The second claim waits for the first
+       end clears peel_target, so row 2 turns              peel to end
+       SOLVABLE before the second peel has
+       added (2,5), and (2,7) is rebuilt wrong
+R3-2   A sender reset in both domains starts     high      Once 4 timeout ticks pass with no     model tests
+       again at epoch 1. A peer decoder at                 packet of the current epoch, a
+       epoch 5 finds (1 - 5) mod 16 = 12 and               packet of any other epoch counts as
+       takes epoch 1 as older, so every packet             newer and empties the window
+       passes unprotected as RX_STALE until the
+       sender's epoch passes 5 again
+R3-3   At 2 banks (1,0,0) retags diagonal 0      high      The duplicate check comes before the  model tests, bench run vectors
+       while row 2 still holds group 0. A late             newer-group check, so the copy is     (duplicates) at 2 and 3 banks
+       copy of the repaired (0,2,2) then finds             dropped while either context holds
+       a newer group in diagonal 0, is                     its group with the bit set
+       forwarded as stale and leaves rx_out a
+       second time
 =====  ========================================  ========  ====================================  ==============================
 
 The tracker model checks DR-1, DR-4, R2-4 and R2-5 at its smallest size, and
 every counterexample it gives becomes a directed case of the review run. The
 bank pipeline model checks DR-3 at every spacing of two operations. DR-8 and
-DR-9 are layout findings and are covered by the runs recorded in runs/.
+DR-9 are layout findings and are covered by the runs recorded in runs/. The
+model tests of R3-1 to R3-3 are the reference model's own tests. R3-2 has no
+vector, because the vector scenarios contain no timeouts, and the vectors of
+R3-3 tell the two orders apart only at 2 and 3 banks.

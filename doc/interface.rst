@@ -261,10 +261,12 @@ ports is listed below.
 Packet                                   rx_out         Counters
 =======================================  =============  ========================
 data packet, first copy in its group     forwarded      RX_DATA
-data packet, a copy of one already       dropped        RX_DATA, RX_DUPLICATE
-present or claimed
-data packet, a context holds a newer     forwarded      RX_DATA, RX_STALE
-group, or an older epoch
+data packet, a copy of one present or    dropped        RX_DATA, RX_DUPLICATE
+claimed in a context that holds its
+group
+data packet, not a copy as above, with   forwarded      RX_DATA, RX_STALE
+a context that holds a newer group, or
+of an older epoch
 parity packet, first copy                not sent       RX_PARITY
 parity packet, a second copy             not sent       RX_PARITY, RX_DUPLICATE
 parity packet, a newer group in its      not sent       RX_PARITY, RX_STALE
@@ -276,6 +278,12 @@ a missing member
 packet with a framing error              data only,     RX_FRAME_ERR, and the
                                          forwarded      counters above
 =======================================  =============  ========================
+
+The duplicate check is taken before the newer-group check, so a copy is
+dropped even when its other context has moved on to a newer group. An epoch 8
+to 15 behind the decoder's is older only while fewer than 4 timeout ticks
+have passed since a packet of the decoder's epoch was last decided. After that
+a packet of any other epoch is taken as newer and empties the window.
 
 Every data packet of the current epoch is delivered on rx_out at most once
 while its group is held by the decoder, either as it arrived or recovered. A
@@ -406,11 +414,15 @@ Peel of group g whose other equation's  The recovered packet is delivered. The
 context holds a newer group             newer equation is left untouched
 Two peels whose lost packets share one  The second becomes SOLVABLE only after
 other equation                          the first peel has ended
-Late copy of a claimed packet           Dropped and counted RX_DUPLICATE,
-                                        whether the recovered packet has left
-                                        or not. If one of its contexts holds a
-                                        newer group by then, it is forwarded and
-                                        counted RX_STALE instead
+Late copy of a claimed packet           Dropped and counted RX_DUPLICATE
+                                        while either context holds its group
+                                        with the bit set, whether the recovered
+                                        packet has left or not, and even when
+                                        the other context holds a newer group.
+                                        Otherwise it is decided as a new
+                                        packet, so it is forwarded and counted
+                                        RX_STALE when a context holds a newer
+                                        group
 Packet of a newer epoch while a peel    The packet waits until no peel is
 runs or is queued                       queued or running. The recovered
                                         packets are delivered before the window
@@ -421,6 +433,9 @@ Timeout tick and the last beat of an    Order free. The entry is either kept
 arrival of the same group in one cycle  or abandoned
 Timeout of a protected entry            The entry is abandoned only once it is
                                         no longer protected
+Timeout tick in the cycle in which a    Order free. The packet is decided with
+packet of another epoch is decided      the tick count either before or after
+                                        that tick
 ======================================  ======================================
 
 Forwarded packets leave rx_out in the order in which they arrived. Recovered

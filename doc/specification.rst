@@ -432,10 +432,14 @@ Every packet's epoch e is looked at when its sop beat is decided.
 * With e older than E, a data packet is forwarded and accumulated nowhere, a
   parity packet is dropped, and RX_STALE counts either.
 
-When no packet of epoch E has arrived for 4 timeout ticks (section 4.9), a
-packet of any other epoch counts as newer. This lets the decoder follow a
-sender that was reset in both domains and whose epoch has restarted at 1
-(section 6.4).
+The decoder also counts the timeout ticks (section 4.9) since a packet was
+last decided in epoch E, saturating at 4. Every packet decided in epoch E
+clears the count, the packet that sets or changes E included. A packet of an
+older epoch and a packet of kind 3 leave it unchanged. Once the count has
+reached 4, a packet of any epoch other than E counts as newer. This lets the
+decoder follow a sender that was reset in both domains and whose epoch has
+restarted at 1 (section 6.4). With ``DEC_TIMEOUT`` = 0 no tick is made, so the
+epoch never goes back.
 
 4.5 Data packet decision
 ------------------------
@@ -444,13 +448,15 @@ A data packet (g, s, p) of epoch E is decided once, at its sop beat, in one
 tracker step. Cr is its row context and Cd its diagonal context. The steps are
 taken in order.
 
-1. Stale. If Cr or Cd holds a group newer than g, the packet is forwarded and
-   accumulated nowhere, and RX_STALE counts it. Each of Cr and Cd that holds g
-   and is not protected becomes DEAD, since it can no longer be solved exactly.
-2. Duplicate. If Cr holds g with member bit p set, or Cd holds g with the bit
+1. Duplicate. If Cr holds g with member bit p set, or Cd holds g with the bit
    of path p set, the packet is dropped. It is neither forwarded nor
    accumulated, and RX_DUPLICATE counts it. A claim sets the member bit, so a
-   late copy of a claimed packet is a duplicate.
+   late copy of a claimed packet is a duplicate. The check comes first, so a
+   late copy whose other context already holds a newer group is still dropped
+   while one context holds g with the bit set.
+2. Stale. If Cr or Cd holds a group newer than g, the packet is forwarded and
+   accumulated nowhere, and RX_STALE counts it. Each of Cr and Cd that holds g
+   and is not protected becomes DEAD, since it can no longer be solved exactly.
 3. Wait. If Cr or Cd is locked, or is protected and holds another group,
    nothing of the packet issues and the decision is taken again later. The lock
    and arrival_busy of the arrival stream still issuing just ahead of this

@@ -47,6 +47,7 @@ WORD_MASK   = 0xFFFFFFFF
 BEAT_MASK   = (1 << BEAT_BITS) - 1
 DEAD_AGE    = 4
 MAX_AGE     = 7
+QUIET_TICKS = 4
 
 GOLDEN      = 0x9E3779B9
 RECORD_HIGH = 0x5BD1E995
@@ -390,6 +391,7 @@ class Decoder:
         self.queue: list[Context] = []
         self.epoch = 0
         self.epoch_valid = False
+        self.epoch_age = 0
         self.counters: Counter = Counter()
         self.delivered: list[Delivery] = []
         self.arrivals = 0
@@ -446,6 +448,8 @@ class Decoder:
 
     def tick(self) -> None:
         """One tick of the idle timeout prescaler."""
+        if self.epoch_valid:
+            self.epoch_age = min(self.epoch_age + 1, QUIET_TICKS)
         for context in self.contexts:
             if context.state == State.EMPTY:
                 continue
@@ -463,12 +467,15 @@ class Decoder:
     def _arrive(self, packet: Packet) -> bool:
         """Decide one arrival. False when it must wait for a peel."""
 
-        # Epoch
+        # Epoch. Once the current epoch has been quiet for QUIET_TICKS ticks
+        # any other epoch is taken as newer, because a sender reset in both
+        # domains starts again at epoch 1.
         if not self.epoch_valid:
             self.epoch = packet.epoch
             self.epoch_valid = True
         elif packet.epoch != self.epoch:
-            if not epoch_newer(packet.epoch, self.epoch):
+            quiet = self.epoch_age >= QUIET_TICKS
+            if not quiet and not epoch_newer(packet.epoch, self.epoch):
                 self.counters["RX_STALE"] += 1
                 if packet.kind == Kind.DATA:
                     self._deliver(packet)
@@ -477,6 +484,7 @@ class Decoder:
             for context in self.contexts:
                 context.state = State.EMPTY
             self.epoch = packet.epoch
+        self.epoch_age = 0
 
         if packet.kind == Kind.DATA:
             return self._arrive_data(packet)
@@ -487,6 +495,13 @@ class Decoder:
         targets = (self.row_context(group, slot),
                    self.diagonal_context(group, diagonal_of(slot, path)))
 
+        # Duplicate, checked ahead of the newer group so that a late copy
+        # is still dropped after one of its contexts has moved on
+        if any(context.holds(group) and context.members >> path & 1
+               for context in targets):
+            self.counters["RX_DUPLICATE"] += 1
+            return True
+
         # Stale: a context already holds a newer group
         if any(context.holds_newer(group) for context in targets):
             for context in targets:
@@ -494,12 +509,6 @@ class Decoder:
                     context.state = State.DEAD
             self.counters["RX_STALE"] += 1
             self._deliver(packet)
-            return True
-
-        # Duplicate
-        if any(context.holds(group) and context.members >> path & 1
-               for context in targets):
-            self.counters["RX_DUPLICATE"] += 1
             return True
 
         # Wait for a peel or a fill

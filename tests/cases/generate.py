@@ -195,6 +195,11 @@ def duplicates():
     move_after(packets, names.data(0, 4, 2), names.data(0, 5, 3))
     move_after(packets, names.data(0, 7, 1), names.data(1, 0, 0))
     move_after(packets, names.data(1, 2, 5), names.data(1, 6, 6))
+
+    # Late copy of a repaired packet after group 1 has taken its diagonal
+    # context at 2 and 3 banks. Row 2 still holds group 0 with the bit set.
+    copy_after(packets, names.data(0, 2, 2), names.data(1, 0, 0))
+    packets = drop(packets, names.data(0, 2, 2))
     return sent, packets
 
 

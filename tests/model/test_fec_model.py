@@ -252,6 +252,33 @@ SQUARE = [data_ident(0, 1, 0), data_ident(0, 1, 3), data_ident(0, 4, 3),
           data_ident(0, 4, 6)]
 
 
+@pytest.mark.parametrize("dec_banks", [2, 3])
+def test_late_copy_is_dropped_after_its_diagonal_moved_on(dec_banks):
+    sent = encode([64, 64])
+    lost = data_ident(0, 2, 2)
+    kept = data_ident(0, 3, 3)
+    copies = [next(packet for packet in sent if packet.ident == ident)
+              for ident in (kept, lost)]
+    split = next(index for index, packet in enumerate(sent)
+                 if packet.ident == data_ident(1, 0, 0)) + 1
+
+    # Diagonal 0 now holds group 1 and rows 2 and 3 still hold group 0
+    decoder = fm.Decoder(dec_banks)
+    for packet in without(sent[:split], lost):
+        decoder.receive(packet)
+    assert decoder.diagonal_context(0, 0).holds_newer(0)
+    assert decoder.row_context(0, 2).holds(0)
+    assert decoder.row_context(0, 3).holds(0)
+
+    for packet in copies + sent[split:]:
+        decoder.receive(packet)
+    decoder.finish()
+    assert len(check_contents(decoder)) == 128
+    assert recovered(decoder) == [lost]
+    assert decoder.counters["RX_DUPLICATE"] == 2
+    assert decoder.counters["RX_STALE"] == 0
+
+
 def test_packet_of_an_older_group_is_forwarded_only():
     sent = encode([64, 64, 64])
     late = SQUARE[0]
@@ -292,6 +319,45 @@ def test_epoch_change_empties_the_window():
     assert recovered(decoder) == [lost]
     assert decoder.counters["RX_STALE"] == 1
     assert decoder.epoch == 8
+
+
+def restart_after_quiet(ticks, refresh_after=None):
+    """Epoch 5 stream, ticks, then a sender reset in both domains (epoch 1).
+    A copy of an epoch 5 packet can arrive after `refresh_after` ticks."""
+    old = encode([64, 20], epoch=5)
+    new = encode([64], epoch=1)
+    lost = data_ident(0, 6, 1, epoch=1)
+    decoder = fm.Decoder()
+    for packet in old:
+        decoder.receive(packet)
+    for count in range(ticks):
+        if count == refresh_after:
+            decoder.receive(old[-1])
+        decoder.tick()
+    for packet in without(new, lost):
+        decoder.receive(packet)
+    decoder.finish()
+    return decoder, lost
+
+
+def test_epoch_goes_back_after_quiet_ticks():
+    decoder, lost = restart_after_quiet(fm.QUIET_TICKS)
+    assert len(check_contents(decoder)) == 84 + 64
+    assert recovered(decoder) == [lost]
+    assert decoder.epoch == 1
+    assert decoder.counters["RX_STALE"] == 0
+
+
+@pytest.mark.parametrize("ticks, refresh_after", [(0, None), (fm.QUIET_TICKS - 1, None),
+                                                  (fm.QUIET_TICKS + 2, 3)])
+def test_older_epoch_is_stale_while_the_current_one_is_heard(ticks, refresh_after):
+    decoder, lost = restart_after_quiet(ticks, refresh_after)
+    delivered = check_contents(decoder)
+    assert len(delivered) == 84 + 63
+    assert lost not in delivered
+    assert recovered(decoder) == []
+    assert decoder.epoch == 5
+    assert decoder.counters["RX_STALE"] == 63 + 16
 
 
 def test_framing_errors_poison_equations():
