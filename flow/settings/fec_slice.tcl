@@ -1,0 +1,118 @@
+# ============================================================================
+# fec_slice.tcl : layout settings of the slice partition
+# ============================================================================
+# Lengths are in um. Die sizes are whole multiples of 0.432 um (site width
+# 0.054 and M5 pitch 0.048 both divide it) and of the 0.27 um row.
+
+# ----------------------------------------------------------------------------
+# Common
+# ----------------------------------------------------------------------------
+set site_name           asap7sc7p5t
+set min_routing_layer   M2
+set max_routing_layer   M6
+set clock_min_layer     M4
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Sized for 63% utilization with the synthesized area after scan insertion
+# and repair (about 14,000 um2 of cells beside 16,850 um2 of SRAM).
+set die_width           253.584
+set die_height          195.21
+set core_margin         1.08
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# Three column pairs, two SRAMs high, pins facing the 20 um channel of each
+# pair. Banks are listed west to east, the first of each pair mirrored.
+set sram_master         fakeram_256x128
+set pair_channel        20.0
+set column_gap          1.08
+set south_band          14.04
+set macro_halo          2.16
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Lane k of rx sits at the same x on both edges, and so does lane k of tx.
+set pin_layer           M5
+set data_pin_pitch      0.432
+set rx_first_pin        2.016
+set tx_first_pin        140.832
+set control_pin_pitch   0.192
+set control_pins_from   113.04
+set control_pins_to     139.968
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width          0.018
+set m5_strap_width      0.12
+set m5_strap_spacing    0.072
+set m5_strap_pitch      5.4
+set m5_strap_offset     0.3
+set m6_strap_width      0.288
+set m6_strap_spacing    0.096
+set m6_strap_pitch      5.4
+set m6_strap_offset     0.513
+# The SRAM grid stops short of the row halo, so that the core straps still
+# reach the last rail beside each SRAM.
+set grid_halo           1.08
+set sram_strap_pitch    4.32
+set sram_strap_offset   1.08
+set tap_distance        25
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# One chain {name clock scan_in scan_out} through every scan flop
+set scan_chains         {{core * scan_in scan_out}}
+set scan_exclude        {\.stage1\M}
+set scan_strip_height   5.4
+set scan_rough_density  0.65
+set scan_rough_overflow 0.3
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density       0.68
+set place_pad           1
+set max_fanout          32
+set setup_margin        0.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# SLVT buffers keep the insertion near 260 ps from the slice clock pin, where
+# LVT ones took about 310.
+set clock_wire_layer    M5
+set clock_buffers       {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+                         BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+                         BUFx24_ASAP7_75t_SL}
+set clock_max_skew      25
+set cts_setup_margin    10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# M6 carries no cell pins, and over the SRAMs it is the only east-west layer,
+# so it keeps more of its tracks than the layers below.
+set route_adjustments   {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.1}
+set extraction_rules    rcx_patterns.rules
+set grt_setup_margin    5
+# The delay cells are kept for hold repair, where they are freed.
+set hold_cells          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_margin         0
+set hold_buffer_percent 25
+set droute_end_iter     64
+set routed_repair_rounds 3
+set route_setup_margin  0
+set route_hold_margin   2
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+set fill_cells          {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+                         DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L
+                         FILLERxp5_ASAP7_75t_L}

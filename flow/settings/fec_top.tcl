@@ -1,0 +1,94 @@
+# ============================================================================
+# fec_top.tcl : layout settings of the block top level
+# ============================================================================
+# Lengths are in um. Slice positions are whole multiples of 0.432 um, so
+# that the slice pins stay on the top's M5 tracks and sites.
+
+# ----------------------------------------------------------------------------
+# Common
+# ----------------------------------------------------------------------------
+set site_name           asap7sc7p5t
+set min_routing_layer   M2
+set max_routing_layer   M7
+set clock_min_layer     M4
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The die is derived from the slice size and the margins below.
+set core_margin         1.08
+set west_margin         6.48
+set slice_channel       8.208
+set centre_width        42.336
+set south_channel       20.25
+set north_gap           2.16
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+set record_master       fakeram7_128x64
+set record_srams        {u_rx_records u_tx_records}
+set record_sram_offset  2.16
+set record_sram_y       120.0
+set record_sram_pitch   32.4
+set macro_halo          2.16
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_layer           M5
+set sideband_span       120.0
+set side_pin_layers_h   M4
+set side_pin_layers_v   {M5 M7}
+set side_pin_spacing    4
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width          0.018
+set m5_strap_width      0.12
+set m5_strap_spacing    0.072
+set m5_strap_pitch      5.4
+set m5_strap_offset     0.3
+set m6_strap_width      0.288
+set m6_strap_spacing    0.096
+set m6_strap_pitch      5.4
+set m6_strap_offset     0.513
+set m7_strap_width      0.544
+set m7_strap_spacing    0.256
+set m7_strap_pitch      10.8
+set m7_strap_offset     2.0
+set m8_strap_width      1.6
+set m8_strap_spacing    1.0
+set m8_strap_pitch      21.6
+set m8_strap_offset     4.0
+set m9_strap_width      1.6
+set m9_strap_spacing    1.0
+set m9_strap_pitch      21.6
+set m9_strap_offset     4.0
+set m6_m7_cut_pitch     0.078
+set m8_m9_cut_pitch     0.114
+set grid_halo           1.08
+set tap_distance        25
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Two chains {name clock scan_in scan_out}, one a clock domain; slice i keeps
+# its own chain between scan_in[i] and scan_out[i].
+set scan_chains         {{core core_clk scan_in[4] scan_out[4]} {apb apb_clk scan_in[5] scan_out[5]}}
+set scan_exclude        {\.stage1\M}
+set scan_slices         {u_slice0 u_slice1 u_slice2 u_slice3}
+set scan_strip_height   5.4
+set scan_rough_density  0.6
+set scan_rough_overflow 0.3
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density       0.6
+set long_net_pins       {cmd_* core_rst_n rx_out_ready tx_out_ready}
+set long_net_layers     M6-M7
+set place_pad           1
+set max_fanout          32
+set setup_margin        0.0
