@@ -1,0 +1,67 @@
+# ============================================================================
+# fec_top.toml : sign-off configuration of the block top
+# ============================================================================
+include = "signoff/fec_top.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/fec_top/1_synth.v"
+def   = "build/fec_top/final.def"
+gds   = "build/fec_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/fec_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fec_top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/mem_models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/mem_models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fec_slice"
+lef  = "build/fec_slice/abstract/fec_slice.lef"
+gds  = "build/fec_slice/final.gds"
+lib  = { slow = "build/fec_slice/abstract/fec_slice_slow.lib", typical = "build/fec_slice/abstract/fec_slice_typ.lib", fast = "build/fec_slice/abstract/fec_slice_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, each released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_cdc.req_q", "u_cfg_cdc.ack_q"]
+reason = "four-phase handshake levels of the configuration and snapshot loop"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_cdc.snap_hold_*", "u_cfg_cdc.cfg_hold_*"]
+reason = "held stable while the handshake level that qualifies them is asserted"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
