@@ -34,6 +34,7 @@ VIEWER_RUN      = openroad -no_splash -exit
 # Simulation and equivalence
 # ----------------------------------------------------------------------------
 SIM_RUN         = poppy sim
-# Netlists run without specify blocks, and the caller appends the top module
+# Netlists run without their specify blocks. The caller appends the top
+# module and a file list.
 GATE_SIM_RUN    = poppy sim -nospecify --threads 4 --build-threads 4 --top
 EQUIV_RUN       = eqcheck --config
