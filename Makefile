@@ -229,3 +229,5 @@ run-%:
 include mk/verify.mk
 include mk/scan.mk
 include tools/equiv.mk
+include mk/backend.mk
+include model/murphi/model.mk
