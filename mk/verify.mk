@@ -44,3 +44,21 @@ early-top: $(TOP_DIR)/7_place.odb
 # ----------------------------------------------------------------------------
 ci:
 	bash scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Pictures for the README
+# ----------------------------------------------------------------------------
+# Drawn from the placed top at full detail, then scaled down; committed as
+# doc/images/fec_top_placed.png.
+doc/images/fec_top_placed.png: $(TOP_DIR)/reports/place.png
+	@mkdir -p $(dir $@)
+	convert $< -resize 1600x -strip $@
+
+readme-picture: doc/images/fec_top_placed.png
+
+# ----------------------------------------------------------------------------
+# Routed levels
+# ----------------------------------------------------------------------------
+check-route-slice: $(SLICE_DIR)/final.gds
+	$(PYTHON) scripts/check_route.py --selftest
+	$(PYTHON) scripts/check_route.py $(SLICE_DIR)/reports/final_drc.rpt

@@ -54,6 +54,9 @@ synth_top_job=$!
 record "$slice_job" flow-slice
 record "$synth_top_job" synth-top
 
+step route-slice make --no-print-directory gds-slice check-route-slice &
+route_job=$!
+
 step flow-top make --no-print-directory place-top &
 top_job=$!
 step early-slice make --no-print-directory early-slice &
@@ -61,7 +64,9 @@ early_slice_job=$!
 record "$early_slice_job" early-slice
 record "$top_job" flow-top
 
-for name in check-layout early-top; do
+step early-top make --no-print-directory early-top &
+early_top_job=$!
+for name in check-layout equiv-slice equiv-top scan-slice scan-top; do
   if step "$name" make --no-print-directory "$name"; then
     passed=$((passed + 1))
   else
@@ -70,6 +75,8 @@ for name in check-layout early-top; do
   fi
 done
 
+record "$early_top_job" early-top
+record "$route_job" route-slice
 record "$function_job" function-top
 
 [ "$failed" -eq 0 ] || echo "failed steps: ${failed_steps[*]}"

@@ -86,6 +86,7 @@ set setup_margin        0.0
 # ----------------------------------------------------------------------------
 # SLVT buffers keep the insertion near 260 ps from the slice clock pin, where
 # LVT ones took about 310.
+set port_buffer         BUFx4_ASAP7_75t_L
 set clock_wire_layer    M5
 set clock_buffers       {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
                          BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
@@ -102,17 +103,22 @@ set route_adjustments   {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.1}
 set extraction_rules    rcx_patterns.rules
 set grt_setup_margin    5
 # The delay cells are kept for hold repair, where they are freed.
-set hold_cells          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_cells          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
+                         HB4xp67_ASAP7_75t_L}
 set hold_margin         0
 set hold_buffer_percent 25
 set droute_end_iter     64
-set routed_repair_rounds 3
+set route_repair_rounds 3
 set route_setup_margin  0
 set route_hold_margin   2
 
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
-set fill_cells          {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-                         DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L
-                         FILLERxp5_ASAP7_75t_L}
+# Each threshold's rows take fill of their own implant.
+set fill_cells          {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

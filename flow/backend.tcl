@@ -1,0 +1,188 @@
+# ============================================================================
+# backend.tcl : both corners and clock reports after placement
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Scenes
+# ----------------------------------------------------------------------------
+# The design is linked to the slow libraries that open.tcl read. The fast
+# libraries are read beside them, and each corner becomes one scene, so that
+# repair sees setup and hold at both. Macro views read once serve both.
+set read_libs [concat $::env(LIB_SLOW) $::env(MACRO_LIBS_SLOW)]
+foreach lib [concat $::env(LIB_FAST) $::env(MACRO_LIBS_FAST)] {
+  if {$lib ni $read_libs} {
+    read_liberty $lib
+  }
+}
+define_scene slow -liberty [concat $::env(LIB_SLOW) $::env(MACRO_LIBS_SLOW)]
+define_scene fast -liberty [concat $::env(LIB_FAST) $::env(MACRO_LIBS_FAST)]
+set scenes {slow fast}
+
+# The platform prices clock wires at 51 ohm/um. The tree runs on M5, which
+# has 19, so the estimate takes that layer's values.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# ----------------------------------------------------------------------------
+# Clock sinks
+# ----------------------------------------------------------------------------
+proc sink_class {pin} {
+  set master [get_name [get_property [get_property $pin instance] liberty_cell]]
+  if {[string match ICG* $master]} {
+    return gate
+  }
+  if {[string match $::sram_master $master]} {
+    return sram
+  }
+  return flop
+}
+
+proc clock_sink_pins {} {
+  set pins [get_pins -hierarchical */CLK]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins [get_pins [$inst getName]/clk]
+    }
+  }
+  return $pins
+}
+
+# Early and late rising arrival of one clock pin, or nothing
+proc rise_arrival {scene pin} {
+  set head "([get_name [lindex [all_clocks] 0]] ^) r "
+  with_output_to_variable text {report_arrival -scene $scene -digits 2 $pin}
+  set at [string first $head $text]
+  if {$at < 0} {
+    return {}
+  }
+  set rest [string range $text [expr {$at + [string length $head]}] end]
+  if {[scan $rest %f:%f early late] != 2} {
+    return {}
+  }
+  return [list $early $late]
+}
+
+# {class {count mean early_min late_max}} of the sinks at one scene, with the
+# mean taken midway between early and late
+proc sink_figures {scene} {
+  set sums {}
+  foreach pin [clock_sink_pins] {
+    set arrival [rise_arrival $scene $pin]
+    if {$arrival eq {}} {
+      continue
+    }
+    lassign $arrival early late
+    set class [sink_class $pin]
+    dict lappend sums $class [list $early $late]
+  }
+  set figures {}
+  dict for {class rows} $sums {
+    set earlies [lmap row $rows {lindex $row 0}]
+    set lates   [lmap row $rows {lindex $row 1}]
+    set mids    [lmap row $rows {expr {([lindex $row 0] + [lindex $row 1]) / 2.0}}]
+    set mean    [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
+    dict set figures $class [list [llength $rows] $mean \
+      [tcl::mathfunc::min {*}$mids] [tcl::mathfunc::max {*}$mids] \
+      [tcl::mathfunc::min {*}$earlies] [tcl::mathfunc::max {*}$lates]]
+  }
+  return $figures
+}
+
+# Arrival table by sink class and scene, printed and kept in the reports
+proc report_clock_sinks {name} {
+  set path $::env(FLOW_REPORTS)/$name.rpt
+  set lines {}
+  lappend lines [format "%-6s %-6s %7s %8s %8s %8s %8s %8s" \
+    scene class sinks mean mid_min mid_max early late]
+  foreach scene $::scenes {
+    set figures [sink_figures $scene]
+    dict for {class row} $figures {
+      lassign $row count mean low high early late
+      lappend lines [format "%-6s %-6s %7d %8.1f %8.1f %8.1f %8.1f %8.1f" \
+        $scene $class $count $mean $low $high $early $late]
+    }
+    if {[dict exists $figures sram] && [dict exists $figures flop]} {
+      set lead [expr {[lindex [dict get $figures flop] 1] - [lindex [dict get $figures sram] 1]}]
+      lappend lines [format "%-6s sram lead over flops %.1f ps" $scene $lead]
+    }
+  }
+  set handle [open $path w]
+  puts $handle [join $lines \n]
+  close $handle
+  puts [join $lines \n]
+}
+
+# ----------------------------------------------------------------------------
+# Cell mix
+# ----------------------------------------------------------------------------
+# Standard cells by threshold, and the cells that hold repair added. These
+# are the delay cells, which no other step may use, and the buffers that the
+# hold steps named.
+proc report_cell_mix {name} {
+  set path $::env(FLOW_REPORTS)/$name.rpt
+  set count 0
+  set slvt 0
+  set area 0.0
+  set hold_count 0
+  set hold_area 0.0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+      continue
+    }
+    set cell_area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    incr count
+    set area [expr {$area + $cell_area}]
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+    if {[string match hold* [$inst getName]] || [string match HB* [$master getName]]} {
+      incr hold_count
+      set hold_area [expr {$hold_area + $cell_area}]
+    }
+  }
+  set lines [list \
+    [format "standard cells      %8d" $count] \
+    [format "cell area           %10.1f um2" $area] \
+    [format "slvt cells          %8d  %5.1f %%" $slvt [expr {100.0 * $slvt / $count}]] \
+    [format "hold buffers        %8d  %5.1f %% of cell area" $hold_count [expr {100.0 * $hold_area / $area}]]]
+  set handle [open $path w]
+  puts $handle [join $lines \n]
+  close $handle
+  puts [join $lines \n]
+}
+
+# ----------------------------------------------------------------------------
+# Timing by scene
+# ----------------------------------------------------------------------------
+proc report_scenes {name} {
+  set path $::env(FLOW_REPORTS)/$name.rpt
+  set handle [open $path w]
+  foreach scene $::scenes {
+    foreach side {max min} {
+      with_output_to_variable text {
+        report_checks -path_delay $side -scenes $scene -format end -group_path_count 1
+      }
+      set slack [lindex [regexp -all -inline -- {-?\d+\.\d+ \((?:MET|VIOLATED)\)} $text] 0]
+      puts $handle "$scene $side worst [lindex $slack 0]"
+      puts "$scene $side worst [lindex $slack 0]"
+    }
+  }
+  foreach side {max min} {
+    with_output_to_variable text {report_tns -$side -digits 1}
+    puts $handle [string trim $text]
+    puts [string trim $text]
+  }
+  foreach scene $::scenes {
+    puts $handle [string repeat = 76]
+    with_output_to_variable text {
+      report_checks -path_delay max -scenes $scene -group_path_count 3 \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 1
+    }
+    puts $handle $text
+    with_output_to_variable text {
+      report_checks -path_delay min -scenes $scene -group_path_count 3 -digits 1
+    }
+    puts $handle $text
+  }
+  close $handle
+}
