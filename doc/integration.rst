@@ -41,8 +41,9 @@ both clocks running.
 ==========  ===================  ===============================================
 Reset       Minimum              Note
 ==========  ===================  ===============================================
-core_rst_n  8 core_clk cycles    the streams stop at once and resume after the
-                                 first configuration transfer
+core_rst_n  8 core_clk cycles    the streams stop at once and resume once the
+                                 core has taken a configuration with its new
+                                 epoch
 apb_rst_n   4 apb_clk cycles     APB accesses get wait states until the release
                                  has passed the synchronizer
 ==========  ===================  ===============================================
@@ -57,8 +58,9 @@ packet that ends without eop.
 
 The configuration travels from the APB registers to the core in a handshake
 loop that runs continuously and takes at most about 86 ns. After a core
-reset the streams stay stopped until the first loop has brought the core its
-configuration and a new epoch. The recommended order at power-up is:
+reset the streams stay stopped until a loop has brought the core its
+configuration and a new epoch, which can take two loops. The recommended
+order at power-up is:
 
 1. Start both clocks and assert both resets.
 2. Release ``apb_rst_n`` after at least 4 apb_clk cycles.

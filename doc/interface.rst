@@ -185,7 +185,25 @@ The four streams follow one set of rules.
 
 A beat on rx_in or tx_in that arrives with no packet in progress and no sop is
 dropped and counted as a framing error. A packet always takes 32 beats by
-count, whatever its sop and eop bits say.
+count, whatever its sop and eop bits say. Several framing errors on one beat
+count once. On rx_in, a packet whose error is found after its sop beat is
+still accumulated, and the contexts that it wrote become DEAD at its last
+beat (the Kongur-FEC Block Specification, section 4.2).
+
+The input ready outputs rise on the conditions listed below. Both are
+registered and fall at once when ``core_rst_n`` is asserted.
+
+=============  ===============================================================
+Port           High in the cycle after a clock edge at which
+=============  ===============================================================
+rx_in_ready    cfg_valid is set, and the beats in the receive queue, plus the
+               beat accepted in the cycle before, plus one when rx_in_ready
+               is already high, number at most 7 of its 8 entries
+tx_in_ready    cfg_valid is set, and the beats accepted and not yet issued
+               from the transmit FIFO, after that edge's accept and issue,
+               number fewer than its 8 entries
+=============  ===============================================================
+
 
 
 4 Packet formats
@@ -246,8 +264,10 @@ the last beat of packet (s,p) the row R(g,s) follows when p = 7 and the
 diagonal G(g,(7 - p) mod 8) when s = 7, the row first when both apply. Every
 parity of group g leaves before the first packet of group g+1. A group is
 closed early by the idle timeout or by FLUSH. Its remaining parities then
-leave in the order given in the Kongur-FEC Block Specification, section 4.12,
-in which the order among the diagonals is free. L is 64 for a full group.
+leave in this order: the partial row floor(L/8) when L mod 8 is not 0, then
+every diagonal not yet sent that has a member below position L, in ascending
+order of d. A parity carries length 64, except one sent by an early close,
+which carries L.
 
 
 5 Receive outcomes
@@ -301,11 +321,11 @@ late copy of a packet delivered earlier is then delivered again.
 
 Accesses follow APB with no wait states. A transfer completes at the edge that
 ends its access phase (``apb_psel`` and ``apb_penable`` high, ``apb_pready``
-high). ``apb_prdata`` is valid in the access phase of a read. Address bits 1
-and 0 are ignored. An access to an address above 0x034 reads 0, ignores its
-write data and completes with ``apb_pslverr`` = 1. A write to a read-only
-register is ignored and completes without an error. Bits not listed read 0 and
-ignore writes.
+high). ``apb_prdata`` is valid in the access phase of a read. An access to an
+address above 0x034, or to an address whose bits 1 and 0 are not both 0,
+reads 0, ignores its write data and completes with ``apb_pslverr`` = 1. A
+write to a read-only register is ignored and completes without an error. Bits
+not listed read 0 and ignore writes.
 
 6.2 Register map
 ----------------
@@ -368,8 +388,8 @@ given in the Kongur-FEC Integration Notes, section 4.
 A new snapshot of the core's counters and status reaches the APB side once
 every handshake loop, at most 8 apb_clk and 8 core_clk cycles (about 86 ns).
 STATUS always shows the latest snapshot. The counter registers show it too,
-except while FREEZE is 1. A write to ENC_TIMEOUT, DEC_TIMEOUT or FLUSH reaches
-the core within two loops.
+except while FREEZE is 1, which holds only the ten counters. A write to
+ENC_TIMEOUT, DEC_TIMEOUT or FLUSH reaches the core within two loops.
 
 
 7 Where requests meet
@@ -394,14 +414,16 @@ Two XOR streams into one context        Order free. The context holds the XOR
 (arrivals of group g, or an arrival     of both, word by word
 and a peel in mode XOR)
 A WRITE stream and a second operation   The first packet in rx_in order retags
-into an empty context                   the context with its WRITE stream. The
-                                        next arrival into the same context
-                                        issues its XOR stream right behind it,
-                                        beat by beat after the WRITE. Any other
-                                        arrival or claim waits until the last
-                                        WRITE beat has issued
-Arrival of group g into a context       The arrival waits until the peel's last
-that a peel is filling by WRITE         beat has issued
+into an empty context                   the context with its WRITE stream.
+                                        Later arrivals into the same context
+                                        issue right behind it, beat by beat
+                                        after the WRITE, because arrivals
+                                        issue in order. A claim into the
+                                        context waits until the last WRITE
+                                        beat has issued
+Arrival of a data or parity packet      The arrival waits until the peel's last
+into a context that a peel is filling   beat has issued
+by WRITE
 Arrival of a newer group into a         The arrival waits until the entry is no
 SOLVABLE or PEELING entry, or into a    longer protected. Nothing of the packet
 peel target                             issues, and rx_in_ready falls once the
@@ -497,8 +519,9 @@ Reset            Behaviour
 ===============  =============================================================
 core_rst_n       ``rx_in_ready`` and ``tx_in_ready`` fall as soon as the pin
                  falls and stay low until the core has taken its first
-                 configuration after the reset, one to two loops after the
-                 reset ends. ``rx_out_valid`` and ``tx_out_valid`` fall by the
+                 configuration after the reset, up to two loops after the
+                 reset ends (the Kongur-FEC Block Specification, section
+                 6.4). ``rx_out_valid`` and ``tx_out_valid`` fall by the
                  second core_clk edge. A packet in progress on rx_out or tx_out
                  is cut short, and its receiver must discard it. A packet
                  partly taken on rx_in or tx_in is discarded. The
@@ -513,8 +536,8 @@ apb_rst_n        ``apb_pready`` is low while the APB domain is in reset, so an
                  brings it ENC_TIMEOUT and DEC_TIMEOUT at their reset values
                  and restores the APB copy of the encoder epoch. The streams
                  are not interrupted, and no flush results
-both             The core waits for the APB side. The first loop after both
-                 resets gives the encoder epoch 1
+both             The core waits for the APB side. The first configuration
+                 that the core takes with an epoch gives the encoder epoch 1
 ===============  =============================================================
 
 While the core is in reset, the counter registers and STATUS keep the values

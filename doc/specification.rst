@@ -265,9 +265,13 @@ The single-port macros take one access a cycle. The arbiter keeps a
 reservation table for every bank in issue-time cycles. An operation issued in
 t holds read slot t (READ, XOR) and write slot t+3 (XOR, WRITE), and no two
 operations may hold one slot of one bank. A second operation to one word at a
-spacing of 3 cycles is excluded by this rule. At spacings of 1, 2, 4, 5 and 6
-the bypass supplies the word, and from a spacing of 4 the SRAM holds it as
-well.
+spacing of 3 cycles is excluded by this rule. At spacings of 1 and 2 the word
+comes from bypass entries 0 and 1, which are the only entries that ever supply
+a value the SRAM read missed at the 3-cycle loop. Entry 2 would match only a
+write in the read's own SRAM cycle, which the table forbids, and from a
+spacing of 4 the SRAM already holds the word, so entries 3 to 5 agree with
+it. Entries 2 to 5 are margin for a loop stretched up to the 6-cycle limit,
+and all six are kept as the plan states.
 
 3.6 Data timing
 ---------------
@@ -382,12 +386,15 @@ by count. Each of these events adds one to RX_FRAME_ERR:
 * a packet of kind 3,
 * a parity packet whose length is 0 or above 64.
 
-A packet with a framing error is still taken as 32 beats. A kind 3 packet is
-dropped and touches no equation. Any other packet with a framing error is
-decided as in sections 4.5 and 4.6, except that it issues no bank stream. Each
-context that would have taken a stream becomes DEAD instead, retagged to the
-packet's group where a WRITE stream would have retagged it. A data packet is
-still forwarded.
+Several of these events on one beat add one. A packet with a framing error is
+still taken as 32 beats. A kind 3 packet is dropped and touches no equation.
+Any other packet is decided as in sections 4.5 and 4.6, and a data packet is
+still forwarded. When the error is found on the sop beat, the packet issues no
+bank stream. Each context that would have taken a stream becomes DEAD instead,
+retagged to the packet's group where a WRITE stream would have retagged it.
+When the error is found on a later beat, the stream has already started. It
+runs to its last beat, and every context that it wrote becomes DEAD at that
+beat.
 
 4.3 Tracker entry
 -----------------
@@ -480,8 +487,10 @@ taken in order.
    The packet is forwarded to rx_out beat by beat, each beat in the issue
    cycle of its bank operations, and its record is written into u_rx_records
    at {g[0], s, p}.
-5. Finish. When the last beat issues, arrival_busy and lock are cleared in both
-   contexts, and every entry tagged g gets age 0.
+5. Finish. When the last beat issues, arrival_busy is cleared in each context
+   that the stream wrote and lock in each context that it retagged by WRITE.
+   Flags held by a peel or by another stream are left as they are. Every
+   entry tagged g gets age 0.
 
 RX_DATA counts every data packet taken on rx_in, whatever its outcome.
 
@@ -497,7 +506,9 @@ Context C                                              Action
 holds a newer group                                    dropped, RX_STALE
 holds g with parity_seen                               dropped, RX_DUPLICATE
 holds g and DEAD                                       dropped
-locked, or protected with an older group               waits, with the exemption of section 4.5
+locked, or protected with an older group               waits, with the exemption of section 4.5,
+                                                       so a parity waits while a peel holds the
+                                                       fill lock
 holds g and OPEN                                       XOR stream, parity_seen 1, length L,
                                                        parity_record taken, arrival_busy
 EMPTY, DEAD with another group, or OPEN with an        abandoned and counted as in section 4.5,
@@ -597,9 +608,11 @@ The arbiter chooses at most one operation for each bank in each cycle among
 arrivals, peels and parity readout, and loads it into C0. Peels have priority
 over arrivals on the decoder banks. A peel beat issued in t holds the READ
 slot t of the solved bank and, 4 cycles later, the slots of its partner
-operation (read slot t+4 for XOR, write slot t+7 for XOR and WRITE). An arrival
-beat issues all it needs in one cycle: its row operation, its diagonal
-operation, the forward push against an rx_out credit and the receive FIFO pop.
+operation, slot t+4 and write slot t+7. Slot t+4 is held for a WRITE too,
+because the partner operation takes the bank's command slot in that cycle.
+An arrival beat issues all it needs in one cycle: its row operation, its
+diagonal operation, the forward push against an rx_out credit and the receive
+FIFO pop.
 A beat that needs no bank work, such as one of a duplicate or a stale parity,
 only pops. A lossless stream of back-to-back packets issues one beat every 2
 cycles with no bubble at packet boundaries.
@@ -628,19 +641,22 @@ readout first forms the parity record, the XOR of the records of the members
 below position L read from u_tx_records. It then issues 32 READs of the
 context, each against a tx_out credit, whose data reach the tx_out stage in
 t+5. The parity leaves with kind 1 (row) or 2 (diagonal), slot set to the row
-or diagonal index, path 0, length L, the epoch and the parity record. TX_PARITY
+or diagonal index, path 0, the epoch and the parity record. Its length is 64,
+except for a parity sent by an early close, which carries L. TX_PARITY
 counts it. No other push into the tx_out stage lands in the cycle of a READ's
 push.
 
 A group closes normally after the readouts of slot 7. It closes early with L
-packets when ``ENC_TIMEOUT`` cycles have passed since the sop of its last data
-packet issued, the group is not empty and no packet is in progress, or when a
-flush is requested and no packet is in progress. A flush with an empty group
-has no effect. An early close reads out the partial row floor(L/8) when L mod
-8 is not 0, then every diagonal not yet sent that has a member below position
-L, each with length L. Diagonal d's lowest position is (8 - d) mod 8. The order
-among these diagonals is free. Then g advances and s and p return to 0. Every
-parity of group g therefore leaves before the first packet of group g+1.
+packets in two cases. The idle timeout closes it when ``ENC_TIMEOUT`` cycles
+have passed since the sop of its last data packet issued, the group is not
+empty, no packet is in progress on tx_in and the transmit FIFO is empty. A
+flush closes it at the next boundary between packets on the issue side, once
+no readout is running. A flush with an empty group has no effect. An early
+close reads out the partial row floor(L/8) when L mod 8 is not 0, then every
+diagonal not yet sent that has a member below position L, in ascending order
+of d, each with length L. Diagonal d's lowest position is (8 - d) mod 8. Then
+g advances and s and p return to 0. Every parity of group g therefore leaves
+before the first packet of group g+1.
 
 
 5 Throughput
@@ -778,57 +794,73 @@ The minimum lengths are what the testbench applies in its resets run.
 ---------------------------------------
 
 Configuration crosses from APB to the core, and counters cross back as a
-snapshot, on one continuous four-phase handshake. The core drives req and the
-APB side drives ack, each through a two-flop synchronizer, and both reset to
-0. The core holds its snapshot register stable while req is 1, and the APB
-side holds its configuration register stable while ack is 1. The steps are
-listed below.
+snapshot, on one continuous four-phase handshake. The core drives req, which
+resets to 1, and the APB side drives ack, which resets to 0. Each crosses
+through a two-flop synchronizer. The core holds its snapshot register stable
+while req is 1, and the APB side holds its configuration register stable while
+ack is 1. The steps are listed below.
 
 =====================================  =======================================
 Side and condition                     Action
 =====================================  =======================================
-Core, req 0 and ack seen 0             reloads the snapshot, raises req
 Core, req 1 and ack seen 1             takes the configuration, drops req
+Core, req 0 and ack seen 0             reloads the snapshot, sets
+                                       snap_hold_valid, raises req
 APB, req seen 1 and ack 0              takes the snapshot, forms the epoch and
                                        loads the configuration register,
                                        raises ack
 APB, req seen 0 and ack 1              drops ack
 =====================================  =======================================
 
-The snapshot register and the configuration register have no reset and change
-only in the steps above. A reset of one side therefore never changes a
-register that the other side may be sampling. Because req resets to 0, the
-core always reloads its snapshot after a reset before it raises req, and every
-configuration that it takes was formed from the snapshot it loaded just
-before. A configuration formed before a second core reset can thus never be
-taken after it.
-
 The snapshot holds the ten counters, the encoder epoch, the decoder's E and
 E_valid, cfg_valid, restart_pending and the 2-bit number of the last flush the
 core took. The configuration holds ``ENC_TIMEOUT``, ``DEC_TIMEOUT``, a 2-bit
-flush number, the epoch and a flag fresh.
+flush number, the epoch and a flag fresh. Both registers have no reset and
+change only in the steps above, so a reset of one side never changes a
+register that the other side may be sampling. The one exception is
+snap_hold_valid, which a core reset clears at once. The APB side reads it with
+the snapshot, and either value it sees is safe.
 
-When the APB side takes a snapshot with restart_pending set, it advances its
-epoch by one and sends it with fresh set. Otherwise it takes the encoder epoch
-from the snapshot, which restores its copy after an APB reset, and sends fresh
-clear. The APB side's epoch resets to 0, so after both domains are reset the
-encoder's first epoch is 1. The flush number sent is the snapshot's, plus one
-when a FLUSH has been written since the last load, so an APB reset causes no
-flush. FREEZE holds only the ten counters seen by APB, and every other field
-is taken from each snapshot.
+Because req resets to 1, a core that leaves reset while ack is high takes the
+configuration that is waiting, which may have been formed before its reset.
+The core therefore takes the epoch only from its own snapshot. It takes the
+epoch, clears restart_pending and sets cfg_valid only when fresh is set and
+snap_hold_valid shows that it has reloaded its snapshot since its reset. Any
+configuration that passes this test was formed from that snapshot.
 
-In the core restart_pending resets to 1 and cfg_valid to 0. At every capture
-the core takes both timeouts. It performs a flush when the flush number
-differs from the last one it took, except at the first capture after a core
-reset, which only records the number. It takes the epoch, clears
-restart_pending and sets cfg_valid only when fresh is set. ``rx_in_ready`` and
-``tx_in_ready`` stay low until cfg_valid is set (R2-6). After a reset of either
-domain alone, both sides agree again within one loop (DR-5), and after a core
-reset the encoder restarts with a new epoch.
+The APB side forms the epoch and fresh from the snapshot it takes. With
+snap_hold_valid and restart_pending both set, it advances its epoch by one and
+sends fresh set. With snap_hold_valid set alone, it takes the encoder epoch
+from the snapshot and sends fresh clear, which restores its copy after an APB
+reset. With snap_hold_valid clear it keeps its epoch and sends fresh clear.
+The APB side's epoch resets to 0, so after both domains are reset the
+encoder's first epoch is 1.
 
-A loop takes at most 4 apb_clk and 4 core_clk edges in each half, 8 of each in
-all, which is about 86 ns with the nominal clocks. A write reaches the core
-within two loops, about 0.2 us.
+The flush number sent is the core's last seen number from the snapshot, plus
+one while a FLUSH is pending. A FLUSH is pending from its write until it is
+sent with a valid snapshot. An APB reset alone clears the pending FLUSH and
+therefore causes no flush. In the core, restart_pending resets to 1 and
+cfg_valid to 0. At every capture the core takes both timeouts. It performs a
+flush when the flush number differs from the last one it took, except at the
+first capture after a core reset, which only records the number.
+
+FREEZE holds only the ten counter copies seen by APB. The epoch, the decoder
+epoch, E_valid and the configured flag of STATUS are taken from every valid
+snapshot.
+
+``rx_in_ready`` and ``tx_in_ready`` stay low until cfg_valid is set (R2-6).
+After a reset of either domain alone, both sides agree again within one loop
+(DR-5), and after a core reset the encoder restarts with a new epoch.
+
+Each side acts on the third edge of its own clock after the other side's
+signal changes, two for the synchronizer and one to act. A loop has two such
+steps on each side and takes at most 4 apb_clk and 4 core_clk edges in each
+half, 8 of each in all, which is about 86 ns with the nominal clocks. A write
+reaches the core within two loops, about 0.2 us. The first configuration
+after a core reset also needs up to two loops, because the first capture can
+come before the core has reloaded its snapshot and then carries no epoch. At
+power-up, with both resets released together, cfg_valid is set about 117
+core_clk cycles after the release.
 
 
 7 Scan and clock gating
