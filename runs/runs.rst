@@ -1,0 +1,26 @@
+Kongur-FEC implementation runs
+==============================
+
+1 Runs
+------
+
+Each row below is one run of the flow that decided something. WNS and TNS
+are setup at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 22 ps
+uncertainty. Hold is the worst hold slack at the fast corner where the run
+reached a clock tree, and "ideal" where clocks were still ideal. Overflow is
+the count of global-route edges over capacity, and DRC the router's count.
+Area is the standard-cell area without macros.
+
+=====  =========  ==============  =========  ========  ==========  ========  =====  ============  =====================
+Run    Level      Stage           WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC    Area (um2)    Record
+=====  =========  ==============  =========  ========  ==========  ========  =====  ============  =====================
+001    fec_slice  placement       -15.5      n/a       ideal       n/a       n/a    n/a           `001-placement`_
+002    fec_slice  placement       +10.8      0         ideal       n/a       n/a    13,484        `001-placement`_
+002    fec_slice  global route    -11.8      n/a       ideal       74        n/a    13,484        `001-placement`_
+002    fec_top    placement       +9.1       0         ideal       n/a       n/a    4,787         `001-placement`_
+003    fec_slice  detailed route  -2.5       -5.0      -23.5 (FF)  1         0      15,023        `003-slice-backend`_
+003    fec_slice  sign-off slack  -7.9       -36.6     -17.3 (FF)  n/a       n/a    15,023        `003-slice-backend`_
+=====  =========  ==============  =========  ========  ==========  ========  =====  ============  =====================
+
+.. _001-placement: 001-placement.rst
+.. _003-slice-backend: 003-slice-backend.rst
