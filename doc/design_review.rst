@@ -134,19 +134,19 @@ R3-3   At 2 banks (1,0,0) retags diagonal 0      high      The duplicate check c
        a newer group in diagonal 0, is                     its group with the bit set
        forwarded as stale and leaves rx_out a
        second time
-R3-4   At 2 banks (1,0,0) retags row 0. A        high      Open. The tracker model passes when   tracker model (fails on the
-       late (0,0,4) meets the newer row, is                a stale packet waits for its          current rule), reference
-       forwarded and set nowhere, so diagonal              protected contexts and then marks     model at 2, 3 and 4 banks
-       4 is later retagged to group 0 without              every context not holding a newer
-       it, solved, and (0,0,4) leaves rx_out               group DEAD for its group with the
-       a second time                                       member bit set. Not yet in the RTL
+R3-4   At 2 banks (1,0,0) retags row 0. A        high      A stale packet waits while a context  the tracker model, model tests
+       late (0,0,4) meets the newer row, is                not held by a newer group is          at 2, 3 and 4 banks
+       forwarded and set nowhere, so diagonal              protected. Every such context then
+       4 is later retagged to group 0 without              becomes DEAD for the packet's group
+       it, solved, and (0,0,4) leaves rx_out               with the member bit set
+       a second time
 =====  ========================================  ========  ====================================  ==============================
 
 The tracker model checks DR-1, DR-4, R2-4 and R2-5 at its smallest size, and
 every counterexample it gives becomes a directed case of the review run. The
 bank pipeline model checks DR-3 at every spacing of two operations. DR-8 and
 DR-9 are layout findings and are covered by the runs recorded in runs/. The
-model tests of R3-1 to R3-3 are the reference model's own tests. R3-4 is open: the
-RTL and the reference model still deliver such a packet twice. R3-2 has no
+model tests of R3-1 to R3-3 are the reference model's own tests. R3-4 has no
+directed bench case yet. R3-2 has no
 vector, because the vector scenarios contain no timeouts, and the vectors of
 R3-3 tell the two orders apart only at 2 and 3 banks.

@@ -462,8 +462,12 @@ taken in order.
    late copy whose other context already holds a newer group is still dropped
    while one context holds g with the bit set.
 2. Stale. If Cr or Cd holds a group newer than g, the packet is forwarded and
-   accumulated nowhere, and RX_STALE counts it. Each of Cr and Cd that holds g
-   and is not protected becomes DEAD, since it can no longer be solved exactly.
+   accumulated nowhere, and RX_STALE counts it. It waits first while the other
+   context is protected. That context then becomes DEAD for group g with
+   member bit p set, retagged if it held another group or was empty (R3-4).
+   No later equation can then rebuild the packet, and a later copy is a
+   duplicate. The packet is not accumulated into that context, because its
+   record-store address may already belong to the newer group.
 3. Wait. If Cr or Cd is locked, or is protected and holds another group,
    nothing of the packet issues and the decision is taken again later. The lock
    and arrival_busy of the arrival stream still issuing just ahead of this

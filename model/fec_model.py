@@ -502,11 +502,22 @@ class Decoder:
             self.counters["RX_DUPLICATE"] += 1
             return True
 
-        # Stale: a context already holds a newer group
+        # Stale: a context already holds a newer group. The packet is
+        # accumulated nowhere, and every other context becomes DEAD for its
+        # group with the bit set, so that nothing rebuilds or passes it again.
         if any(context.holds_newer(group) for context in targets):
+            if any(context.protected and not context.holds_newer(group)
+                   for context in targets):
+                return False
             for context in targets:
-                if context.holds(group) and not context.protected:
-                    context.state = State.DEAD
+                if context.holds_newer(group):
+                    continue
+                if not context.holds(group):
+                    self._abandon(context)
+                    self._retag(context, group, 0, False, GROUP_SIZE, 0)
+                    context.content = None
+                context.state = State.DEAD
+                context.members |= 1 << path
             self.counters["RX_STALE"] += 1
             self._deliver(packet)
             return True

@@ -182,6 +182,8 @@ module fec_dec_decide
   logic         first_bit;
   logic         second_bit;
   logic         first_parity;
+  logic         first_retag;
+  logic         second_retag;
 
   assign ready = head_valid && looked_q && (quiet >= QUIET_BITS'(2)) && next_free;
 
@@ -197,6 +199,8 @@ module fec_dec_decide
     first_dead   = 1'b0;
     first_bit    = 1'b0;
     first_parity = 1'b0;
+    first_retag  = 1'b0;
+    second_retag = 1'b0;
     second_xor   = 1'b0;
     second_write = 1'b0;
     second_dead  = 1'b0;
@@ -215,10 +219,21 @@ module fec_dec_decide
       if ((first_q.holds && first_q.member) || (second_q.holds && second_q.member)) begin
         duplicate = 1'b1;
       end else if (first_q.newer || second_q.newer) begin
-        stale       = 1'b1;
-        forward     = 1'b1;
-        first_dead  = first_q.holds && (first_q.state == ST_OPEN) && !guarded(first_q);
-        second_dead = second_q.holds && (second_q.state == ST_OPEN) && !guarded(second_q);
+        // The packet is forwarded and accumulated nowhere. Every context not
+        // held by a newer group becomes DEAD for this group with the bit set,
+        // so that no later equation rebuilds the packet and no copy passes.
+        if ((!first_q.newer && guarded(first_q)) || (!second_q.newer && guarded(second_q))) begin
+          wait_packet = 1'b1;
+        end else begin
+          stale        = 1'b1;
+          forward      = 1'b1;
+          first_dead   = !first_q.newer;
+          first_bit    = !first_q.newer;
+          first_retag  = !first_q.newer && !first_q.holds;
+          second_dead  = !second_q.newer;
+          second_bit   = !second_q.newer;
+          second_retag = !second_q.newer && !second_q.holds;
+        end
       end else if (must_wait(first_q) || must_wait(second_q)) begin
         wait_packet = 1'b1;
       end else begin
@@ -282,7 +297,7 @@ module fec_dec_decide
 
     write.first.valid      = first_write || first_bit || first_dead || first_parity;
     write.first.index      = first_index;
-    write.first.retag      = first_write;
+    write.first.retag      = first_write || first_retag;
     write.first.set_state  = first_dead || first_kill;
     write.first.state      = ST_DEAD;
     write.first.set_bit    = first_bit;
@@ -291,7 +306,7 @@ module fec_dec_decide
 
     write.second.valid     = is_data && (second_write || second_bit || second_dead);
     write.second.index     = second_index;
-    write.second.retag     = second_write;
+    write.second.retag     = second_write || second_retag;
     write.second.set_state = second_dead || second_kill;
     write.second.state     = ST_DEAD;
     write.second.set_bit   = second_bit;
@@ -351,7 +366,7 @@ module fec_dec_decide
   assign count_parity    = go && (head_kind == KIND_ROW || head_kind == KIND_DIAGONAL);
   assign count_duplicate = go && duplicate;
   assign count_stale     = go && stale;
-  assign count_unrecovered = {go && first_write && lost_equation(first_q),
-                              go && second_write && lost_equation(second_q)};
+  assign count_unrecovered = {go && (first_write || first_retag) && lost_equation(first_q),
+                              go && (second_write || second_retag) && lost_equation(second_q)};
 
 endmodule

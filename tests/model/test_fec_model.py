@@ -279,6 +279,31 @@ def test_late_copy_is_dropped_after_its_diagonal_moved_on(dec_banks):
     assert decoder.counters["RX_STALE"] == 0
 
 
+@pytest.mark.parametrize("dec_banks, ahead", [(2, 1), (3, 2), (4, 2)])
+def test_stale_packet_is_never_rebuilt(dec_banks, ahead):
+    sent = encode([64] * (ahead + 1))
+    late = data_ident(0, 0, 4)
+    opener = data_ident(ahead, 0, 0)
+    late_packet = next(packet for packet in sent if packet.ident == late)
+    diagonal = [packet for packet in sent if packet.group == 0
+                and (packet.ident != late)
+                and ((packet.kind == fm.Kind.DATA and fm.diagonal_of(packet.slot, packet.path) == 4)
+                     or (packet.kind == fm.Kind.DIAGONAL and packet.slot == 4))]
+
+    # Row 0 moves on to a newer group before the late packet and the rest of
+    # its diagonal arrive
+    decoder = fm.Decoder(dec_banks)
+    decoder.receive(next(packet for packet in sent if packet.ident == opener))
+    decoder.receive(late_packet)
+    for packet in diagonal:
+        decoder.receive(packet)
+    decoder.finish()
+    delivered = check_contents(decoder)
+    assert [ident for ident in delivered if ident == late] == [late]
+    assert recovered(decoder) == []
+    assert decoder.counters["RX_STALE"] == 1
+
+
 def test_packet_of_an_older_group_is_forwarded_only():
     sent = encode([64, 64, 64])
     late = SQUARE[0]
