@@ -20,7 +20,9 @@ Run    Level      Stage           WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC
 002    fec_top    placement       +9.1       0         ideal       n/a       n/a    4,787         `001-placement`_
 003    fec_slice  detailed route  -2.5       -5.0      -23.5 (FF)  1         0      15,023        `003-slice-backend`_
 003    fec_slice  sign-off slack  -7.9       -36.6     -17.3 (FF)  n/a       n/a    15,023        `003-slice-backend`_
+004    fec_top    placement       +21.1      0         ideal       n/a       n/a    4,694         `004-top-stale-rule`_
 =====  =========  ==============  =========  ========  ==========  ========  =====  ============  =====================
 
 .. _001-placement: 001-placement.rst
 .. _003-slice-backend: 003-slice-backend.rst
+.. _004-top-stale-rule: 004-top-stale-rule.rst
