@@ -7,7 +7,7 @@
 -- ----------------------------------------------------------------------------
 
 -- Broken variants selected by FAULT
---   1  newer-group skip ahead of the duplicate test, as first drafted
+--   1  newer-group test ahead of the duplicate test, as first drafted
 --   2  claim ignores arrival_busy
 --   3  parity ignores the fill lock, as first drafted
 --   4  second claim into a peel target, as first drafted
@@ -267,46 +267,58 @@ end;
 
 function context_blocks_data(b : bank_t; c : index_t; g : group_t) : boolean;
 begin
-  if holds_newer(b, c, g) then
-    return false;
-  end;
   return entries[b][c].lock | (protected(b, c) & !holds(b, c, g));
 end;
 
 function data_waits(g : group_t; s : index_t; p : index_t) : boolean;
+var c : index_t;
 begin
-  if FAULT = 1 & data_stale(g, s, p) then
-    return false;
-  end;
   if data_duplicate(g, s, p) then
     return false;
+  end;
+  if data_stale(g, s, p) then
+    return exists b : bank_t do
+      !holds_newer(b, data_context(b, s, p), g) & protected(b, data_context(b, s, p))
+    end;
   end;
   return exists b : bank_t do
     context_blocks_data(b, data_context(b, s, p), g)
   end;
 end;
 
--- Newer group skip as first drafted: checked ahead of the duplicate test and
--- accumulated nowhere.
-procedure skip_as_drafted(g : group_t; s : index_t; p : index_t);
-var c : index_t;
+procedure forward_stale(g : group_t; s : index_t; p : index_t; damaged : boolean);
+var c : index_t; newer : 0..2;
 begin
+  newer := 0;
   for b : bank_t do
     c := data_context(b, s, p);
-    if holds(b, c, g) & !protected(b, c) then
+    arrival.context[b] := c;
+    arrival.mode[b]    := MODE_NONE;
+    if holds_newer(b, c, g) then
+      newer := newer + 1;
+    else
+      assert !protected(b, c) "stale over protected";
+      if !holds(b, c, g) then
+        retag(b, c, g);
+      end;
       entries[b][c].state := DEAD;
+      entries[b][c].members[p] := true;
     end;
   end;
-  if exists b : bank_t do holds(b, data_context(b, s, p), g) end then
+  cover "data skips one newer context" newer = 1;
+  cover "data forwarded past the window" newer = 2;
+  if newer < 2 then
     deliver(g, s, p);
   end;
+  start_stream(packet_bit(g, s, p), damaged);
 end;
 
 procedure decide_data(g : group_t; s : index_t; p : index_t; damaged : boolean);
-var c : index_t; skipped : 0..2;
+var c : index_t;
 begin
+  -- stale ahead of duplicate, as first drafted
   if FAULT = 1 & data_stale(g, s, p) then
-    skip_as_drafted(g, s, p);
+    forward_stale(g, s, p, damaged);
     return;
   end;
 
@@ -315,17 +327,20 @@ begin
     return;
   end;
 
+  -- newer group
+  if data_stale(g, s, p) then
+    assert !data_waits(g, s, p) "stale decided while waiting";
+    forward_stale(g, s, p, damaged);
+    return;
+  end;
+
   assert !data_waits(g, s, p) "data decision taken while it must wait";
 
   -- stream per context
-  skipped := 0;
   for b : bank_t do
     c := data_context(b, s, p);
     arrival.context[b] := c;
-    if holds_newer(b, c, g) then
-      arrival.mode[b] := MODE_NONE;
-      skipped := skipped + 1;
-    elsif holds(b, c, g) & entries[b][c].state = OPEN then
+    if holds(b, c, g) & entries[b][c].state = OPEN then
       cover "arrival joins a peel target" entries[b][c].peel_target;
       arrival.mode[b] := MODE_XOR;
       entries[b][c].members[p]   := true;
@@ -344,13 +359,7 @@ begin
     end;
   end;
 
-  -- Forward. A copy whose contexts both hold newer groups cannot be checked
-  -- against earlier copies, so only the others count as deliveries.
-  cover "data skips one newer context" skipped = 1;
-  cover "data forwarded past the window" skipped = 2;
-  if skipped < 2 then
-    deliver(g, s, p);
-  end;
+  deliver(g, s, p);
   start_stream(packet_bit(g, s, p), damaged);
 end;
 
@@ -751,7 +760,7 @@ end;
 
 invariant "accumulator holds one group"
   forall b : bank_t do forall c : index_t do forall h : half_t do
-    entries[b][c].state = EMPTY | entries[b][c].lock
+    entries[b][c].state = EMPTY | entries[b][c].lock | entries[b][c].state = DEAD
     | foreign_bits(entries[b][c].data[h], entries[b][c].tag) = 0
   end end end;
 
