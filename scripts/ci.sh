@@ -24,23 +24,28 @@ step() {
   return 1
 }
 
-record() {
-  if wait "$1"; then
+tally() {
+  if [ "$2" -eq 0 ]; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
-    failed_steps+=("$2")
+    failed_steps+=("$1")
   fi
+}
+
+record() {
+  wait "$1"
+  tally "$2" $?
+}
+
+run_now() {
+  step "$1" make --no-print-directory "$1"
+  tally "$1" $?
 }
 
 # Quick checks
 for name in lock check-docs test-model function-slice; do
-  if step "$name" make --no-print-directory "$name"; then
-    passed=$((passed + 1))
-  else
-    failed=$((failed + 1))
-    failed_steps+=("$name")
-  fi
+  run_now "$name"
 done
 
 # Bench and mutants beside the slice flow, then the top flow
@@ -67,12 +72,7 @@ record "$top_job" flow-top
 step early-top make --no-print-directory early-top &
 early_top_job=$!
 for name in check-layout equiv-slice equiv-top scan-slice scan-top; do
-  if step "$name" make --no-print-directory "$name"; then
-    passed=$((passed + 1))
-  else
-    failed=$((failed + 1))
-    failed_steps+=("$name")
-  fi
+  run_now "$name"
 done
 
 record "$early_top_job" early-top
