@@ -54,7 +54,12 @@ doc/images/fec_top_placed.png: $(TOP_DIR)/reports/place.png
 	@mkdir -p $(dir $@)
 	convert $< -resize 1600x -strip $@
 
-readme-picture: doc/images/fec_top_placed.png
+# The routed slice, drawn the same way
+doc/images/fec_slice_routed.png: $(SLICE_DIR)/reports/final.png
+	@mkdir -p $(dir $@)
+	convert $< -resize 700x -colors 64 -strip $@
+
+readme-picture: doc/images/fec_top_placed.png doc/images/fec_slice_routed.png
 
 # ----------------------------------------------------------------------------
 # Routed levels

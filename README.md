@@ -45,7 +45,10 @@ from run 004 on commit `b2fdbe7`, and the rate from the bench on commit
 The slice comes out at 58,907 synthesized cells with `DEC_BANKS` at its
 largest legal value. The estimate of 72,000 was not reached, and no logic was
 added to reach it. Open items stand with their figures in `signoff/pending`,
-and open review cases in `doc/design_review.rst`.
+and open review cases in `doc/design_review.rst`. Short excerpts of the
+sign-off reports are in [runs/excerpts/signoff.rst](runs/excerpts/signoff.rst),
+and the routed slice is drawn in
+[doc/images/fec_slice_routed.png](doc/images/fec_slice_routed.png).
 
 ## Building and testing
 
