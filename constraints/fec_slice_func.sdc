@@ -50,9 +50,11 @@ set_load 4.0 [all_outputs]
 # ----------------------------------------------------------------------------
 # Each budget is the delay outside the slice: the block budget or the top
 # register, the top's wire and buffers, and the clock latency difference.
-# Every minimum is the latency difference alone.
-set outside [at_mean_arrival core_clk]
-set early   -15
+# Every minimum is the latency difference alone, except at the ready inputs,
+# which count the top's shortest ready path (45 ps at FF) as well.
+set outside     [at_mean_arrival core_clk]
+set early       -15
+set ready_early 30
 
 set command_ports [get_ports {cmd_* core_rst_n}]
 set scan_inputs   [get_ports {scan_en scan_in}]
@@ -74,10 +76,10 @@ set_output_delay {*}$outside -max 375    [get_ports rx_out_data*]
 set_output_delay {*}$outside -min $early [get_ports rx_out_data*]
 
 # Output stage ready, from the block pins through the south channel
-set_input_delay  {*}$outside -max 585    [get_ports rx_out_ready]
-set_input_delay  {*}$outside -min $early [get_ports rx_out_ready]
-set_input_delay  {*}$outside -max 515    [get_ports tx_out_ready]
-set_input_delay  {*}$outside -min $early [get_ports tx_out_ready]
+set_input_delay  {*}$outside -max 585          [get_ports rx_out_ready]
+set_input_delay  {*}$outside -min $ready_early [get_ports rx_out_ready]
+set_input_delay  {*}$outside -max 515          [get_ports tx_out_ready]
+set_input_delay  {*}$outside -min $ready_early [get_ports tx_out_ready]
 
 # Scan
 set_input_delay  {*}$outside -max [expr {0.5 * $core_period}] $scan_inputs

@@ -43,12 +43,15 @@ set_load 4.0 [all_outputs]
 # ----------------------------------------------------------------------------
 # Port budgets (ps, against the mean clock arrival)
 # ----------------------------------------------------------------------------
-# Every port is timed at half of the shift period.
+# Every port is timed at half of the shift period. The ready inputs keep
+# the top's shortest ready path as their minimum, as in functional mode.
 set outside [at_mean_arrival core_clk]
 set half    [expr {0.5 * $shift_period}]
 set inputs  [all_inputs -no_clocks]
+set ready   [get_ports {rx_out_ready tx_out_ready}]
 
 set_input_delay  {*}$outside -max $half $inputs
 set_input_delay  {*}$outside -min 0     $inputs
+set_input_delay  {*}$outside -min 30    $ready
 set_output_delay {*}$outside -max $half [all_outputs]
 set_output_delay {*}$outside -min 0     [all_outputs]

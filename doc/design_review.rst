@@ -73,11 +73,13 @@ DR-8   A crossbar in the spine fed by every      high      Each pair's channel h
        decoder bank puts 2,048 wires over one              operand select, so only the receive   map, runs/
        168 um macro column, where about 1,600              FIFO head and one merged read bus,
        of the 2,600 M6 tracks are usable                   512 wires, cross a column
-DR-9   tx_out_ready enters at the south centre   medium    Both read pointers sit in the south   placed and routed ready-path
-       with 260 ps of input delay and must set             band beside the slice's ready pins,   timing at SS, runs/
-       a pointer in the north band of slice 0,             and the registered pointer drives
-       about 600 um away, which leaves about 40            the output select
-       ps at SS
+DR-9   tx_out_ready enters at the south centre   medium    Both read pointers sit in the south   routed slice sign-off
+       with 260 ps of input delay and must set             band beside the slice's ready pins,   timing at SS and FF, run
+       a pointer in the north band of slice 0,             and the registered pointer drives     005 in runs/, and flat
+       about 600 um away, which leaves about 40            the output select. The ready          timing
+       ps at SS                                            minimum counts the top's shortest
+                                                           path, and the pointers are clocked
+                                                           behind the slice's mean
 R2-1   Under the lock rule of DR-1, a packet     medium    The lock and arrival_busy of the      bench run workload, bench run
        that XORs into the context that the                 arrival stream just ahead do not      review
        packet ahead is still filling by WRITE              stall the next arrival, because

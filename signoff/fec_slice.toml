@@ -26,6 +26,24 @@ sdc  = ["constraints/fec_slice_shift.sdc"]
 # ----------------------------------------------------------------------------
 # The partition's share of the block budgets, as derived in the specification
 # (section on partition I/O budgets).
+# The ready inputs come first, since their minimum also counts the top's
+# shortest ready path (45 ps at FF), which the top's own sign-off holds
+# against the slice's timing view.
+[[timing.port]]
+name      = ["rx_out_ready"]
+modes     = ["func"]
+input_ns  = [0.030, 0.585]
+
+[[timing.port]]
+name      = ["tx_out_ready"]
+modes     = ["func"]
+input_ns  = [0.030, 0.515]
+
+[[timing.port]]
+name      = ["rx_out_ready", "tx_out_ready"]
+modes     = ["shift"]
+input_pct = [0.3, 50.0]
+
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
@@ -37,16 +55,6 @@ name      = ["rx_out_data*", "tx_in_data*"]
 modes     = ["func"]
 input_ns  = [-0.015, 0.375]
 output_ns = [-0.015, 0.375]
-
-[[timing.port]]
-name      = ["rx_out_ready"]
-modes     = ["func"]
-input_ns  = [-0.015, 0.585]
-
-[[timing.port]]
-name      = ["tx_out_ready"]
-modes     = ["func"]
-input_ns  = [-0.015, 0.515]
 
 [[timing.port]]
 name      = ["cmd_*", "core_rst_n"]
@@ -70,6 +78,12 @@ load_ff = 4.0
 [[macro]]
 name  = "fakeram_256x128"
 model = ["rtl/mem_models/fakeram_256x128.sv"]
+
+# The slice is tested where it stands, in the top's bench, which also needs
+# the top's record SRAM.
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/mem_models/fakeram7_128x64.sv"]
 
 # ----------------------------------------------------------------------------
 # Scan
