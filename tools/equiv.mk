@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Last stage that writes a netlist
-FINAL_STAGE   ?= 7_place
+FINAL_STAGE   ?= final
 
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET  ?= 1800
