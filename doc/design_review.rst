@@ -58,9 +58,9 @@ DR-5   After two configuration writes the        high      A continuous handshak
        toggle, so no transfer is seen and the
        two copies disagree. An APB reset alone
        fails the other way
-DR-6   The first group after power-up closes at  high      Positions at or beyond the group      bench run short
+DR-6   The first group after power-up closes at  high      Positions at or beyond the group      bench run short, with members
        length 10. The parity record of R(0,1)              length count as zero on both sides
-       includes never-written store entries at             and are never read
+       includes never-written store entries at             and are never read                    of diagonal 0 at the length
        positions 10 to 15, and the decoder
        rebuilds a lost record with its own
        stale entries there
@@ -124,10 +124,10 @@ R3-1   Row R(g,2) loses the packets on paths 1,  high      An equation is not so
        end clears peel_target, so row 2 turns              peel to end
        SOLVABLE before the second peel has
        added (2,5), and (2,7) is rebuilt wrong
-R3-2   A sender reset in both domains starts     high      Once 4 timeout ticks pass with no     model tests
-       again at epoch 1. A peer decoder at                 packet of the current epoch, a
+R3-2   A sender reset in both domains starts     high      Once 4 timeout ticks pass with no     model tests, bench run review
+       again at epoch 1. A peer decoder at                 packet of the current epoch, a        (sender restarted at a lower
        epoch 5 finds (1 - 5) mod 16 = 12 and               packet of any other epoch counts as
-       takes epoch 1 as older, so every packet             newer and empties the window
+       takes epoch 1 as older, so every packet             newer and empties the window          epoch)
        passes unprotected as RX_STALE until the
        sender's epoch passes 5 again
 R3-3   At 2 banks (1,0,0) retags diagonal 0      high      The duplicate check comes before the  model tests, bench run vectors
@@ -137,8 +137,8 @@ R3-3   At 2 banks (1,0,0) retags diagonal 0      high      The duplicate check c
        forwarded as stale and leaves rx_out a
        second time
 R3-4   At 2 banks (1,0,0) retags row 0. A        high      A stale packet waits while a context  the tracker model, model tests
-       late (0,0,4) meets the newer row, is                not held by a newer group is          at 2, 3 and 4 banks
-       forwarded and set nowhere, so diagonal              protected. Every such context then
+       late (0,0,4) meets the newer row, is                not held by a newer group is          at 2, 3 and 4 banks, bench run
+       forwarded and set nowhere, so diagonal              protected. Every such context then    review (R3-4 cases)
        4 is later retagged to group 0 without              becomes DEAD for the packet's group
        it, solved, and (0,0,4) leaves rx_out               with the member bit set
        a second time
@@ -148,7 +148,12 @@ The tracker model checks DR-1, DR-4, R2-4 and R2-5 at its smallest size, and
 every counterexample it gives becomes a directed case of the review run. The
 bank pipeline model checks DR-3 at every spacing of two operations. DR-8 and
 DR-9 are layout findings and are covered by the runs recorded in runs/. The
-model tests of R3-1 to R3-3 are the reference model's own tests. R3-4 has no
-directed bench case yet. R3-2 has no
-vector, because the vector scenarios contain no timeouts, and the vectors of
-R3-3 tell the two orders apart only at 2 and 3 banks.
+model tests of R3-1 to R3-3 are the reference model's own tests. R3-2 and
+R3-4 are directed cases of the review run. R3-2 has no vector, because the
+vector scenarios contain no timeouts, and the vectors of R3-3 tell the two
+orders apart only at 2 and 3 banks. Each counterexample of the protocol
+models is replayed as a phase of the review run of the same name. The bank
+pipeline cases cannot place single commands from the testbench, so their
+phases build the traffic that leads to them: a WRITE peel while arrivals
+stream into its partner bank, and peels whose partner operations meet
+arrivals to the same words at offsets from 0 to 14 cycles.

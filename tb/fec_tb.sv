@@ -1364,6 +1364,18 @@ module fec_tb;
     end
   end
 
+  // The synchronized reset ends at the second apb_clk edge after the pin rises
+  always @(negedge apb_clk) begin
+    if (judging && apb_rst_n) begin
+      if (apb_release_edges == 1 && apb_pready !== 1'b0) begin
+        fail("apb_pready high one apb_clk edge after apb_rst_n rose");
+      end
+      if (apb_release_edges >= 2 && apb_pready !== 1'b1) begin
+        fail($sformatf("apb_pready low %0d apb_clk edges after apb_rst_n rose", apb_release_edges));
+      end
+    end
+  end
+
   // Inputs change 1 ns after the edge, inside the external delay of the APB ports. Changed at the
   // edge itself from this task, Verilator let the design take a write with the next cycle's bus.
   localparam real APB_DRIVE_NS = 1.0;
@@ -1717,6 +1729,27 @@ module fec_tb;
     end
   endtask
 
+  // Idle counters must read the same from every snapshot. The pauses differ,
+  // so that the snapshots fall on core cycles of both parities. Each access
+  // starts just after an APB edge, as apb_transfer needs.
+  task automatic expect_counters_steady(input string what);
+    logic [31:0] first[10];
+    first = counters;
+    for (int round = 0; round < 8; round++) begin
+      #(100.0 + 37.0 * round);
+      @(posedge apb_clk);
+      #(APB_DRIVE_NS);
+      read_counters();
+      for (int i = 0; i < 10; i++) begin
+        if (counters[i] !== first[i]) begin
+          fail($sformatf("%s: counter %h read %0d, then %0d with no traffic", what, COUNTER_REGS[i],
+                         first[i], counters[i]));
+        end
+      end
+      first = counters;
+    end
+  endtask
+
   // ==========================================================================
   // Run: smoke
   // ==========================================================================
@@ -1882,8 +1915,32 @@ module fec_tb;
     channel_expectations();
     sb_check();
     check_tx_final();
-    summary = $sformatf("groups of 64, 64, 10, 37, 1, 63, 64: %0d closes, %0d delivered (%0d recovered)",
+    loop_enable = 0;
+
+    short_diagonal_edges();
+    summary = $sformatf("groups of 64, 64, 10, 37, 1, 63, 64, then 8 short groups on diagonal 0: %0d closes, %0d delivered (%0d recovered)",
                         enc_closes, delivered_packets, delivered_recovered);
+  endtask
+
+  // Each length puts one member of diagonal 0 (positions 9p) just inside or
+  // just outside the group. Its row parity is lost, so only the diagonal can
+  // rebuild the lost member, and it must count the edge position correctly.
+  task automatic short_diagonal_edges();
+    int          lengths[8] = '{1, 9, 19, 27, 37, 45, 55, 63};
+    int          lost_position;
+    logic [63:0] lost;
+    int          first;
+    phase = "short groups with a member of diagonal 0 at the length";
+    foreach (lengths[i]) begin
+      lost_position = 18 * (i / 2);
+      lost          = 64'd1 << lost_position;
+      first         = plan.size();
+      plan_group(encoder_epoch + 4'd1, 16'(2 * i), lengths[i], lost, 8'd1 << (lost_position / 8), '0);
+      plan[first].gap = 12'd400;
+    end
+    plan_send(1);
+    drain(40000);
+    sb_check();
   endtask
 
   // ==========================================================================
@@ -1923,6 +1980,22 @@ module fec_tb;
     lost[position(5, 2)] = 1'b1;
     lost[position(5, 3)] = 1'b1;
     plan_group(4'd5, 16'd3, 64, lost, '0, '0);
+
+    // Every row, then every diagonal, of both bank pairs rebuilds one packet on its own
+    for (int g = 4; g < 6; g++) begin
+      lost = '0;
+      for (int s = 0; s < 8; s++) begin
+        lost[position(s, (5 * s + 2 * g) % 8)] = 1'b1;
+      end
+      plan_group(4'd5, 16'(g), 64, lost, '0, 8'hFF);
+    end
+    for (int g = 6; g < 8; g++) begin
+      lost = '0;
+      for (int s = 0; s < 8; s++) begin
+        lost[position(s, (3 * g) % 8)] = 1'b1;
+      end
+      plan_group(4'd5, 16'(g), 64, lost, 8'hFF, '0);
+    end
     plan_send(1);
 
     queue_tx(192);
@@ -2436,6 +2509,241 @@ module fec_tb;
     sb_check();
   endtask
 
+  task automatic review_epoch_restart();
+    packet_t packet;
+    phase = "R3-2 sender restarted at a lower epoch";
+    apb_write(REG_DEC_TIMEOUT, 800);
+    #(400.0);
+
+    // Epoch 6 is current, so epoch 2 is older while packets of epoch 6 keep coming
+    for (int p = 0; p < 8; p++) begin
+      rx_queue.push_back(make_data(4'd6, 16'd0, 0, p));
+      expect_data(4'd6, 16'd0, 0, p, HOW_FORWARDED);
+    end
+    rx_queue.push_back(make_parity(4'd6, 16'd0, 0, 0, 64));
+    rx_queue.push_back(make_data(4'd2, 16'd1, 0, 0));
+    expect_data(4'd2, 16'd1, 0, 0, HOW_FORWARDED);
+
+    // After more than four ticks without epoch 6, epoch 2 counts as newer
+    packet     = make_data(4'd2, 16'd0, 0, 0);
+    packet.gap = 12'd2000;
+    plan.push_back(packet);
+    for (int p = 1; p < 8; p++) begin
+      if (p != 3) begin
+        plan.push_back(make_data(4'd2, 16'd0, 0, p));
+      end
+    end
+    plan.push_back(make_parity(4'd2, 16'd0, 0, 0, 64));
+    plan_send(1);
+    drain(20000);
+    sb_check();
+    apb_write(REG_DEC_TIMEOUT, DEC_TIMEOUT_RESET);
+    #(400.0);
+  endtask
+
+  task automatic review_r3_4();
+    packet_t packet;
+
+    // A late packet meets a newer group in its row while its diagonal context is empty
+    phase = "R3-4 stale packet with an empty other context";
+    rx_queue.push_back(make_data(4'd3, 16'd2, 0, 0));
+    expect_data(4'd3, 16'd2, 0, 0, HOW_FORWARDED);
+    rx_queue.push_back(make_data(4'd3, 16'd0, 0, 4));
+    expect_data(4'd3, 16'd0, 0, 4, HOW_FORWARDED);
+    for (int p = 0; p < 8; p++) begin
+      if (p != 4) begin
+        rx_queue.push_back(make_data(4'd3, 16'd0, diagonal_slot(4, p), p));
+        expect_data(4'd3, 16'd0, diagonal_slot(4, p), p, HOW_FORWARDED);
+      end
+    end
+    rx_queue.push_back(make_parity(4'd3, 16'd0, 1, 4, 64));
+    drain(20000);
+    sb_check();
+
+    // The same while the diagonal holds the packet's group, and a copy that follows
+    phase = "R3-4 stale packet with its diagonal open";
+    for (int p = 0; p < 3; p++) begin
+      rx_queue.push_back(make_data(4'd3, 16'd4, diagonal_slot(4, p), p));
+      expect_data(4'd3, 16'd4, diagonal_slot(4, p), p, HOW_FORWARDED);
+    end
+    rx_queue.push_back(make_data(4'd3, 16'd6, 0, 0));
+    expect_data(4'd3, 16'd6, 0, 0, HOW_FORWARDED);
+    rx_queue.push_back(make_data(4'd3, 16'd4, 0, 4));
+    expect_data(4'd3, 16'd4, 0, 4, HOW_FORWARDED);
+    for (int p = 5; p < 8; p++) begin
+      rx_queue.push_back(make_data(4'd3, 16'd4, diagonal_slot(4, p), p));
+      expect_data(4'd3, 16'd4, diagonal_slot(4, p), p, HOW_FORWARDED);
+    end
+    rx_queue.push_back(make_parity(4'd3, 16'd4, 1, 4, 64));
+    rx_queue.push_back(make_data(4'd3, 16'd4, 0, 4));
+    drain(20000);
+    sb_check();
+
+    // The same while a peel of the packet's group fills the diagonal
+    phase = "R3-4 stale packet against a peel into its diagonal";
+    for (int p = 0; p < 8; p++) begin
+      if (p != 5) begin
+        rx_queue.push_back(make_data(4'd3, 16'd8, 1, p));
+        expect_data(4'd3, 16'd8, 1, p, HOW_FORWARDED);
+      end
+    end
+    rx_queue.push_back(make_parity(4'd3, 16'd8, 0, 1, 64));
+    expect_data(4'd3, 16'd8, 1, 5, HOW_RECOVERED);
+    rx_queue.push_back(make_data(4'd3, 16'd10, 0, 0));
+    expect_data(4'd3, 16'd10, 0, 0, HOW_FORWARDED);
+    rx_queue.push_back(make_data(4'd3, 16'd8, 0, 4));
+    expect_data(4'd3, 16'd8, 0, 4, HOW_FORWARDED);
+    for (int p = 0; p < 8; p++) begin
+      if (p != 4 && p != 5) begin
+        rx_queue.push_back(make_data(4'd3, 16'd8, diagonal_slot(4, p), p));
+        expect_data(4'd3, 16'd8, diagonal_slot(4, p), p, HOW_FORWARDED);
+      end
+    end
+    rx_queue.push_back(make_parity(4'd3, 16'd8, 1, 4, 64));
+    drain(20000);
+    sb_check();
+  endtask
+
+  // Tracker counterexamples of the protocol model, replayed at full size
+  task automatic review_tracker_model();
+    packet_t packet;
+    phase = "newer_group_skip_as_drafted";
+    rx_queue.push_back(make_data(4'd5, 16'd20, 0, 0));
+    expect_data(4'd5, 16'd20, 0, 0, HOW_FORWARDED);
+    rx_queue.push_back(make_data(4'd5, 16'd20 + 16'(WINDOW), 0, 4));
+    expect_data(4'd5, 16'd20 + 16'(WINDOW), 0, 4, HOW_FORWARDED);
+    rx_queue.push_back(make_data(4'd5, 16'd20, 0, 0));
+    drain(20000);
+    sb_check();
+
+    phase = "claim_without_arrival_busy";
+    for (int p = 0; p < 8; p++) begin
+      if (p != 5) begin
+        plan.push_back(make_data(4'd5, 16'd24, 3, p));
+      end
+    end
+    plan.push_back(make_parity(4'd5, 16'd24, 0, 3, 64));
+    plan_send(1);
+    drain(20000);
+    sb_check();
+
+    // Row 0 rebuilds (0,1) by a WRITE peel into the empty diagonal 7. The
+    // diagonal's parity follows after a growing pause, so that it meets the
+    // claim, the record phase and the data phase of that peel.
+    phase = "parity_ignores_fill_lock";
+    for (int g = 26; g < 32; g++) begin
+      for (int p = 0; p < 8; p++) begin
+        if (p != 1) begin
+          plan.push_back(make_data(4'd5, 16'(g), 0, p));
+        end
+      end
+      plan.push_back(make_parity(4'd5, 16'(g), 0, 0, 64));
+      packet     = make_parity(4'd5, 16'(g), 1, 7, 64);
+      packet.gap = 12'(12 * (g - 26));
+      plan.push_back(packet);
+      for (int p = 0; p < 8; p++) begin
+        if (p != 1 && p != 4) begin
+          plan.push_back(make_data(4'd5, 16'(g), diagonal_slot(7, p), p));
+        end
+      end
+    end
+    plan_send(1);
+    drain(20000);
+    sb_check();
+
+    // Diagonals 4 and 0 both claim into row 4, and the row's next group follows at once
+    phase = "second_claim_on_peel_target";
+    for (int p = 1; p < 8; p++) begin
+      plan.push_back(make_data(4'd5, 16'd32, diagonal_slot(4, p), p));
+    end
+    for (int p = 0; p < 8; p++) begin
+      if (p != 4) begin
+        plan.push_back(make_data(4'd5, 16'd32, p, p));
+      end
+    end
+    for (int p = 1; p < 8; p++) begin
+      if (p != 4) begin
+        plan.push_back(make_data(4'd5, 16'd32, 4, p));
+      end
+    end
+    plan.push_back(make_parity(4'd5, 16'd32, 0, 4, 64));
+    plan.push_back(make_parity(4'd5, 16'd32, 1, 4, 64));
+    plan.push_back(make_parity(4'd5, 16'd32, 1, 0, 64));
+    for (int p = 0; p < 8; p++) begin
+      if (p != 6) begin
+        plan.push_back(make_data(4'd5, 16'd32 + 16'(WINDOW), 4, p));
+      end
+    end
+    plan.push_back(make_parity(4'd5, 16'd32 + 16'(WINDOW), 0, 4, 64));
+    plan_send(1);
+    drain(20000);
+    sb_check();
+
+    // A stale packet of the older group ends while the newer row's claim has locked diagonal 4
+    phase = "last_beat_clears_foreign_flags";
+    for (int p = 0; p < 8; p++) begin
+      if (p != 4) begin
+        plan.push_back(make_data(4'd5, 16'd40, 0, p));
+      end
+    end
+    plan.push_back(make_parity(4'd5, 16'd40, 0, 0, 64));
+    plan.push_back(make_data(4'd5, 16'd40 - 16'(WINDOW), 0, 4));
+    for (int p = 0; p < 7; p++) begin
+      if (p != 4) begin
+        plan.push_back(make_data(4'd5, 16'd40, diagonal_slot(4, p), p));
+      end
+    end
+    plan.push_back(make_parity(4'd5, 16'd40, 1, 4, 64));
+    plan_send(1);
+    drain(20000);
+    sb_check();
+  endtask
+
+  // Pipeline counterexamples of the protocol model. The bench cannot place
+  // single commands, so each case builds the traffic that leads to it.
+  task automatic review_pipeline_model();
+    packet_t packet;
+
+    // Row 0 rebuilds (0,5) by a WRITE peel into the empty diagonal 3 while
+    // arrivals keep streaming into the diagonal bank. The partner WRITEs must
+    // keep their command slots.
+    phase = "partner_write_without_command_slot";
+    for (int p = 0; p < 8; p++) begin
+      if (p != 5) begin
+        plan.push_back(make_data(4'd6, 16'd0, 0, p));
+      end
+    end
+    plan.push_back(make_parity(4'd6, 16'd0, 0, 0, 64));
+    for (int s = 1; s < 4; s++) begin
+      for (int p = 0; p < 8; p++) begin
+        if (diagonal_of(s, p) != 3) begin
+          plan.push_back(make_data(4'd6, 16'd0, s, p));
+        end
+      end
+    end
+    plan_send(1);
+    drain(20000);
+    sb_check();
+
+    // A peel's partner XORs meet the arrivals into the same diagonal at every offset
+    phase = "bypass_without_entry_1, single_operand_register, xor_ignores_write_slot";
+    for (int g = 2; g < 4; g++) begin
+      for (int s = 0; s < 8; s++) begin
+        for (int p = 0; p < 7; p++) begin
+          packet = make_data(4'd6, 16'(g), s, p);
+          if (p == 0 && s != 0) begin
+            packet.gap = 12'(8 * (g - 2) + s - 1);
+          end
+          plan.push_back(packet);
+        end
+        plan.push_back(make_parity(4'd6, 16'(g), 0, s, 64));
+      end
+    end
+    plan_send(1);
+    drain(30000);
+    sb_check();
+  endtask
+
   task automatic test_review();
     review_dr1();
     fresh_decoder();
@@ -2453,7 +2761,15 @@ module fec_tb;
     review_epochs();
     fresh_decoder();
     review_timeouts();
-    summary = $sformatf("DR-1, DR-3, DR-4 and the second-review cases: %0d delivered, %0d recovered",
+    fresh_decoder();
+    review_epoch_restart();
+    fresh_decoder();
+    review_r3_4();
+    fresh_decoder();
+    review_tracker_model();
+    fresh_decoder();
+    review_pipeline_model();
+    summary = $sformatf("DR-1, DR-3, DR-4, the second-review cases, R3-2, R3-4 and the model counterexamples: %0d delivered, %0d recovered",
                         delivered_packets, delivered_recovered);
   endtask
 
@@ -2571,6 +2887,7 @@ module fec_tb;
   task automatic test_apb();
     logic [63:0] lost;
     logic [31:0] frozen;
+    logic [31:0] counted[10];
     packet_t     packet;
     logic [11:0] unmapped[7] = '{12'h038, 12'h03C, 12'h040, 12'h100, 12'h404, 12'h808, 12'hFFC};
 
@@ -2583,6 +2900,7 @@ module fec_tb;
     for (int i = 0; i < 10; i++) begin
       expect_counter(i, 0, $sformatf("%0d after reset", i));
     end
+    expect_counters_steady(phase);
 
     phase = "register access";
     apb_write(REG_ENC_TIMEOUT, 32'hFFFF_FFFF);
@@ -2737,7 +3055,54 @@ module fec_tb;
     settle_counters();
     apb_expect(REG_RX_DATA, frozen + 32'd3, "RX_DATA after FREEZE is cleared");
 
-    summary = $sformatf("14 registers, %0d unmapped addresses, 10 counters in 3 snapshots, FREEZE and FLUSH, %0d APB accesses",
+    // Group 2 retags every row of group 0 and most of its diagonals. Complete
+    // equations and those without parity are no losses.
+    phase = "complete equations abandoned";
+    read_counters();
+    counted = counters;
+    for (int s = 0; s < 8; s++) begin
+      if (s != 6) begin
+        rx_queue.push_back(make_data(4'd9, 16'd2, s, 7));
+        expect_data(4'd9, 16'd2, s, 7, HOW_FORWARDED);
+      end
+    end
+    drain(10000);
+    sb_check();
+    settle_counters();
+    read_counters();
+    expect_counter(0, counted[0] + 7, "RX_DATA");
+    expect_counter(3, counted[3], "RX_DUPLICATE");
+    expect_counter(4, counted[4], "RX_STALE");
+    expect_counter(5, counted[5], "RX_UNRECOVERED");
+
+    // The last beat's flag decides whether a stream poisons its contexts
+    phase = "framing errors on the last beats";
+    counted = counters;
+    for (int row = 1; row < 3; row++) begin
+      for (int p = 0; p < 7; p++) begin
+        if (p != 1) begin
+          packet = make_data(4'd9, 16'd2, row, p);
+          if (p == 6) begin
+            packet.fault      = (row == 1) ? FAULT_EARLY_EOP : FAULT_EXTRA_SOP;
+            packet.fault_beat = (row == 1) ? 5'd30 : 5'd31;
+          end
+          rx_queue.push_back(packet);
+          expect_data(4'd9, 16'd2, row, p, HOW_FORWARDED);
+        end
+      end
+      rx_queue.push_back(make_parity(4'd9, 16'd2, 0, row, 64));
+    end
+    drain(10000);
+    sb_check();
+    settle_counters();
+    read_counters();
+    expect_counter(0, counted[0] + 12, "RX_DATA");
+    expect_counter(1, counted[1] + 2, "RX_PARITY");
+    expect_counter(2, counted[2], "RX_RECOVERED (rows poisoned on their last beat)");
+    expect_counter(6, counted[6] + 2, "RX_FRAME_ERR");
+    expect_counters_steady(phase);
+
+    summary = $sformatf("14 registers, %0d unmapped addresses, 10 counters in 5 snapshots, FREEZE and FLUSH, %0d APB accesses",
                         $size(unmapped), apb_accesses);
   endtask
 
