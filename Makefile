@@ -58,11 +58,11 @@ COMMON_RTL   := rtl/common/fec_pkg.sv $(filter-out rtl/common/fec_pkg.sv,$(sort 
 
 SLICE_DIR    := $(BUILD)/fec_slice
 TOP_DIR      := $(BUILD)/fec_top
-ABSTRACT_DIR := $(SLICE_DIR)/abstract
+SLICE_VIEWS  := $(SLICE_DIR)/views
 
 # Synthesis of the top takes the slice as a black box of its RTL ports, so
-# that it can run beside the slice flow. Layout then reads the slice
-# abstract and its timing views.
+# that it can run beside the slice flow. Layout then reads the routed
+# slice's abstract and its timing views.
 RTL_fec_slice        := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
 MACRO_LEFS_fec_slice := $(PLATFORM_DIR)/lef/$(SRAM_256X128).lef
 MACRO_SLOW_fec_slice := $(LIB_DIR)/$(SRAM_256X128).lib
@@ -76,16 +76,16 @@ DEPS_fec_slice       :=
 KEYS_fec_slice       :=
 
 RTL_fec_top          := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
-MACRO_LEFS_fec_top   := $(PLATFORM_DIR)/lef/$(SRAM_128X64).lef $(ABSTRACT_DIR)/fec_slice.lef
-MACRO_SLOW_fec_top   := $(LIB_DIR)/$(SRAM_128X64).lib $(ABSTRACT_DIR)/fec_slice_slow.lib
-MACRO_FAST_fec_top   := $(LIB_DIR)/$(SRAM_128X64).lib $(ABSTRACT_DIR)/fec_slice_fast.lib
-MACRO_TYP_fec_top    := $(LIB_DIR)/$(SRAM_128X64).lib $(ABSTRACT_DIR)/fec_slice_typ.lib
+MACRO_LEFS_fec_top   := $(PLATFORM_DIR)/lef/$(SRAM_128X64).lef $(SLICE_VIEWS)/fec_slice.lef
+MACRO_SLOW_fec_top   := $(LIB_DIR)/$(SRAM_128X64).lib $(SLICE_VIEWS)/fec_slice_slow.lib
+MACRO_FAST_fec_top   := $(LIB_DIR)/$(SRAM_128X64).lib $(SLICE_VIEWS)/fec_slice_fast.lib
+MACRO_TYP_fec_top    := $(LIB_DIR)/$(SRAM_128X64).lib $(SLICE_VIEWS)/fec_slice_typ.lib
 SYNTH_RTL_fec_top    := $(RTL_fec_top) rtl/slice/fec_slice.sv
 SYNTH_LEFS_fec_top   := $(PLATFORM_DIR)/lef/$(SRAM_128X64).lef
 SYNTH_LIBS_fec_top   := $(LIB_DIR)/$(SRAM_128X64).lib
 BOXES_fec_top        := fec_slice
-DEPS_fec_top         := $(ABSTRACT_DIR)/fec_slice.lef
-KEYS_fec_top         := $(ABSTRACT_DIR)/abstract.key
+DEPS_fec_top         := $(SLICE_VIEWS)/views.done
+KEYS_fec_top         := $(SLICE_VIEWS)/views.key
 
 level_env = DESIGN=$(1) LEVEL=$(1) \
             RTL_FILES="$(RTL_$(1))" \
@@ -95,7 +95,8 @@ level_env = DESIGN=$(1) LEVEL=$(1) \
             MACRO_LIBS_TYP="$(MACRO_TYP_$(1))" \
             SDC_FUNC=constraints/$(1)_func.sdc \
             SDC_SHIFT=constraints/$(1)_shift.sdc \
-            FLOW_SETTINGS=flow/settings/$(1).tcl
+            FLOW_SETTINGS=flow/settings/$(1).tcl \
+            ECO_DIR=eco/$(1)
 
 # ----------------------------------------------------------------------------
 # Stage keys
@@ -119,10 +120,25 @@ level_keys = \
   $(call stage_key,$(1),6_scan,scan,$(BUILD)/$(1)/5_pdn.key flow/scan.tcl $(call layout_inputs,$(1))) \
   $(call stage_key,$(1),7_place,placement,$(BUILD)/$(1)/6_scan.key flow/place.tcl $(call layout_inputs,$(1)))
 
-SLICE_KEYS    := $(call level_keys,fec_slice)
-ABSTRACT_KEY  := $(call stage_key,fec_slice,abstract/abstract,abstract,$(SLICE_DIR)/7_place.key \
-                   flow/abstract.tcl $(call layout_inputs,fec_slice))
-TOP_KEYS      := $(call level_keys,fec_top)
+backend_inputs = flow/backend.tcl $(call layout_inputs,$(1))
+
+backend_keys = \
+  $(call stage_key,$(1),8_cts,clock tree,$(BUILD)/$(1)/7_place.key flow/cts.tcl \
+         $(call backend_inputs,$(1))) \
+  $(call stage_key,$(1),9_grt,routing,$(BUILD)/$(1)/8_cts.key flow/route.tcl \
+         $(call backend_inputs,$(1)),global) \
+  $(call stage_key,$(1),10_route,routing,$(BUILD)/$(1)/9_grt.key flow/route.tcl \
+         $(call backend_inputs,$(1)),detailed) \
+  $(call stage_key,$(1),11_eco,eco,$(BUILD)/$(1)/10_route.key flow/eco.tcl \
+         $(call backend_inputs,$(1)) $(wildcard eco/$(1)/*.tcl)) \
+  $(call stage_key,$(1),final,finish,$(BUILD)/$(1)/11_eco.key flow/finish.tcl \
+         $(call backend_inputs,$(1))) \
+  $(call stage_key,$(1),views/views,views,$(BUILD)/$(1)/final.key flow/abstract.tcl \
+         $(call layout_inputs,$(1)))
+
+# The top's layout starts from the slice's views, so its keys come last.
+SLICE_KEYS    := $(call level_keys,fec_slice) $(call backend_keys,fec_slice)
+TOP_KEYS      := $(call level_keys,fec_top) $(call backend_keys,fec_top)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -170,30 +186,15 @@ $(BUILD)/%/6_scan.odb: $(BUILD)/%/6_scan.key $(BUILD)/%/5_pdn.odb
 $(BUILD)/%/7_place.odb: $(BUILD)/%/7_place.key $(BUILD)/%/6_scan.odb
 	$(call layout_stage,place,$(BUILD)/$*/6_scan.odb)
 
-# Slice abstract: LEF and one timing view a corner, each in its own session
-$(ABSTRACT_DIR)/fec_slice.lef: $(ABSTRACT_DIR)/abstract.key $(SLICE_DIR)/7_place.odb
-	@mkdir -p $(SLICE_DIR)/logs
-	@for corner in slow fast typ; do \
-	  echo "abstract $$corner" >> $(SLICE_DIR)/logs/times.log; \
-	  /usr/bin/time -f "elapsed %e s, peak memory %M kB" -a -o $(SLICE_DIR)/logs/times.log \
-	  env $(call level_env,fec_slice) FLOW_IN=$(SLICE_DIR)/7_place.odb FLOW_OUT=$(ABSTRACT_DIR) \
-	    FLOW_CORNER=$$corner SDC_NO_DRIVERS=1 FLOW_SCAN_FREE=1 FLOW_REPORTS=$(SLICE_DIR)/reports \
-	    $(PNR_RUN) flow/abstract.tcl > $(SLICE_DIR)/logs/abstract_$$corner.log 2>&1 \
-	    || { tail -30 $(SLICE_DIR)/logs/abstract_$$corner.log; exit 1; }; \
-	done
-
-$(ABSTRACT_DIR)/fec_slice_slow.lib $(ABSTRACT_DIR)/fec_slice_fast.lib $(ABSTRACT_DIR)/fec_slice_typ.lib: $(ABSTRACT_DIR)/fec_slice.lef
-
 # ----------------------------------------------------------------------------
 # Named targets
 # ----------------------------------------------------------------------------
-.PHONY: synth-slice floorplan-slice place-slice abstract-slice
+.PHONY: synth-slice floorplan-slice place-slice
 .PHONY: synth-top floorplan-top place-top check-layout pictures
 
 synth-slice:     $(SLICE_DIR)/1_synth.v
 floorplan-slice: $(SLICE_DIR)/5_pdn.odb
 place-slice:     $(SLICE_DIR)/7_place.odb
-abstract-slice:  $(ABSTRACT_DIR)/fec_slice.lef
 
 synth-top:       $(TOP_DIR)/1_synth.v
 floorplan-top:   $(TOP_DIR)/5_pdn.odb
@@ -231,3 +232,5 @@ include mk/scan.mk
 include tools/equiv.mk
 include mk/backend.mk
 include model/murphi/model.mk
+include tools/fourstate.mk
+include mk/flat.mk

@@ -82,6 +82,11 @@ set_input_delay  {*}$core_outside -min 0                           $core_scan_in
 set_output_delay {*}$core_outside -max [expr {0.5 * $core_period}] $core_scan_outputs
 set_output_delay {*}$core_outside -min 0                           $core_scan_outputs
 
+# The slices' timing views keep their scan input arcs whatever scan_en holds.
+# In this mode scan_en is 0, so a slice's scan input reaches no register's
+# data, and its setup paths count in shift mode alone.
+set_false_path -setup -from [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+
 # ----------------------------------------------------------------------------
 # APB clock interface
 # ----------------------------------------------------------------------------

@@ -70,7 +70,7 @@
   "spec": "doc/specification.rst",
   "model": "model/fec_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128", "fakeram7_128x64"
   ],
   "platform": "asap7",
   "flow": {

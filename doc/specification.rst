@@ -761,6 +761,13 @@ cover the rest. Without it, each of the 6,624 macro inputs of the block
 the 7% hold-buffer allowance. The lead costs the flop-to-macro paths 30 ps of
 setup, which they have to spare, and it helps the macro-to-flop paths.
 
+The read pointers of the two output stages are the only registers with a
+deliberate offset. The routed tree puts them a few ps ahead of the slice's
+mean, where the ready inputs' setup window at SS has no room, so an ECO step
+on the routed slice puts one clock buffer ahead of their clock pins. That
+moves them about 20 ps behind the mean at SS, which the ready inputs' hold
+window at FF absorbs (section 9.1).
+
 6.3 Resets
 ----------
 
@@ -905,15 +912,15 @@ and ``fec_sram_128x64``.
 -----------------
 
 The block is a rectangle of about 5:1 between the MAC to the north and the
-transport engine to the south. Its first estimate is 1,085 um by 217 um. Its
+transport engine to the south. As built it is 1,086 um by 220.9 um. Its
 regions, from west to east, are listed below.
 
 =============================  ======================  ==========================
 Region                         First estimate          Content
 =============================  ======================  ==========================
 West and east margins          13.5 um each            straps of the top grid
-Slice 0 and slice 1            250.3 um by 195 um      upper edge 2 um below the
-                                                       north edge
+Slice 0 and slice 1            250.3 um by 195 um      upper edge 5.4 um below
+                                                       the north edge
 Channel between slices 0, 1    8 um (at most 12 um)    routing and power only
 Centre region                  42 um by 195 um         top logic, the two 128x64
                                                        macros, clock entry at its
@@ -927,8 +934,12 @@ South channel                  full width by 20 um     top clock trunk, command
                                                        south data pins
 =============================  ======================  ==========================
 
-The height is 2 um of north margin, 195 um of slice and 20 um of south
-channel. The width is four slices, two channels, the centre region and the two
+The height is 5.4 um of north band, 195 um of slice and 20 um of south
+channel. The north band holds eight rows above the slices' halo, for the
+buffers of the rx_in and tx_out pins, and the south channel holds those of
+the rx_out and tx_in pins. Each such buffer stands a third of the way from
+the block pin to the slice pin, because sign-off wants a buffer at every
+block port and the slice's own pin buffer lies inside its view. The width is four slices, two channels, the centre region and the two
 margins. All four slices have orientation R0, because a mirrored slice would
 reverse the byte-lane order of its pins. The top's logic fills the centre
 region and, where it needs more room, the middle of the south channel.
@@ -1053,6 +1064,16 @@ Each minimum is the difference alone with no credit for any top delay, which
 gives -15 ps on every port. The command bus would allow -2 ps with the top
 register's 28 ps clock-to-output at FF, and takes the same -15 ps.
 
+The two ready inputs are the exception. Their window inside the slice is
+too narrow to take both a minimum of -15 ps and a maximum that leaves about
+100 ps, because 5% OCV on about 240 ps of slice latency costs some 35 ps at
+SS and 30 ps at FF. Their minimum therefore counts the top's shortest ready
+path, which runs at least 120 um from the block pin to the ready pin of
+slice 1 or 2 behind the pin buffer, 45 ps at FF. Less the 15 ps of clock
+difference, that gives a minimum of +30 ps in both modes. The top's own
+sign-off holds this, because it times the ready paths against the hold
+checks of the slice's timing views, and flat timing confirms it.
+
 9.2 Slice budgets
 -----------------
 
@@ -1069,8 +1090,8 @@ rx_in_data                  in    260 ps     25 ps      15 ps    [-0.015, 0.300]
 tx_out_data                 out   260 ps     25 ps      15 ps    [-0.015, 0.300]   419 ps
 rx_out_data                 out   330 ps     30 ps      15 ps    [-0.015, 0.375]   344 ps
 tx_in_data                  in    330 ps     30 ps      15 ps    [-0.015, 0.375]   344 ps
-rx_out_ready                in    330 ps     240 ps     15 ps    [-0.015, 0.585]   134 ps
-tx_out_ready                in    260 ps     240 ps     15 ps    [-0.015, 0.515]   204 ps
+rx_out_ready                in    330 ps     240 ps     15 ps    [0.030, 0.585]    134 ps
+tx_out_ready                in    260 ps     240 ps     15 ps    [0.030, 0.515]    204 ps
 cmd_*, core_rst_n           in    70 ps      350 ps     30 ps    [-0.015, 0.450]   269 ps
 ==========================  ====  =========  =========  =======  ================  =========
 
@@ -1079,7 +1100,7 @@ mode, as input_pct and output_pct [0, 50], as the block's own scan ports do.
 The top's scan wiring uses well under 1 ns of the 5 ns that this leaves in
 shift.
 
-The data ports cross only the 2 um north margin or the 20 um south channel, so
+The data ports cross only the 5.4 um north band or the 20 um south channel, so
 their top path is the port buffer with a few ps of wire. The ready inputs run
 from the south-centre pins through the south channel to the middle of each
 slice's south edge. For slices 0 and 3 that is about 420 um, or 189 ps of
@@ -1140,18 +1161,27 @@ loopback       encoder output with losses, reordering, duplicates and late
                copies fed back into the decoder, and an encoder-side core
                reset in mid-group
 short          short groups closed by the idle timeout and by FLUSH, with
-               losses in their last slot
+               losses in their last slot, and eight short groups whose
+               length falls at a member of diagonal 0, which only that
+               diagonal can rebuild
 backpressure   rx_out_ready and tx_out_ready toggled through every cycle of a
-               parity readout and of a peel
+               parity readout and of a peel, and groups in which every row,
+               then every diagonal, of both bank pairs rebuilds one packet
+               alone
 resets         each reset alone in traffic, accesses in the first cycle after
                each reset, resets at their minimum length alone and together
                at every offset of a configuration transfer
-review         directed cases of the design review and the Murphi
-               counterexamples
+review         directed cases of the design review, R3-2 and R3-4, and each
+               Murphi counterexample by name
 vectors        the scenarios of tests/cases against their expected sets
 apb            every register, reset values, pslverr, FREEZE, FLUSH and
-               counters
+               counters, framing errors on beats 30 and 31, complete
+               equations abandoned without counting, and counters that read
+               the same over eight idle snapshots
 =============  ==============================================================
+
+Every run also checks that apb_pready is low at the first apb_clk edge after
+apb_rst_n rises and high from the second on.
 
 10.4 Sign-off
 -------------
@@ -1168,3 +1198,37 @@ Which tool runs each step is listed in the tools folder's README.
 
 Figures that rest on the typical-only SRAM views, or on a slice's abstract in
 place of its layout, are marked as estimates wherever they are reported.
+
+10.5 Four-state simulation
+--------------------------
+
+The four-state run starts fec_top with every register and memory word
+unknown and every input known. Both resets are asserted at time 0 and held
+for their minimum lengths (section 6.3), so the core leaves reset first. A
+second run holds core_rst_n for 100 cycles, so the APB side leaves reset
+first. Once the input ready outputs rise, one data packet is sent on rx_in
+and one on tx_in, four registers are read (one of them unmapped) and FLUSH is
+written, so tx_out carries the data packet with its row and diagonal parity.
+Each run lasts 1,000 core_clk cycles after the core reset ends.
+
+The outputs are checked as listed below, from the second edge of their clock
+after the reset is asserted.
+
+==============================================  ===================================
+Outputs                                         Must be known
+==============================================  ===================================
+rx_in_ready, tx_in_ready                        in every core_clk cycle
+valid, sop and eop of rx_out and tx_out         in every core_clk cycle
+apb_pready, apb_pslverr                         in every apb_clk cycle
+rx_out packet fields and rx_out_data            while rx_out_valid is 1
+tx_out packet fields and tx_out_data            while tx_out_valid is 1
+apb_prdata                                      at the edge that completes a read
+==============================================  ===================================
+
+scan_out is not checked, because it has no function while scan_en is 0. The
+run is made on the RTL and on the final netlists of both levels with the
+kit's cell models. Each is first made on a copy in which a register behind
+rx_out_valid is broken, and that copy must fail. The tx_out packet fields are
+unknown between packets after power-up until both header entries of the
+encoder have been written once, which the interface allows because
+tx_out_valid is low.

@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract_routed.tcl : slice hand-off views of one corner
+# abstract.tcl : abstract and timing view of one corner
 # ============================================================================
 
 set ::clock_tree_built 1
@@ -18,14 +18,15 @@ read_spef $stem.spef
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-# The top routes M7 over the slice, so every slice layer is closed. LEF,
-# netlist and parasitics do not depend on the corner and come with the slow
-# session.
+# The level above routes over the whole outline, so every layer is closed.
+# LEF, netlist and parasitics do not depend on the corner and come with the
+# slow session.
+set design $::env(DESIGN)
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/fec_slice.lef
-  file copy -force $stem.v    $out_dir/fec_slice.v
-  file copy -force $stem.spef $out_dir/fec_slice.spef
+  write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+  file copy -force $stem.v    $out_dir/$design.v
+  file copy -force $stem.spef $out_dir/$design.spef
 }
 
-write_timing_model -library_name fec_slice_$corner -cell_name fec_slice \
-  $out_dir/fec_slice_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design \
+  $out_dir/${design}_$corner.lib

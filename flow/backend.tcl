@@ -30,8 +30,11 @@ proc sink_class {pin} {
   if {[string match ICG* $master]} {
     return gate
   }
-  if {[string match $::sram_master $master]} {
+  if {$master in $::sram_masters} {
     return sram
+  }
+  if {[string match $::block_clock_pin [get_name $pin]]} {
+    return block
   }
   return flop
 }
@@ -39,8 +42,11 @@ proc sink_class {pin} {
 proc clock_sink_pins {} {
   set pins [get_pins -hierarchical */CLK]
   foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    if {[$master getName] in $::sram_masters} {
       lappend pins [get_pins [$inst getName]/clk]
+    } elseif {[$master isBlock]} {
+      lappend pins [get_pins [$inst getName]/$::block_clock_pin]
     }
   }
   return $pins

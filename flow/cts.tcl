@@ -8,16 +8,69 @@ source flow/backend.tcl
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
-# Every port that switches must meet a buffer before any logic. Outputs get
-# theirs here, ahead of the tree. Inputs get them from hold repair, which
+# A port wired straight to a hardened block's pin gets its buffer in the
+# rows between the pin and the block, a third of the way from the pin.
+set clock_ports [lmap source [get_property [lindex [all_clocks] 0] sources] {get_name $source}]
+set block_port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getName] in $clock_ports || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] || [$master getName] in $sram_masters} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found port_x port_y
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {[um $port_x] + ([um $pin_x] - [um $port_x]) / 3.0}]
+    set y [expr {[um $port_y] + ([um $pin_y] - [um $port_y]) / 3.0}]
+    insert_buffer -buffer_cell $block_port_buffer -net [get_nets [$net getName]] \
+      -location [list $x $y] -buffer_name block_port -net_name block_port]
+    lappend block_port_nets [$bterm getNet]
+    break
+  }
+}
+puts "cts: [llength $block_port_nets] ports buffered beside their block pins"
+
+# Those ports keep their one buffer through the port step below.
+foreach net $block_port_nets {
+  $net setDoNotTouch 1
+}
+
+# Every other port that switches must meet a buffer before any logic. Outputs
+# get theirs here, ahead of the tree. Inputs get them from hold repair, which
 # pads every input path, and the few that it leaves are buffered after it.
 buffer_ports -outputs -buffer_cell $port_buffer
+foreach net $block_port_nets {
+  $net setDoNotTouch 0
+}
 detailed_placement
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
+estimate_parasitics -placement
+
+# A hardened block's view gives its earliest and latest insertion, and the
+# tree balances the level's registers against the latest. The block's mean
+# lies below that, so cells ahead of each block clock pin bring the block's
+# registers level with this level's own.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] in $sram_masters} {
+    continue
+  }
+  set index 0
+  foreach cell $block_clock_cells {
+    incr index
+    set pin [get_pins [$inst getName]/$block_clock_pin]
+    insert_buffer -buffer_cell $cell -load_pins $pin \
+      -buffer_name [$inst getName]_clock_$index -net_name [$inst getName]_clock_$index
+  }
+}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -66,7 +66,7 @@ if {$step eq "global"} {
   set clock_ports [lmap source [get_property [lindex [all_clocks] 0] sources] {get_name $source}]
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || [$net isDoNotTouch]} {
       continue
     }
     set bare 0

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Last stage that writes a netlist
-FINAL_STAGE   ?= 7_place
+FINAL_STAGE   ?= final
 
 SCAN_OUT      := $(BUILD)/equiv/scan
 CELL_MODELS   := $(PLATFORM_DIR)/verilog/stdcell

@@ -6,6 +6,7 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_OUT  := $(BUILD)/signoff
 
 .PHONY: test-model check-docs lock function-top function-slice early-slice early-top ci
+.PHONY: ci-slack-slice ci-slack-top
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -24,12 +25,19 @@ lock:
 	signoff lock
 
 function-top:
-	signoff run signoff/fec_top.toml --only lock,design,bench,mutants \
+	signoff run signoff/fec_top.toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fec_top.function
 
 function-slice:
 	signoff run signoff/fec_slice.toml --only lock,design \
 	  -j 2 --out $(SIGNOFF_OUT)/fec_slice.function
+
+# Slack of each routed level as sign-off times it, against signoff/pending
+ci-slack-slice: $(SLICE_DIR)/final.gds
+	signoff run signoff/fec_slice.toml --only slack -j 4 --out $(SIGNOFF_OUT)/fec_slice.ci_slack
+
+ci-slack-top: $(TOP_DIR)/final.gds $(SLICE_DIR)/views/views.done
+	signoff run signoff/fec_top.toml --only slack -j 4 --out $(SIGNOFF_OUT)/fec_top.ci_slack
 
 early-slice: $(SLICE_DIR)/7_place.odb
 	signoff run signoff/fec_slice.toml --early $(SLICE_DIR)/7_place.def \
@@ -64,6 +72,26 @@ readme-picture: doc/images/fec_top_placed.png doc/images/fec_slice_routed.png
 # ----------------------------------------------------------------------------
 # Routed levels
 # ----------------------------------------------------------------------------
+.PHONY: check-route-slice check-route-top
+
 check-route-slice: $(SLICE_DIR)/final.gds
 	$(PYTHON) scripts/check_route.py --selftest
 	$(PYTHON) scripts/check_route.py $(SLICE_DIR)/reports/final_drc.rpt
+
+check-route-top: $(TOP_DIR)/final.gds
+	$(PYTHON) scripts/check_route.py --selftest
+	$(PYTHON) scripts/check_route.py $(TOP_DIR)/reports/final_drc.rpt
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every level to GDS with its ECO steps, both whole sign-off runs (the top's
+# reads the slice's), then the project's own checks. Outside CI.
+.PHONY: signoff
+signoff: handoff
+	status=0; \
+	signoff run signoff/fec_slice.toml -j 4 --record --out $(SIGNOFF_OUT)/fec_slice || status=1; \
+	signoff run signoff/fec_top.toml -j 4 --record --out $(SIGNOFF_OUT)/fec_top || status=1; \
+	$(MAKE) --no-print-directory -k check-layout scan-slice scan-top fourstate fourstate-netlist \
+	  flat-timing clock-arrival cell-mix || status=1; \
+	exit $$status

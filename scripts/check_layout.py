@@ -308,7 +308,7 @@ def load(level, folder):
     lefs = glob.glob(os.path.join(PLATFORM_LEF, "asap7sc7p5t_28_*_1x_*.lef"))
     lefs += glob.glob(os.path.join(PLATFORM_LEF, "fakeram*.lef"))
     slice_lef = os.path.join(os.path.dirname(folder.rstrip("/")), "fec_slice",
-                             "abstract", "fec_slice.lef")
+                             "views", "fec_slice.lef")
     slice_pins = {}
     if level == "fec_top":
         if not os.path.isfile(slice_lef):

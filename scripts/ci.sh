@@ -44,39 +44,43 @@ run_now() {
 }
 
 # Quick checks
-for name in lock check-docs test-model function-slice; do
+for name in lock check-docs test-model function-slice fourstate; do
   run_now "$name"
 done
 
-# Bench and mutants beside the slice flow, then the top flow
+# Bench and mutants beside the slice flow, then the top flow on the slice's
+# views
 step function-top make --no-print-directory function-top &
 function_job=$!
-step flow-slice make --no-print-directory place-slice abstract-slice &
-slice_job=$!
 step synth-top make --no-print-directory synth-top &
 synth_top_job=$!
+step flow-slice make --no-print-directory gds-slice check-route-slice views-slice &
+slice_job=$!
 
-record "$slice_job" flow-slice
 record "$synth_top_job" synth-top
+record "$slice_job" flow-slice
 
-step route-slice make --no-print-directory gds-slice check-route-slice &
-route_job=$!
-
-step flow-top make --no-print-directory place-top &
-top_job=$!
 step early-slice make --no-print-directory early-slice &
 early_slice_job=$!
+step slack-slice make --no-print-directory ci-slack-slice &
+slack_slice_job=$!
+step flow-top make --no-print-directory gds-top check-route-top &
+top_job=$!
+
 record "$early_slice_job" early-slice
 record "$top_job" flow-top
 
 step early-top make --no-print-directory early-top &
 early_top_job=$!
-for name in check-layout equiv-slice equiv-top scan-slice scan-top; do
+step slack-top make --no-print-directory ci-slack-top &
+slack_top_job=$!
+for name in check-layout equiv-slice equiv-top scan-slice scan-top fourstate-netlist; do
   run_now "$name"
 done
 
 record "$early_top_job" early-top
-record "$route_job" route-slice
+record "$slack_slice_job" slack-slice
+record "$slack_top_job" slack-top
 record "$function_job" function-top
 
 [ "$failed" -eq 0 ] || echo "failed steps: ${failed_steps[*]}"

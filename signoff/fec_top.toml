@@ -34,9 +34,9 @@ model = ["rtl/mem_models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fec_slice"
-lef  = "build/fec_slice/abstract/fec_slice.lef"
+lef  = "build/fec_slice/views/fec_slice.lef"
 gds  = "build/fec_slice/final.gds"
-lib  = { slow = "build/fec_slice/abstract/fec_slice_slow.lib", typical = "build/fec_slice/abstract/fec_slice_typ.lib", fast = "build/fec_slice/abstract/fec_slice_fast.lib" }
+lib  = { slow = "build/fec_slice/views/fec_slice_slow.lib", typical = "build/fec_slice/views/fec_slice_typ.lib", fast = "build/fec_slice/views/fec_slice_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings

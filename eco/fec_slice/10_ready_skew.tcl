@@ -1,5 +1,5 @@
 # ============================================================================
-# 10_ready_skew.tcl : later clock for the ready-path registers
+# 10_ready_skew.tcl : later clock and SLVT flops for the read pointers
 # ============================================================================
 # The ready inputs leave about 100 ps between their budget and the clock edge
 # of the read pointers. The routed tree puts the read pointers' leaves a few
@@ -36,6 +36,19 @@ foreach port $skew_ports {
     set net [get_full_name [get_nets -of_objects $clock_pin]]
     if {![dict exists $groups $net] || [get_full_name $clock_pin] ni [dict get $groups $net]} {
       dict lappend groups $net [get_full_name $clock_pin]
+    }
+  }
+}
+
+# The same registers start the output data paths, which the later clock
+# shortens, so they take the SLVT twin of their flop (same footprint, no
+# new wires) for a faster clock-to-output.
+foreach pins [dict values $groups] {
+  foreach pin $pins {
+    set inst [get_property [get_pins $pin] instance]
+    set cell [get_name [get_property $inst liberty_cell]]
+    if {[regsub {_L$} $cell _SL fast_cell]} {
+      replace_cell $inst $fast_cell
     }
   }
 }

@@ -21,7 +21,7 @@ set west_margin         6.48
 set slice_channel       8.208
 set centre_width        42.336
 set south_channel       20.25
-set north_gap           2.16
+set north_gap           5.4
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -92,3 +92,53 @@ set long_net_layers     M6-M7
 set place_pad           1
 set max_fanout          32
 set setup_margin        0.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The tree runs from the north-centre pin to the four slice clock pins and
+# the top's own sinks. It takes the slices' insertion from their timing
+# views, so the top's registers come out near the slices' mean.
+set port_buffer         BUFx4_ASAP7_75t_L
+# The data ports between a slice pin and a block pin have the least room in
+# flat timing, so their buffers are fast ones.
+set block_port_buffer   BUFx6f_ASAP7_75t_SL
+set sram_masters        {fakeram7_128x64}
+set block_clock_pin     core_clk
+# The slice's mean insertion lies about 20 ps below its latest, which one
+# buffer ahead of each slice clock pin makes up.
+set block_clock_cells   {BUFx12f_ASAP7_75t_SL}
+set clock_wire_layer    M5
+set clock_buffers       {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+                         BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+                         BUFx24_ASAP7_75t_SL}
+set clock_max_skew      25
+set cts_setup_margin    10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Over the slices only M7 is free, so it keeps most of its tracks.
+set route_adjustments   {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.1}
+set extraction_rules    rcx_patterns.rules
+# Sign-off reads the ready inputs into the end slices a few ps worse than
+# the router does, so setup repair keeps more in hand at the top.
+set grt_setup_margin    15
+set hold_cells          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
+                         HB4xp67_ASAP7_75t_L}
+set hold_margin         0
+set hold_buffer_percent 25
+set droute_end_iter     64
+set route_repair_rounds 3
+set route_setup_margin  10
+set route_hold_margin   2
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+set fill_cells          {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
