@@ -502,17 +502,32 @@ module fec_encoder
 
   logic        land_data_q;
   logic        land;
+  logic [3:0]  credit_kept;
+  logic [3:0]  credit_popped;
+  logic [3:0]  credit_next;
+  logic [3:0]  stage_kept;
+  logic [3:0]  stage_popped;
   logic [3:0]  stage_count_q;
   logic [3:0]  stage_count_next;
   logic [4:0]  out_beat_q;
+  logic [4:0]  out_beat_popped;
   logic [4:0]  out_beat_next;
 
   assign pop_out = tx_out_ready & tx_out_valid;
 
+  // tx_out_ready arrives late from the block pin, so every count is worked
+  // out for both outcomes and the ready only selects between them.
+  assign credit_kept   = credit_q - {3'd0, issue_data | issue_read};
+  assign credit_popped = credit_kept + 4'd1;
+  assign credit_next   = pop_out ? credit_popped : credit_kept;
+
   // Data beats land one cycle after the command register, readouts five
   assign land             = land_data_q | read_line_q[5];
-  assign stage_count_next = stage_count_q + {3'd0, land} - {3'd0, pop_out};
-  assign out_beat_next    = out_beat_q + {4'd0, pop_out};
+  assign stage_kept       = stage_count_q + {3'd0, land};
+  assign stage_popped     = stage_kept - 4'd1;
+  assign stage_count_next = pop_out ? stage_popped : stage_kept;
+  assign out_beat_popped  = out_beat_q + 5'd1;
+  assign out_beat_next    = pop_out ? out_beat_popped : out_beat_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -524,13 +539,13 @@ module fec_encoder
       tx_out_sop    <= 1'b1;
       tx_out_eop    <= 1'b0;
     end else begin
-      credit_q      <= credit_q + {3'd0, pop_out} - {3'd0, issue_data | issue_read};
+      credit_q      <= credit_next;
       land_data_q   <= cmd_txo_push;
       stage_count_q <= stage_count_next;
       out_beat_q    <= out_beat_next;
-      tx_out_valid  <= (stage_count_next != 4'd0);
-      tx_out_sop    <= (out_beat_next == 5'd0);
-      tx_out_eop    <= (out_beat_next == 5'd31);
+      tx_out_valid  <= pop_out ? (stage_popped != 4'd0) : (stage_kept != 4'd0);
+      tx_out_sop    <= pop_out ? (out_beat_popped == 5'd0) : (out_beat_q == 5'd0);
+      tx_out_eop    <= pop_out ? (out_beat_popped == 5'd31) : (out_beat_q == 5'd31);
     end
   end
 
