@@ -100,9 +100,7 @@ set setup_margin        0.0
 # the top's own sinks. It takes the slices' insertion from their timing
 # views, so the top's registers come out near the slices' mean.
 set port_buffer         BUFx4_ASAP7_75t_L
-# The data ports between a slice pin and a block pin have the least room in
-# flat timing, so their buffers are fast ones.
-set block_port_buffer   BUFx6f_ASAP7_75t_SL
+set block_port_buffer   BUFx4_ASAP7_75t_L
 set sram_masters        {fakeram7_128x64}
 set block_clock_pin     core_clk
 # The slice's mean insertion lies about 20 ps below its latest, which one
