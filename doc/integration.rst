@@ -132,8 +132,9 @@ older in the same way and is followed by the same rule.
 6 Hand-off views
 ================
 
-The Makefile builds every view from a clean checkout of the repository. The
-views are listed below.
+The Makefile builds every view from a clean checkout of the repository
+(``make handoff``), and gathers them in ``build/handoff/`` with a checksum
+list. The views are listed below.
 
 =============  ===============================================================
 View           Content
@@ -142,24 +143,27 @@ GDS            fec_top with the four slices and all macros merged, and
                fec_slice on its own
 LEF            abstracts of fec_top and fec_slice, with pins, obstructions on
                M1 to M7 and the supply straps
-Liberty        timing views of fec_top and fec_slice at SS and FF, one corner
-               for each file
+Liberty        timing views of fec_top and fec_slice at SS, TT and FF, each
+               written in a session with its corner alone
 Netlist        routed Verilog of each level, with scan chains and clock tree
-SPEF           parasitics of each level at each corner
-SDC            constraints of each level in the modes func and shift
+SPEF           parasitics of each level; the kit has one set of extraction
+               rules, so one file serves every corner
+SDC            constraints of each level in the modes func and shift, as
+               committed; they source the sign-off command's helper for the
+               port budgets against the mean clock arrival
 =============  ===============================================================
 
 The SRAM views are typical only and carry a 10% derate. Every figure that rests
 on them, the timing views among them, is an estimate. The clock arrival report
-by sink class and the flat timing of both levels at both corners stand in
-runs/ beside the other run records.
+by sink class (``make clock-arrival``) and the flat timing of both levels at
+both corners (``make flat-timing``) are summarized in runs/ beside the other
+run records.
 
 
 7 Floorplan abutment
 ====================
 
-The block is a rectangle of about 5:1. Its first estimate is 1,085 um by
-217 um, and its final size follows from the synthesized area. The pins are
+The block is a rectangle of about 5:1, 1,086.048 um by 220.86 um as built. The pins are
 placed as listed below.
 
 =========================  ===================================================

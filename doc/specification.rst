@@ -1232,3 +1232,13 @@ rx_out_valid is broken, and that copy must fail. The tx_out packet fields are
 unknown between packets after power-up until both header entries of the
 encoder have been written once, which the interface allows because
 tx_out_valid is low.
+
+10.6 RTL freeze
+---------------
+
+The RTL is frozen from this revision on. The last changes before the freeze
+were the ones that the routed runs called for: the encoder takes tx_out_ready
+as the last select of its output counts, and the stale-packet rule of R3-4.
+A later change of the RTL needs a reason from a report, a review or a failing
+test, and is made as an ECO: the frozen RTL and scripts stay as they are, and
+the change stands as a patch in ``eco/`` with its own sign-off configuration.

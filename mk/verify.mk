@@ -56,18 +56,18 @@ ci:
 # ----------------------------------------------------------------------------
 # Pictures for the README
 # ----------------------------------------------------------------------------
-# Drawn from the placed top at full detail, then scaled down; committed as
-# doc/images/fec_top_placed.png.
-doc/images/fec_top_placed.png: $(TOP_DIR)/reports/place.png
+# Drawn from the routed top at full detail, then scaled down; committed as
+# doc/images/fec_top_routed.png.
+doc/images/fec_top_routed.png: $(TOP_DIR)/reports/final.png
 	@mkdir -p $(dir $@)
-	convert $< -resize 1600x -strip $@
+	convert $< -resize 1600x -colors 64 -strip $@
 
 # The routed slice, drawn the same way
 doc/images/fec_slice_routed.png: $(SLICE_DIR)/reports/final.png
 	@mkdir -p $(dir $@)
 	convert $< -resize 700x -colors 64 -strip $@
 
-readme-picture: doc/images/fec_top_placed.png doc/images/fec_slice_routed.png
+readme-picture: doc/images/fec_top_routed.png doc/images/fec_slice_routed.png
 
 # ----------------------------------------------------------------------------
 # Routed levels

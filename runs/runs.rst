@@ -21,8 +21,17 @@ Run    Level      Stage           WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC
 003    fec_slice  detailed route  -2.5       -5.0      -23.5 (FF)  1         0      15,023        `003-slice-backend`_
 003    fec_slice  sign-off slack  -7.9       -36.6     -17.3 (FF)  n/a       n/a    15,023        `003-slice-backend`_
 004    fec_top    placement       +21.1      0         ideal       n/a       n/a    4,694         `004-top-stale-rule`_
+005    fec_slice  sign-off slack  +8.8       0         +0.3 (FF)   1         0      14,968        `005-ready-paths`_
+005    fec_top    sign-off slack  -33.8      -579.7    met         8,929     0      5,209         `005-ready-paths`_
+005    fec_top    sign-off slack  -6.5       -7.7      +2.1 (FF)   501       0      5,536         `005-ready-paths`_
+006    fec_slice  whole sign-off  +11.2      0         +0.3 (FF)   1         0      14,968        `006-top-closure`_
+006    fec_top    sign-off slack  -13.5      -13.5     +12.5 (FF)  n/a       0      5,800         `006-top-closure`_
+006    fec_top    sign-off slack  +8.0       0         +4.4 (FF)   1,297     0      5,625         `006-top-closure`_
+006    block      flat timing     -4.4       -81.4     -5.2 (FF)   n/a       n/a    n/a           `006-top-closure`_
 =====  =========  ==============  =========  ========  ==========  ========  =====  ============  =====================
 
 .. _001-placement: 001-placement.rst
 .. _003-slice-backend: 003-slice-backend.rst
 .. _004-top-stale-rule: 004-top-stale-rule.rst
+.. _005-ready-paths: 005-ready-paths.rst
+.. _006-top-closure: 006-top-closure.rst

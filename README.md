@@ -10,62 +10,72 @@ cut into four hardened slices (`fec_slice`, one 256-bit quarter each, twelve
 256x128 SRAMs each) under a top (`fec_top`) that holds all control and drives
 the slices in lockstep.
 
-![Placed block: four slices in a row, top logic and its two SRAMs in the centre](doc/images/fec_top_placed.png)
+![Routed block: four slices in a row, top logic and its two SRAMs in the centre](doc/images/fec_top_routed.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at full
-size, and the slice is routed to GDS with no router DRC violation. The top's
-clock tree and routing, the whole sign-off runs and the flat timing are open.
+The design is **not signed off**. Both levels are synthesized, placed,
+clock-balanced, routed with no router DRC violation and streamed to GDS at
+full size. The slice's and the top's sign-off slack pass at both corners. The
+flat timing of the whole block misses by a few ps at two places, and a few
+mutants of the slice's draw survive; both stand in `signoff/pending`. RTL
+freeze is declared (section 10.6 of the specification).
 
 ## Targets and results
 
-The slice figures come from run 003 on commit `52f0200`, the top figures
-from run 004 on commit `b2fdbe7`, and the rate from the bench on commit
-`b2fdbe7` (see [runs/runs.rst](runs/runs.rst)). Slack is at the slow corner
-(SS, 0.63 V, 100 C) with 5% OCV and 22 ps uncertainty.
+The layout figures come from commit `bc6af8f` (runs 005 and 006 in
+[runs/runs.rst](runs/runs.rst)); the bench figures from the same commit.
+Slack is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner
+(FF) for hold, with 5% OCV, 22 ps setup and 8 ps hold uncertainty, as the
+sign-off command times it on extracted parasitics.
 
 | Target (from the requirements) | Measured | Status |
 |---|---|---|
-| Core clock 741 ps at SS, slice | routed: -7.9 ps setup on the `rx_out_ready` path alone (sign-off command) | open, listed (DR-9) |
-| Core clock 741 ps at SS, top | +21.1 ps at placement, ideal clocks | not routed |
-| Hold at SS and FF, slice | -17.3 ps at FF on the same ready path | open, listed |
+| Core clock 741 ps at SS, hold at FF, slice | +11.2 ps setup, +0.3 ps hold (sign-off command, whole run) | met |
+| Core clock 741 ps at SS, hold at FF, top | +8.0 ps setup, +4.4 ps hold (sign-off command, slice by its views) | met |
+| Flat setup and hold across both levels | setup -4.4 ps (73 read-pointer to `rx_out_data` ends), hold -5.2 ps (1 end, `rx_out_ready` into the top) | open, listed |
 | Receive rate, at most 2.0 cycles per 1024-bit beat | 1.998 (bench run workload) | met in RTL simulation |
-| Slice about 72,000 cells with `DEC_BANKS` 2 to 4 | 58,907 synthesized, 82,542 placed and routed, at `DEC_BANKS` = 4 | see below |
-| Top about 30,000 cells | 25,616 synthesized | near the estimate |
-| Slice utilization 63% | 63.0% | met |
-| Outline about 5:1 | 1086.048 x 217.62 um (4.99:1) | met |
+| Slice about 72,000 cells with `DEC_BANKS` 2 to 4 | 58,895 synthesized, 81,494 routed, at `DEC_BANKS` = 4 | see below |
+| Top about 30,000 cells | 37,372 routed (25,616 synthesized) | near the estimate |
+| Slice utilization 63% | 63.0% at placement | met |
+| Outline about 5:1 | 1086.048 x 220.86 um (4.92:1) | met |
 | Channels between slices at most 12 um | 8.208 um | met |
-| Slice clock: 260 +/- 30 ps from its pin, 60 ps skew | 238.9 ps mean at SS, 30.2 ps skew; SRAM pins 3.9 ps ahead of flops | met in the slice |
-| Insertion at most 650 ps, block skew 120 ps | no top clock tree yet | open |
-| Hold buffers under 7% of cell area | slice 6.5% | met in the slice |
-| SLVT at most 35% of cells | slice 11.0% (routed), top 7.1% (placed) | met |
-| Static IR drop 3% (1% slice, 2% top) | not analysed yet | open |
-| Layers: slices M1-M6, top to M7, M8-M9 power | held by `scripts/check_layout.py`; slice routed on M1-M6 | met |
-| Sign-off at both levels | lock, design and bench pass; mutants 25 of 30 (bar 26), listed; `--early` passes on both placed levels | not signed off |
+| Insertion at most 650 ps to every flop and SRAM pin | 540.8 ps at SS, 383.6 ps at FF (flat, `make clock-arrival`) | met |
+| Skew at most 120 ps across the block, 60 ps in a slice | 46.3 ps across the block, 35.5 ps in each slice at SS | met |
+| Hold buffers under 7% of cell area | slice 6.32%, top 5.71%, block 6.26% (`make cell-mix`) | met |
+| SLVT at most 35% of cells | slice 13.2%, top 11.1%, block 13.0% | met |
+| Static IR drop (1% slice, 2% top of the 3% per rail) | slice 0.88% fed over its M6 pins | slice met; top in run 006 |
+| Layers: slices M1-M6, top to M7, M8-M9 power | held by `scripts/check_layout.py` and the sign-off routing check | met |
+| Mutants 26 of 30 and 14 of 20, coverage 90% | top draws 28 of 30 and 20 of 20, coverage 99.8% lines and 99.3% branches; slice draw 23 of 30 | slice draw open, listed |
+| Sign-off at both levels | see `signoff/pending` and [runs/excerpts/signoff.rst](runs/excerpts/signoff.rst) | not signed off |
 
-The slice comes out at 58,907 synthesized cells with `DEC_BANKS` at its
+The slice comes out at 58,895 synthesized cells with `DEC_BANKS` at its
 largest legal value. The estimate of 72,000 was not reached, and no logic was
 added to reach it. Open items stand with their figures in `signoff/pending`,
-and open review cases in `doc/design_review.rst`. Short excerpts of the
-sign-off reports are in [runs/excerpts/signoff.rst](runs/excerpts/signoff.rst),
-and the routed slice is drawn in
+and the review cases in `doc/design_review.rst`. The routed slice is drawn in
 [doc/images/fec_slice_routed.png](doc/images/fec_slice_routed.png).
 
 ## Building and testing
 
 The test command is `make ci` (CI runs `.ci/run`, which installs the Python
 packages and then calls it). It runs the lock check, the document check, the
-reference-model tests, the bench with mutants under the sign-off command, the
-slice through detailed routing and GDS, the top through placement, the layout
-and router checks, the equivalence of each placed netlist with its RTL, the
-scan shift through every chain, and the early sign-off of each placed level. Other targets:
+reference-model tests, the four-state simulation, the bench with coverage and
+mutants under the sign-off command, both levels through detailed routing and
+GDS with the router DRC check, the sign-off slack of each routed level, the
+layout check, the equivalence of each final netlist with its RTL, the scan
+shift through every chain, and the early sign-off of each placed level.
+`make signoff` rebuilds both levels, runs both whole sign-off runs and then
+the project's own checks; it runs outside CI. Other targets:
 
 | Target | Result |
 |---|---|
 | `make place-slice`, `make place-top` | placed databases under `build/fec_slice/`, `build/fec_top/` |
-| `make abstract-slice` | the slice LEF and one timing view a corner |
+| `make views-slice`, `make views-top` | LEF, netlist, parasitics and one timing view a corner of each level |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `make check-layout` | floorplan and scan targets of both placed levels |
 | `make early-slice`, `make early-top` | early sign-off of each placed level |
-| `make gds-slice`, `make check-route-slice` | the routed slice and its GDS, and the router's DRC count |
+| `make gds-slice`, `make gds-top` | each routed level and its GDS |
+| `make check-route-slice`, `make check-route-top` | the router's DRC count of each level |
+| `make flat-timing`, `make clock-arrival`, `make cell-mix` | flat timing of the block at SS and FF, clock arrival by sink class, hold-buffer and SLVT shares |
+| `make fourstate`, `make fourstate-netlist` | four-state run after reset on the RTL and the final netlists |
 | `make equiv-slice`, `make equiv-top` | equivalence of each level's netlist with its RTL |
 | `make scan-slice`, `make scan-top` | scan shift through every chain |
 | `make test-model` | reference-model and vector tests |
