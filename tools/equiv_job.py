@@ -81,7 +81,9 @@ def copy_netlist(args, work):
         ports, count = re.subn(r"\s*\b" + re.escape(port) + r"\b\s*,?", "", ports, count=1)
         if count != 1:
             raise JobError(f"{args.netlist}: no port {port} on {args.top}")
-        body, count = re.subn(r"\n\s*output\s+(\[\d+:\d+\]\s*)?" + re.escape(port) + r"\s*;", "\n", body, count=1)
+        # The port becomes a wire, since routed netlists drive it from a cell
+        body, count = re.subn(r"\n\s*output\s+(\[\d+:\d+\]\s*)?" + re.escape(port) + r"\s*;",
+                              lambda match: "\n  wire " + (match.group(1) or "") + port + ";", body, count=1)
         if count != 1:
             raise JobError(f"{args.netlist}: no output declaration of {port}")
         body = re.sub(r"\n\s*assign\s+" + re.escape(port) + r"(\[\d+\])?\s*=[^;]*;", "", body)
