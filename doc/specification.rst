@@ -1171,8 +1171,9 @@ backpressure   rx_out_ready and tx_out_ready toggled through every cycle of a
 resets         each reset alone in traffic, accesses in the first cycle after
                each reset, resets at their minimum length alone and together
                at every offset of a configuration transfer
-review         directed cases of the design review, R3-2 and R3-4, and each
-               Murphi counterexample by name
+review         directed cases of the design review, R3-2 and R3-4, each Murphi
+               counterexample by name, and peels whose partner operations
+               meet a streaming parity at every bypass entry
 vectors        the scenarios of tests/cases against their expected sets
 apb            every register, reset values, pslverr, FREEZE, FLUSH and
                counters, framing errors on beats 30 and 31, complete

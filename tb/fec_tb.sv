@@ -708,9 +708,10 @@ module fec_tb;
   // Output ready patterns
   // ==========================================================================
 
-  localparam int READY_ALWAYS = 0;
-  localparam int READY_RANDOM = 1;
-  localparam int READY_SWEEP  = 2;
+  localparam int READY_ALWAYS    = 0;
+  localparam int READY_RANDOM    = 1;
+  localparam int READY_SWEEP     = 2;
+  localparam int READY_RECOVERED = 3;
 
   function automatic int window_length(input int index);
     int lengths[12] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 12, 20, 40};
@@ -886,6 +887,9 @@ module fec_tb;
       return 1'b0;
     end
     if (rxo_mode == READY_ALWAYS || rxo_percent >= 100) begin
+      return 1'b1;
+    end
+    if (rxo_mode == READY_RECOVERED && !(rx_out_valid === 1'b1 && rx_out_recovered === 1'b1)) begin
       return 1'b1;
     end
     return draw(rxo_random, 100) < rxo_percent;
@@ -1349,14 +1353,24 @@ module fec_tb;
 
   longint apb_accesses = 0;
   int     apb_release_edges = 0;
+  int     apb_reset_edges = 0;
+  bit     apb_was_running = 0;
 
+  // From a random power-up state the synchronizer may hold 1 until the first edge in reset
+  // clears it, so the first reset is judged from its second edge. Later resets fall
+  // asynchronously from a known state and are judged at every edge.
   always @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       apb_release_edges = 0;
-      if (judging && apb_pready !== 1'b0) begin
-        fail("apb_pready high during APB reset");
+      apb_reset_edges++;
+      if (judging && (apb_was_running || apb_reset_edges >= 2) && apb_pready !== 1'b0) begin
+        fail($sformatf("apb_pready high %0d apb_clk edges into APB reset", apb_reset_edges));
       end
     end else begin
+      if (apb_reset_edges != 0) begin
+        apb_was_running = 1;
+      end
+      apb_reset_edges = 0;
       apb_release_edges++;
       if (judging && apb_release_edges > 3 && $isunknown({apb_pready, apb_pslverr})) begin
         fail("apb_pready or apb_pslverr unknown");
@@ -2744,6 +2758,47 @@ module fec_tb;
     sb_check();
   endtask
 
+  // Row 2 and diagonal 5 share (2,5). One of them rebuilds (2,5) while the
+  // parity of the other streams in, so the partner XORs and the parity XORs
+  // meet on the same words. The other equation is solved next, which puts
+  // every word that went through the bypass on rx_out.
+  task automatic bypass_crossing(input logic [15:0] group, input bit in_row, input int gap);
+    packet_t packet;
+    int      setup_paths[6] = '{0, 1, 2, 4, 6, 7};
+
+    for (int p = 0; p < 8; p++) begin
+      if (p != 5) begin
+        plan.push_back(in_row ? make_data(4'd6, group, diagonal_slot(5, p), p) : make_data(4'd6, group, 2, p));
+      end
+    end
+    foreach (setup_paths[i]) begin
+      plan.push_back(in_row ? make_data(4'd6, group, 2, setup_paths[i])
+                            : make_data(4'd6, group, diagonal_slot(5, setup_paths[i]), setup_paths[i]));
+    end
+    plan.push_back(make_parity(4'd6, group, in_row, in_row ? 5 : 2, 64));
+    packet     = make_parity(4'd6, group, !in_row, in_row ? 2 : 5, 64);
+    packet.gap = 12'(gap);
+    plan.push_back(packet);
+  endtask
+
+  // Recovered packets leave rx_out slowly, so that the peel waits for credits
+  // and the parity catches up with the partner XORs and passes them.
+  task automatic review_bypass_offsets();
+    phase       = "partner XORs and a parity on one word, every bypass entry";
+    rxo_mode    = READY_RECOVERED;
+    rxo_percent = 15;
+    for (int gap = 0; gap < 16; gap++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        bypass_crossing(16'(100 + 4 * gap + kind), kind[1], 4 * gap);
+      end
+    end
+    plan_send(1);
+    drain(100000);
+    sb_check();
+    rxo_mode    = READY_ALWAYS;
+    rxo_percent = 100;
+  endtask
+
   task automatic test_review();
     review_dr1();
     fresh_decoder();
@@ -2769,7 +2824,9 @@ module fec_tb;
     review_tracker_model();
     fresh_decoder();
     review_pipeline_model();
-    summary = $sformatf("DR-1, DR-3, DR-4, the second-review cases, R3-2, R3-4 and the model counterexamples: %0d delivered, %0d recovered",
+    fresh_decoder();
+    review_bypass_offsets();
+    summary = $sformatf("DR-1, DR-3, DR-4, the second-review cases, R3-2, R3-4, the model counterexamples and bypass offsets: %0d delivered, %0d recovered",
                         delivered_packets, delivered_recovered);
   endtask
 

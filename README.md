@@ -21,7 +21,7 @@ freeze is declared (section 10.6 of the specification).
 
 ## Targets and results
 
-The layout figures come from commit `bc6af8f` (runs 005 and 006 in
+The layout figures come from commit `b02f911` (runs 005 and 006 in
 [runs/runs.rst](runs/runs.rst)); the bench figures from the same commit.
 Slack is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner
 (FF) for hold, with 5% OCV, 22 ps setup and 8 ps hold uncertainty, as the
