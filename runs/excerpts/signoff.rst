@@ -1,49 +1,66 @@
 Sign-off report excerpts
 ========================
 
-1 Excerpts
-----------
+1 Slice, whole run
+------------------
 
-The lines below are copied from the sign-off command's output. The early and
-function runs come from the CI run of commit 5872c51 on a clean clone, where
-the lock check has no locked folder beside it and reads "not applicable". The
-slack run comes from run 003 of the slice (commit 52f0200).
+The lines below are copied from the sign-off command's output of the whole
+run of the slice (``signoff run signoff/fec_slice.toml --record``) on commit
+``851751c``. Its figures stand in ``runs/signoff.csv``::
 
-Slice, early run on the placed DEF (``make early-slice``)::
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  size         2 of 2 items passed, 38 s
+  PASS  placement    4 of 4 items passed, 39 s
+  PASS  structure    6 of 6 items passed, 55 s
+  PASS  grid         7 of 7 items passed, 62 s
+  PASS  design       14 of 14 items passed, 76 s
+  PASS  lvs          7 of 7 items passed, 218 s
+  PASS  equiv        6 of 6 items passed, 394 s
+  PASS  parasitics   3 of 3 items passed, 465 s
+  PASS  electrical   13 of 13 items passed, 465 s
+  PASS  corners      11 of 11 items passed, 469 s
+  PASS  slack        36 of 36 items passed, 474 s
+  PASS  crossings    2 of 2 items passed, 478 s
+  PASS  macros       7 of 7 items passed, 654 s
+  PASS  rtl          6 of 6 items passed, 962 s
+  PASS  coverage     3 of 3 items passed, 1030 s
+  PASS  bench        11 of 11 items passed, 1159 s
+  PASS  routing      6 of 6 items passed, 1207 s
+  PASS  exceptions   3 of 3 items passed, 1570 s
+  PASS  constrained  19 of 19 items passed, 1571 s
+  PASS  clocks       10 of 10 items passed, 1572 s
+  PASS  sdc          20 of 20 items passed, 1572 s
+  PASS  power        3 of 3 items passed, 1620 s
+  PASS  gatesim      16 of 16 items passed, 1766 s
+  PASS  ir           2 of 2 items passed, 1836 s
+  PASS  drc          3 of 3 items passed, 2095 s
+  PASS  mutants      2 of 2 items passed, 2137 s
+  SIGNOFF PASS fec_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-  PASS  placement    2 of 2 items passed, 7 s
-  PASS  exceptions   3 of 3 items passed, 160 s
-  PASS  constrained  19 of 19 items passed, 160 s
-  PASS  sdc          20 of 20 items passed, 161 s
-  SIGNOFF PARTIAL fec_slice (not signed off): 4 passed
+Notes of that run that limit what it shows:
 
-Top, early run on the placed DEF (``make early-top``)::
+* DRC ran the deck on 104 of the die's 520 windows, and 49,362 markers lie in
+  12 rules that stock blocks break too, which the command does not judge.
+* The kit has no LVS deck, so the GDS's metal and vias were traced to the
+  cells' pins and no device was extracted. The SRAMs have no layout and are
+  taken as their LEF pins.
+* Paths that touch the SRAMs, and their power and IR drop, rest on
+  typical-only views and are estimates.
+* IR drop is static, with VDD and VSS fed over their 36 pin shapes on M6
+  (0.88% against the slice's share of 1%).
 
-  PASS  placement    2 of 2 items passed, 5 s
-  PASS  constrained  19 of 19 items passed, 104 s
-  PASS  exceptions   3 of 3 items passed, 104 s
-  PASS  sdc          21 of 21 items passed, 106 s
-  SIGNOFF PARTIAL fec_top (not signed off): 4 passed
+Figures of the run: setup slack +11.2 ps, hold slack +0.3 ps, power
+123.25 mW, 58,895 synthesized cells, 14,968 um2 of cell area, 789,760 um of
+wire.
 
-Top, function checks (``make function-top``)::
+2 Top, slack and structure
+--------------------------
 
-  PASS  design       14 of 14 items passed, 4 s
-  PASS  bench        12 of 12 items passed, 62 s
-  OPEN  mutants      1 of 2 items passed, 519 s
-          fail all: 83.333 % (at least 85), 25 of 30 caught
-  figures: bench_rx_cycles_per_beat=1.998
+``signoff run signoff/fec_top.toml --only slack,structure`` on the routed top
+of commit ``b02f911``, with the slices timed by their views::
 
-Slice, routed, ``--only slack,electrical,clocks`` (verdict FAIL on slack),
-figures from its report:
+  PASS  structure    6 of 6 items passed
+  PASS  slack        42 of 42 items passed
+  figures: period_ns=0.741 setup_slack_ns=0.008034 hold_slack_ns=0.004413
 
-=========================  ==========  ==========  ==========
-Figure                     SS          TT          FF
-=========================  ==========  ==========  ==========
-Setup slack, func          -7.9 ps     +30.2 ps    +46.6 ps
-Hold slack, func           -9.3 ps     -15.4 ps    -17.3 ps
-Hold slack, shift          +5.7 ps     -0.4 ps     -2.3 ps
-Mean clock arrival         238.9 ps    184.5 ps    155.7 ps
-=========================  ==========  ==========  ==========
-
-Clock skew was 30.2 ps and port skew 16.9 ps. The electrical (13 of 13) and
-clock (10 of 10) checks passed.
+The whole run of the top is recorded in run 006 where it finished.
