@@ -93,3 +93,20 @@ bench needs), ``gatesim`` (a power-up check of the bench judged apb_pready
 before the reset had acted from a random start) and ``mutants`` (23 of 30 in
 the slice's own draw). The first two were mended, and the results of the
 repeated runs are in the sign-off excerpts.
+
+The whole run of the top (commit ``bf8d27f``, slices timed by their views)
+passed lock, size, placement, structure, grid, design, parasitics, bench,
+electrical, slack, corners, equivalence, LVS as the command traces it,
+routing, macros, rtl, power, coverage, gatesim, clocks, exceptions,
+constrained and sdc. It failed two checks:
+
+* ``crossings``: the slices' scan inputs became asynchronous inputs in
+  functional mode, because their setup paths are false there. They now have
+  a ``static`` crossing entry with its reason, and ``--only crossings``
+  then passed (the entry is printed as listed and not verified).
+* ``ir``: 4.59% on VDD and 4.0% on VSS against the top's share of 2%, worst
+  inside slice 2. The slices are fed only through the top's M7 straps onto
+  their M6 pins. This stands in ``signoff/pending``; the grid between the
+  levels needs more M7 and via area over the slices.
+
+DRC and mutants of that run had not ended when the session stopped.

@@ -53,6 +53,13 @@ from   = ["u_cfg_cdc.req_q", "u_cfg_cdc.ack_q"]
 reason = "four-phase handshake levels of the configuration and snapshot loop"
 
 [[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_slice*.scan_in"]
+modes  = ["func"]
+reason = "scan_en is held at 0 in functional mode, so a slice's scan input reaches no register's data; the chains shift only in shift mode, where scan_in is timed at the 10 ns shift clock"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_cfg_cdc.snap_hold_*", "u_cfg_cdc.cfg_hold_*"]
 reason = "held stable while the handshake level that qualifies them is asserted"

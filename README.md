@@ -16,8 +16,8 @@ The design is **not signed off**. Both levels are synthesized, placed,
 clock-balanced, routed with no router DRC violation and streamed to GDS at
 full size. The slice's whole sign-off run gives SIGNOFF PASS (commit
 `851751c`), and the top's sign-off slack passes at both corners. The
-flat timing of the whole block misses by a few ps at two places, which
-stands in `signoff/pending`. RTL
+flat timing of the whole block misses by a few ps at two places, and the
+top's static IR drop is over its share; both stand in `signoff/pending`. RTL
 freeze is declared (section 10.6 of the specification).
 
 ## Targets and results
@@ -43,10 +43,10 @@ sign-off command times it on extracted parasitics.
 | Skew at most 120 ps across the block, 60 ps in a slice | 46.3 ps across the block, 35.5 ps in each slice at SS | met |
 | Hold buffers under 7% of cell area | slice 6.32%, top 5.71%, block 6.26% (`make cell-mix`) | met |
 | SLVT at most 35% of cells | slice 13.2%, top 11.1%, block 13.0% | met |
-| Static IR drop (1% slice, 2% top of the 3% per rail) | slice 0.88%, fed over its M6 pins | slice met; top in run 006 |
+| Static IR drop (1% slice, 2% top of the 3% per rail) | slice 0.88%, fed over its M6 pins; top 4.59% on VDD, worst inside slice 2 | slice met; top open, listed |
 | Layers: slices M1-M6, top to M7, M8-M9 power | held by `scripts/check_layout.py` and the sign-off routing check | met |
 | Mutants 26 of 30 and 14 of 20, coverage 90% | top draws 28 of 30 and 20 of 20, slice draws 26 of 30 and 17 of 20; coverage 99.8% of lines and 99.4% of branches | met |
-| Sign-off at both levels | slice: SIGNOFF PASS, 27 checks; top: slack, electrical and structure pass, whole run in run 006; see [runs/excerpts/signoff.rst](runs/excerpts/signoff.rst) | slice met, block not signed off |
+| Sign-off at both levels | slice: SIGNOFF PASS, 27 checks; top whole run: 23 checks pass, `ir` fails (listed) and `crossings` passed on its own once its scan entry was added (run 006); see [runs/excerpts/signoff.rst](runs/excerpts/signoff.rst) | slice met, block not signed off |
 
 The slice comes out at 58,895 synthesized cells with `DEC_BANKS` at its
 largest legal value. The estimate of 72,000 was not reached, and no logic was
