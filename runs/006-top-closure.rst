@@ -95,10 +95,10 @@ the slice's own draw). The first two were mended, and the results of the
 repeated runs are in the sign-off excerpts.
 
 The whole run of the top (commit ``bf8d27f``, slices timed by their views)
-passed lock, size, placement, structure, grid, design, parasitics, bench,
-electrical, slack, corners, equivalence, LVS as the command traces it,
-routing, macros, rtl, power, coverage, gatesim, clocks, exceptions,
-constrained and sdc. It failed two checks:
+passed 27 checks, among them slack, DRC on the drawn windows, LVS as the
+command traces it, routing, gatesim, coverage, mutants, clocks and levels
+(which reads the slice's passing run). Its figures are in runs/signoff.csv.
+It failed two checks:
 
 * ``crossings``: the slices' scan inputs became asynchronous inputs in
   functional mode, because their setup paths are false there. They now have
@@ -108,5 +108,3 @@ constrained and sdc. It failed two checks:
   inside slice 2. The slices are fed only through the top's M7 straps onto
   their M6 pins. This stands in ``signoff/pending``; the grid between the
   levels needs more M7 and via area over the slices.
-
-DRC and mutants of that run had not ended when the session stopped.

@@ -12,3 +12,17 @@ fec_slice,setup_slack_ns,0.011238
 fec_slice,synth_cells,58895
 fec_slice,timed_endpoints,115541
 fec_slice,wire_length_um,789756
+fec_top,bench_rx_cycles_per_beat,1.998
+fec_top,cell_area_um2,5625.97
+fec_top,core_area_um2,237046
+fec_top,die_area_um2,239865
+fec_top,excepted_endpoints,1612
+fec_top,exceptions,19
+fec_top,hold_slack_ns,0.004413
+fec_top,max_delays_ns,10.741
+fec_top,period_ns,0.741
+fec_top,power_mw,518.395
+fec_top,setup_slack_ns,0.008034
+fec_top,synth_cells,24824
+fec_top,timed_endpoints,39890
+fec_top,wire_length_um,411904

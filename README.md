@@ -46,7 +46,7 @@ sign-off command times it on extracted parasitics.
 | Static IR drop (1% slice, 2% top of the 3% per rail) | slice 0.88%, fed over its M6 pins; top 4.59% on VDD, worst inside slice 2 | slice met; top open, listed |
 | Layers: slices M1-M6, top to M7, M8-M9 power | held by `scripts/check_layout.py` and the sign-off routing check | met |
 | Mutants 26 of 30 and 14 of 20, coverage 90% | top draws 28 of 30 and 20 of 20, slice draws 26 of 30 and 17 of 20; coverage 99.8% of lines and 99.4% of branches | met |
-| Sign-off at both levels | slice: SIGNOFF PASS, 27 checks; top whole run: 23 checks pass, `ir` fails (listed) and `crossings` passed on its own once its scan entry was added (run 006); see [runs/excerpts/signoff.rst](runs/excerpts/signoff.rst) | slice met, block not signed off |
+| Sign-off at both levels | slice: SIGNOFF PASS, 27 checks; top whole run: 27 checks pass, `ir` fails (listed) and `crossings` passed on its own once its scan entry was added (run 006); see [runs/excerpts/signoff.rst](runs/excerpts/signoff.rst) | slice met, block not signed off |
 
 The slice comes out at 58,895 synthesized cells with `DEC_BANKS` at its
 largest legal value. The estimate of 72,000 was not reached, and no logic was
