@@ -35,7 +35,7 @@ sign-off command times it on extracted parasitics.
 | Flat setup and hold across both levels | setup -4.4 ps (73 read-pointer to `rx_out_data` ends), hold -5.2 ps (1 end, `rx_out_ready` into the top) | open, listed |
 | Receive rate, at most 2.0 cycles per 1024-bit beat | 1.998 (bench run workload) | met in RTL simulation |
 | Slice about 72,000 cells with `DEC_BANKS` 2 to 4 | 58,895 synthesized, 81,494 routed, at `DEC_BANKS` = 4 | see below |
-| Top about 30,000 cells | 37,372 routed (25,616 synthesized) | near the estimate |
+| Top about 30,000 cells | 24,824 synthesized, 37,372 routed | near the estimate |
 | Slice utilization 63% | 63.0% at placement | met |
 | Outline about 5:1 | 1086.048 x 220.86 um (4.92:1) | met |
 | Channels between slices at most 12 um | 8.208 um | met |
