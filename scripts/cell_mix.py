@@ -9,8 +9,9 @@ import os
 import re
 import sys
 
-PLATFORM_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
-                            "platforms", "asap7", "lef")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from lef_reader import PLATFORM_LEF, read_sizes  # noqa: E402
+
 CELL_LEFS = [os.path.join(PLATFORM_LEF, name) for name in
              ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef")]
 
@@ -38,21 +39,6 @@ MIXED_NAME = re.compile(r"^repair_route_")
 # ----------------------------------------------------------------------------
 # Readers
 # ----------------------------------------------------------------------------
-def read_lef_areas(paths):
-    """Area in um2 of every MACRO in the LEF files."""
-    areas = {}
-    for path in paths:
-        name = None
-        for line in open(path, encoding="utf-8", errors="replace"):
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                name = words[1]
-            elif name and len(words) >= 4 and words[0] == "SIZE":
-                areas[name] = float(words[1]) * float(words[3])
-                name = None
-    return areas
-
-
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(")
 
 
@@ -231,7 +217,8 @@ def main():
     args = parser.parse_args()
 
     try:
-        areas = read_lef_areas(args.lef)
+        sizes = read_sizes(args.lef)
+        areas = {name: width * height for name, (width, height) in sizes.items()}
         top_modules = read_netlist(args.top)
         slice_modules = read_netlist(args.slice)
     except (OSError, ValueError) as error:

@@ -10,8 +10,8 @@ import os
 import re
 import sys
 
-PLATFORM_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
-                            "platforms", "asap7", "lef")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from lef_reader import PLATFORM_LEF, read_pins, read_sizes  # noqa: E402
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -30,36 +30,6 @@ LANE_HALF = {"rx_in_data": "west", "rx_out_data": "west",
 # ----------------------------------------------------------------------------
 # Readers
 # ----------------------------------------------------------------------------
-def read_lef_sizes(paths):
-    """Size in um of every MACRO in the LEF files."""
-    sizes = {}
-    for path in paths:
-        name = None
-        for line in open(path, encoding="utf-8", errors="replace"):
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                name = words[1]
-            elif name and len(words) >= 4 and words[0] == "SIZE":
-                sizes[name] = (float(words[1]), float(words[3]))
-                name = None
-    return sizes
-
-
-def read_lef_pins(path):
-    """Centre x of each pin of the first MACRO of a LEF file, in um."""
-    pins = {}
-    name = None
-    for line in open(path, encoding="utf-8", errors="replace"):
-        words = line.split()
-        if len(words) >= 2 and words[0] == "PIN":
-            name = words[1]
-        elif name and words and words[0] == "RECT" and name not in pins:
-            pins[name] = (float(words[1]) + float(words[3])) / 2
-        elif words[:1] == ["END"] and len(words) == 2 and words[1] == name:
-            name = None
-    return pins
-
-
 def read_def(path):
     """Die, components and pins of a DEF file, in um."""
     design = {"components": {}, "pins": {}, "die": None}
@@ -314,9 +284,9 @@ def load(level, folder):
         if not os.path.isfile(slice_lef):
             sys.exit(f"check_layout: missing {slice_lef}")
         lefs.append(slice_lef)
-        slice_pins = read_lef_pins(slice_lef)
+        slice_pins = read_pins(slice_lef)
     return (read_def(def_path), read_settings(settings_path),
-            read_chains(chains_path), read_lef_sizes(lefs), slice_pins)
+            read_chains(chains_path), read_sizes(lefs), slice_pins)
 
 
 # ----------------------------------------------------------------------------

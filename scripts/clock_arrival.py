@@ -3,10 +3,12 @@
 # clock_arrival.py : clock insertion and skew by sink class
 # ============================================================================
 
-import argparse
 import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import report_checks  # noqa: E402
 
 # ----------------------------------------------------------------------------
 # Targets (ps)
@@ -68,11 +70,7 @@ def parse(text):
 # ----------------------------------------------------------------------------
 def judge(corner, text):
     lines, failures = [], []
-
-    def target(name, passed, detail):
-        lines.append(f"{'PASS' if passed else 'FAIL'} clock {corner} {name}: {detail}")
-        if not passed:
-            failures.append(f"{corner} {name}")
+    target = report_checks.target_writer("clock", corner, lines, failures)
 
     try:
         values, rows, pins = parse(text)
@@ -125,24 +123,7 @@ def judge(corner, text):
 
 
 def check(texts):
-    lines, failures = [], []
-    for corner, text in texts.items():
-        if text is None:
-            lines.append(f"FAIL clock {corner} report: missing")
-            failures.append(f"{corner} report")
-            continue
-        corner_lines, corner_failures = judge(corner, text)
-        lines += corner_lines
-        failures += corner_failures
-    return lines, failures
-
-
-def load(folder, corners):
-    texts = {}
-    for corner in corners:
-        path = os.path.join(folder, f"clock_arrival_{corner}.rpt")
-        texts[corner] = open(path, encoding="utf-8").read() if os.path.exists(path) else None
-    return texts
+    return report_checks.check(texts, judge, "clock")
 
 
 # ----------------------------------------------------------------------------
@@ -174,15 +155,6 @@ def passing_copy(text):
 
 
 def selftest(texts):
-    corner = next((corner for corner, text in texts.items() if text is not None), None)
-    if corner is None:
-        print("selftest: no clock arrival report to break")
-        return 1
-    good = passing_copy(texts[corner])
-    if check({corner: good})[1]:
-        print("selftest: the passing copy fails, so the breaks prove nothing")
-        return 1
-
     breaks = {
         "late SRAM pin": lambda t: set_row(t, CORE_CLOCK, "u_slice3", "sram", late=651),
         "slow top flop": lambda t: set_row(t, CORE_CLOCK, "top", "flop", min=380, late=530),
@@ -194,36 +166,10 @@ def selftest(texts):
         "unreadable figure": lambda t: t.replace("530.00", "n/a", 1),
         "cut short": lambda t: t.rsplit("end", 1)[0],
     }
-    missed = 0
-    for label, doctor in breaks.items():
-        failures = check({corner: doctor(good)})[1]
-        print(f"selftest: {label}: " + (f"caught ({failures[0]})" if failures else "MISSED"))
-        missed += not failures
-    failures = check({corner: good, "XX": None})[1]
-    print("selftest: missing corner: " + (f"caught ({failures[0]})" if failures else "MISSED"))
-    missed += not failures
-    return 1 if missed else 0
-
-
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--dir", required=True)
-    parser.add_argument("--corners", nargs="+", default=CORNERS)
-    parser.add_argument("--selftest", action="store_true")
-    args = parser.parse_args()
-
-    texts = load(args.dir, args.corners)
-    if args.selftest:
-        sys.exit(selftest(texts))
-
-    lines, failures = check(texts)
-    print("\n".join(lines))
-    if failures:
-        print(f"FAIL clock arrival: {len(failures)} missed ({', '.join(failures)})")
-    else:
-        print(f"PASS clock arrival: insertion and skew met at {', '.join(args.corners)}")
-    sys.exit(1 if failures else 0)
+    return report_checks.selftest(texts, check, passing_copy, breaks,
+                                  ("missing corner", "XX"), "clock arrival")
 
 
 if __name__ == "__main__":
-    main()
+    report_checks.main("clock arrival", "corners", CORNERS, "clock_arrival_{}.rpt",
+                       check, selftest, "insertion and skew met at")

@@ -3,10 +3,12 @@
 # flat_timing.py : flat setup and hold against the block targets
 # ============================================================================
 
-import argparse
 import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import report_checks  # noqa: E402
 
 SLICES = [f"u_slice{index}" for index in range(4)]
 GROUPS = ["command", "in", "out"]
@@ -53,11 +55,7 @@ def number(values, key, kind=float):
 def judge(run, text):
     """Printed lines and the failed targets of one corner and mode."""
     lines, failures = [], []
-
-    def target(name, passed, detail):
-        lines.append(f"{'PASS' if passed else 'FAIL'} flat {run} {name}: {detail}")
-        if not passed:
-            failures.append(f"{run} {name}")
+    target = report_checks.target_writer("flat", run, lines, failures)
 
     try:
         values = parse(text)
@@ -114,24 +112,7 @@ def judge(run, text):
 
 
 def check(texts):
-    lines, failures = [], []
-    for run, text in texts.items():
-        if text is None:
-            lines.append(f"FAIL flat {run} report: missing")
-            failures.append(f"{run} report")
-            continue
-        run_lines, run_failures = judge(run, text)
-        lines += run_lines
-        failures += run_failures
-    return lines, failures
-
-
-def load(folder, runs):
-    texts = {}
-    for run in runs:
-        path = os.path.join(folder, f"timing_{run}.rpt")
-        texts[run] = open(path, encoding="utf-8").read() if os.path.exists(path) else None
-    return texts
+    return report_checks.check(texts, judge, "flat")
 
 
 # ----------------------------------------------------------------------------
@@ -154,15 +135,6 @@ def passing_copy(text):
 
 
 def selftest(texts):
-    run = next((run for run, text in texts.items() if text is not None), None)
-    if run is None:
-        print("selftest: no flat timing report to break")
-        return 1
-    good = passing_copy(texts[run])
-    if check({run: good})[1]:
-        print("selftest: the passing copy fails, so the breaks prove nothing")
-        return 1
-
     breaks = {
         "hold miss at one endpoint": lambda t: replace(t, "hold_worst", "-0.40"),
         "setup miss": lambda t: replace(t, "setup_worst", "-12.00"),
@@ -176,36 +148,10 @@ def selftest(texts):
         "cut short": lambda t: t.rsplit("end", 1)[0],
         "other corner": lambda t: replace(t, "corner", "TT"),
     }
-    missed = 0
-    for label, doctor in breaks.items():
-        failures = check({run: doctor(good)})[1]
-        print(f"selftest: {label}: " + (f"caught ({failures[0]})" if failures else "MISSED"))
-        missed += not failures
-    failures = check({run: good, "func_TT": None})[1]
-    print("selftest: missing report: " + (f"caught ({failures[0]})" if failures else "MISSED"))
-    missed += not failures
-    return 1 if missed else 0
-
-
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--dir", required=True)
-    parser.add_argument("--runs", nargs="+", default=RUNS)
-    parser.add_argument("--selftest", action="store_true")
-    args = parser.parse_args()
-
-    texts = load(args.dir, args.runs)
-    if args.selftest:
-        sys.exit(selftest(texts))
-
-    lines, failures = check(texts)
-    print("\n".join(lines))
-    if failures:
-        print(f"FAIL flat timing: {len(failures)} missed ({', '.join(failures)})")
-    else:
-        print(f"PASS flat timing: setup and hold met in {', '.join(args.runs)}")
-    sys.exit(1 if failures else 0)
+    return report_checks.selftest(texts, check, passing_copy, breaks,
+                                  ("missing report", "func_TT"), "flat timing")
 
 
 if __name__ == "__main__":
-    main()
+    report_checks.main("flat timing", "runs", RUNS, "timing_{}.rpt",
+                       check, selftest, "setup and hold met in")
