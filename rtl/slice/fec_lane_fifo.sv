@@ -41,8 +41,10 @@ module fec_lane_fifo import fec_pkg::*; #(
     .write_en    (push),
     .write_index (write_pointer),
     .write_data  (push_data),
-    .read_index  (read_pointer),
-    .read_data   (head)
+    .read_index   (read_pointer),
+    .read_data    (head),
+    .read_index_b (read_pointer),
+    .read_data_b  ()
   );
 
 endmodule

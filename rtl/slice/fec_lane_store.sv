@@ -1,5 +1,5 @@
 // ============================================================================
-// fec_lane_store.sv : gated register file of 256-bit lane words
+// fec_lane_store.sv : gated register file of 256-bit lane words, two reads
 // ============================================================================
 
 module fec_lane_store import fec_pkg::*; #(
@@ -12,7 +12,9 @@ module fec_lane_store import fec_pkg::*; #(
   input  logic [INDEX_BITS-1:0] write_index,
   input  logic [LANE_BITS-1:0]  write_data,
   input  logic [INDEX_BITS-1:0] read_index,
-  output logic [LANE_BITS-1:0]  read_data
+  output logic [LANE_BITS-1:0]  read_data,
+  input  logic [INDEX_BITS-1:0] read_index_b,
+  output logic [LANE_BITS-1:0]  read_data_b
 );
 
   logic [LANE_BITS-1:0] entry [DEPTH];
@@ -39,7 +41,8 @@ module fec_lane_store import fec_pkg::*; #(
     assign entry[i] = word;
   end
 
-  // Read select
-  assign read_data = entry[read_index];
+  // Read selects
+  assign read_data   = entry[read_index];
+  assign read_data_b = entry[read_index_b];
 
 endmodule

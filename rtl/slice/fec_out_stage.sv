@@ -3,7 +3,8 @@
 // ============================================================================
 
 module fec_out_stage import fec_pkg::*; #(
-  parameter int INDEX_BITS = $clog2(STAGE_DEPTH)
+  parameter int INDEX_BITS    = $clog2(STAGE_DEPTH),
+  parameter int SELECT_COPIES = 1
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -14,8 +15,17 @@ module fec_out_stage import fec_pkg::*; #(
   output logic [LANE_BITS-1:0] data_out
 );
 
+  localparam int COPY_BITS = LANE_BITS / SELECT_COPIES;
+
   logic [INDEX_BITS:0]   write_pointer;
   logic [INDEX_BITS-1:0] read_index;
+  logic [INDEX_BITS-1:0] next_index;
+  logic                  not_empty;
+  logic [LANE_BITS-1:0]  head_entry;
+  logic [LANE_BITS-1:0]  next_entry;
+  logic                  next_written;
+  logic [LANE_BITS-1:0]  next_word;
+  logic                  head_write;
 
   // Write side
   always_ff @(posedge clk) begin
@@ -32,19 +42,88 @@ module fec_out_stage import fec_pkg::*; #(
     .rst_n         (rst_n),
     .ready         (ready),
     .write_pointer (write_pointer),
-    .read_index    (read_index)
+    .read_index    (read_index),
+    .not_empty     (not_empty)
   );
+
+  assign next_index = read_index + 1'b1;
 
   fec_lane_store #(
     .DEPTH (STAGE_DEPTH)
   ) u_store (
-    .clk         (clk),
-    .scan_en     (scan_en),
-    .write_en    (push),
-    .write_index (write_pointer[INDEX_BITS-1:0]),
-    .write_data  (push_data),
-    .read_index  (read_index),
-    .read_data   (data_out)
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .write_en     (push),
+    .write_index  (write_pointer[INDEX_BITS-1:0]),
+    .write_data   (push_data),
+    .read_index   (read_index),
+    .read_data    (head_entry),
+    .read_index_b (next_index),
+    .read_data_b  (next_entry)
   );
+
+  // Head registers. Two registers take turns holding the word at the read
+  // pointer, and a select register names the one on the port. The other
+  // one loads the word behind the head in every cycle, the word written in
+  // this cycle if it lands there, so a ready only flips the select. With the
+  // stage empty, a push writes the head's own entry, and the shown register
+  // takes the pushed word. Neither register waits for the ready, which
+  // meets only the select and the read pointer, and the port leaves through
+  // one select behind registers. Copies of the select can split its load by
+  // lanes. A push into a full stage would overwrite the head's entry; the
+  // top's credit count never issues one.
+  assign next_written = push && (write_pointer[INDEX_BITS-1:0] == next_index);
+  assign next_word    = next_written ? push_data : next_entry;
+  assign head_write   = push && !not_empty;
+
+  for (genvar g = 0; g < SELECT_COPIES; g++) begin : gen_head
+    logic                  select_q;
+    logic [COPY_BITS-1:0] even_q;
+    logic [COPY_BITS-1:0] odd_q;
+    logic [COPY_BITS-1:0] group_next;
+    logic [COPY_BITS-1:0] group_push;
+
+    assign group_next = next_word[g*COPY_BITS +: COPY_BITS];
+    assign group_push = push_data[g*COPY_BITS +: COPY_BITS];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        select_q <= 1'b0;
+      end else if (ready) begin
+        select_q <= select_q ^ not_empty;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (select_q) begin
+        even_q <= group_next;
+      end else if (head_write) begin
+        even_q <= group_push;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!select_q) begin
+        odd_q <= group_next;
+      end else if (head_write) begin
+        odd_q <= group_push;
+      end
+    end
+
+    assign data_out[g*COPY_BITS +: COPY_BITS] = select_q ? odd_q : even_q;
+  end
+
+`ifndef SYNTHESIS
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // The head register holds the entry at the read pointer whenever the
+  // stage holds words, and no push lands in a full stage.
+  a_head_follows : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    not_empty |-> data_out == head_entry);
+  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    !(push && not_empty && write_pointer[INDEX_BITS-1:0] == read_index));
+`endif
 
 endmodule

@@ -9,13 +9,13 @@ module fec_stage_pointer import fec_pkg::*; #(
   input  logic                  rst_n,
   input  logic                  ready,
   input  logic [INDEX_BITS:0]   write_pointer,
-  output logic [INDEX_BITS-1:0] read_index
+  output logic [INDEX_BITS-1:0] read_index,
+  output logic                  not_empty
 );
 
   localparam int POINTER_BITS = INDEX_BITS + 1;
 
   logic [POINTER_BITS-1:0] read_pointer;
-  logic                    not_empty;
   logic [POINTER_BITS-1:0] advanced_pointer;
 
   // Ready arrives late and only selects between two settled values
