@@ -84,7 +84,9 @@ set_output_delay {*}$core_outside -min 0                           $core_scan_ou
 
 # The slices' timing views keep their scan input arcs whatever scan_en holds.
 # In this mode scan_en is 0, so a slice's scan input reaches no register's
-# data, and its setup paths count in shift mode alone.
+# data, and its setup paths count in shift mode alone. The proof is the
+# equivalence of the slice's final netlist with its RTL, which reads no
+# scan_in, with scan_en held at 0 and scan_in left free (make equiv-slice).
 set_false_path -setup -from [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 
 # ----------------------------------------------------------------------------

@@ -29,13 +29,15 @@ The two levels are listed below.
 ===============  ==========  ==================  ==============  =========================
 Level            Module      Instances           Planned cells   Memories
 ===============  ==========  ==================  ==============  =========================
-Slice partition  fec_slice   u_slice0 (west) to  72,000 each     twelve fakeram_256x128
+Slice partition  fec_slice   u_slice0 (west) to  60,000 each     twelve fakeram_256x128
                              u_slice3 (east)
-Top              fec_top     one                 30,000          two fakeram7_128x64
+Top              fec_top     one                 25,000          two fakeram7_128x64
 ===============  ==========  ==================  ==============  =========================
 
-The cell counts are estimates, to be replaced by the counts of the first
-synthesis. The sizing parameter ``DEC_BANKS`` is the number of decoder banks in
+The planned cell counts are the synthesized sizes measured at ``DEC_BANKS`` =
+4. They replace the first estimates of 72,000 for a slice and 30,000 for the
+top, which the first synthesis did not reach. Sign-off accepts up to 1.5 times
+the planned count. The sizing parameter ``DEC_BANKS`` is the number of decoder banks in
 a slice. It is planned at 4 and accepted from 2 to 4. It is a constant of the
 design package ``fec_pkg`` and not a module parameter, because a hardened
 block is instantiated without parameter overrides. At 2 banks the decoder
@@ -62,6 +64,8 @@ Clock skew                 at most 120 ps across the block, 60 ps within a slice
 Hold buffers               under 7% of cell area
 Vt mix                     LVT unrestricted, SLVT at most 35% of cells
 Slice utilization          63%
+Outline                    about 5:1, slice at most 50,000 um2 (49,502 built),
+                           block at most 245,000 um2
 Channels between slices    at most 12 um
 Routing layers             slices M1 to M6, top M1 to M7, M8 and M9 for power
 Static IR drop             at most 3% per rail, shared as 1% slice and 2% top
@@ -138,8 +142,8 @@ Receive path       capture and two delay registers on rx_in_data, receive
                    FIFO and recovered FIFO
 Transmit path      capture and two delay registers on tx_in_data, transmit
                    FIFO
-Output stages      8-entry stages on rx_out_data and tx_out_data, with their
-                   read pointers beside the ready pins
+Output stages      8-entry stages on rx_out_data and tx_out_data, each with
+                   two head registers and a select
 =================  ==========================================================
 
 The FIFOs and output stages are 256 bits wide and built of flops. Their write
@@ -291,10 +295,21 @@ t+5. The top never lets two pushes reach one stage in the same cycle.
 Each output stage drives the entry at its read pointer. The read pointer
 advances at a rising edge where ready is 1 and the stage is not empty. The
 top's sideband stage sees the same pushes and the same ready, so the top's
-valid equals the slice's "stage not empty". The read pointers and counts are
-the only slice registers that depend on a ready input in the same cycle. They
-sit in the south band beside the ready pins, and the registered pointer drives
-the output select (DR-9).
+valid equals the slice's "stage not empty".
+
+The data port does not read the stage through the pointer. Two head registers
+take turns holding the entry at the read pointer, and a select register names
+the one on the port. In every cycle the other head register loads the entry
+behind the head, or the word pushed in that cycle if it lands there. A ready
+then only flips the select, and the port shows the next word one edge later
+with no new read. With the stage empty, a push writes the head's own entry,
+and the shown head register takes the pushed word as well. So the ready
+meets only the select and the read pointer, five registers, and each data port
+bit leaves through one 2:1 select behind registers. The select's load of 768
+pins is buffered on the path to the port, which has over 300 ps to spare. A push into a full stage would overwrite the head's
+entry, and the top's credit count never issues one (the RTL asserts both
+rules). The read pointers, selects and counts are the only slice registers
+that depend on a ready input in the same cycle (DR-9, DR-14).
 
 3.7 FIFO and stage depths
 -------------------------
@@ -761,12 +776,14 @@ cover the rest. Without it, each of the 6,624 macro inputs of the block
 the 7% hold-buffer allowance. The lead costs the flop-to-macro paths 30 ps of
 setup, which they have to spare, and it helps the macro-to-flop paths.
 
-The read pointers of the two output stages are the only registers with a
-deliberate offset. The routed tree puts them a few ps ahead of the slice's
-mean, where the ready inputs' setup window at SS has no room, so an ECO step
-on the routed slice puts one clock buffer ahead of their clock pins. That
-moves them about 20 ps behind the mean at SS, which the ready inputs' hold
-window at FF absorbs (section 9.1).
+The registers that a ready input feeds (read pointers and selects) are
+the only ones with a deliberate offset. They stand beside the slice's clock
+pin, where the tree's leaves come about 30 ps ahead of the mean, and the ready
+inputs' setup window at SS has no room for that. The clock tree stage
+therefore puts up to three clock buffers ahead of each of their leaves, until
+they are at least 15 ps behind the flops' mean at SS. The ready inputs' hold
+window at FF absorbs this (section 9.1). No other register gets an offset, and
+no later stage changes it.
 
 6.3 Resets
 ----------
@@ -1000,37 +1017,74 @@ rx_in_data quarter         north, west half of the slice,       256 a slice
 tx_out_data quarter        north, east half, lowest lane west   256 a slice
 rx_out_data quarter        south, west half, lowest lane west   256 a slice
 tx_in_data quarter         south, east half, lowest lane west   256 a slice
-Slice command, ready,      middle of the slice's south edge     78 a slice
-clock, reset, scan
+Slice command, rx_out      middle of the slice's south edge     77 a slice
+ready, clock, reset, scan
+Slice tx_out_ready         north, between tx_out lanes 127 and  1 a slice
+                           128
 core_clk                   middle of the block's north edge     1
-Sideband, APB, scan,       block's south edge under the centre  466
-core_rst_n, apb_clk,       region
-apb_rst_n
+MAC sideband and ready     middle of the block's north edge,    206
+(rx_in, tx_out)            within 80 um
+Transport sideband and     middle of the block's south edge,    260
+ready (tx_in, rx_out),     within 100 um
+APB, scan, resets
 =========================  ===================================  ==============
 
 Quarter i of a 1024-bit port (bits 256i+255 to 256i) sits over or under slice
 i. The slice's signal pins are on M5. A slice edge of 250 um carries 512 data
-pins, one every 0.49 um, which is about ten M5 tracks a pin. The 466 pins under
-the centre region share about 1,530 M5 and M7 tracks in 42 um, about three a
-pin.
+pins, one every 0.49 um, which is about ten M5 tracks a pin. Each stream's
+sideband and ready stand on the edge of its partner, beside the centre
+region, on M5 and M7. The MAC's 206 pins share about 2,900 M5 and M7 tracks
+on the north edge, and the transport engine's 260, with the APB, scan and
+resets, about 3,600 on the south edge, some fourteen tracks a pin. Each output stage's ready
+pin stands beside its stage and its data lanes, so tx_out_ready enters the
+slice on the north edge and rx_out_ready on the south edge.
 
 8.5 Layers and power grid
 -------------------------
 
 Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
 The slice grid has M1 rails along the cell rows and M5 and M6 straps, and it
-ends on M6, where its supply pins are. The top's grid has straps on M7, M8 and
+ends on M6, where its supply pins are. The M6 pins run the width of the slice,
+VDD and VSS alternating every 2.7 um. The top's grid has straps on M7, M8 and
 M9, reaches the slices' M6 pins through M7, and feeds the centre region's rows
-in the same way as a slice.
+in the same way as a slice. Its supply pins are the M9 straps.
 
-The static IR-drop limit of 3% of 0.63 V is 18.9 mV on each rail. Since the
-drops of the two levels add, it is shared as 1% (6.3 mV) inside a slice,
-from its M6 pins to any cell, and 2% (12.6 mV) in the top grid, from the
-block's supply to the slices' pins. The top takes the larger share because its
-grid carries the current of all four slices. The macros draw 3 mW for each
-256x128 and 1.5 mW for each 128x64, so 36 mW (57 mA) in each slice and 3 mW
-(5 mA) in the top. The logic's power comes from the activity of the workload
-run.
+The static IR-drop limit of 3% of the supply applies to each rail. Since the
+drops of the two levels add, it is shared as 1% inside a slice, from its M6
+pins to any cell, and 2% in the top grid, from the block's M9 pins to the
+slices' pins. The top takes the larger share because its grid carries the
+current of all four slices. Sign-off takes the drop at the typical corner, as
+a share of its 0.7 V supply, so the top's share is 14 mV. The macros draw 3 mW
+for each 256x128 and 1.5 mW for each 128x64, so 36 mW (51 mA) in each slice
+and 3 mW (4 mA) in the top. The logic's power comes from the activity of the
+workload run. A slice draws 123 mW in all, 176 mA, and the block 518 mW.
+
+The top grid is sized from that current. The sign-off analysis feeds each
+slice's current into the middle of each of its 36 M6 pins of a rail, 4.9 mA
+a pin, so the 14 mV of the top's share allow about 2.9 ohm from a block pin to
+the middle of any slice pin. An M6 pin of 0.288 um at 0.38 ohm a square has
+1.3 ohm for each um, so the current must rise from the pin within about a
+micron of the slice's centre line. The grid therefore stacks its straps there:
+
+* A VDD and a VSS M7 strap of 0.544 um stand either side of each slice's
+  centre line, 0.4 um from it, so each pin meets its M7 strap 0.13 to 0.67 um
+  from its middle, and the via array between them has about 20 cuts
+  (0.4 ohm).
+* The M8 straps, 1.6 um wide at a pitch of 5.4 um, lie over the slices' M6
+  pins of the same rail, so that each pin's current rises through M7 to M8 in
+  one place. M8 and M9 carry power only, which leaves room for 59% of M8.
+* A VDD and a VSS M9 strap of 1.6 um stand either side of each centre line,
+  so M8 carries the current less than 2 um to a block pin.
+* The slices stand 259.2 um apart across a channel and 302.4 um across the
+  centre region, 12 and 14 times the M9 pitch of 21.6 um, so one M7 and one M9
+  pitch serve all four slices. The channels are 5.6 um and the centre region
+  48.8 um wide.
+
+Along this path the estimate is about 0.3 ohm of M6, 0.4 ohm of V6, and under
+0.3 ohm of M7, V7, M8 and V8 together, about 1 ohm, or 5 mV at 4.9 mA. The
+other M7 straps, every 10.8 um, take a share of each pin's current. The slices'
+own drop from their M6 pins is checked by each slice's sign-off with the pins
+as ideal sources.
 
 
 9 Partition I/O budgets
@@ -1074,6 +1128,13 @@ difference, that gives a minimum of +30 ps in both modes. The top's own
 sign-off holds this, because it times the ready paths against the hold
 checks of the slice's timing views, and flat timing confirms it.
 
+Inside the slice the ready registers are clocked behind the mean (section
+6.2), so their shortest paths, the input buffer and one gate, have only a few
+ps of hold at SS. An ECO step on the routed slice gives the gate that drives
+such a register its LVT twin, about 6 ps slower, where the hold slack is under
+4 ps and the setup slack over 10 ps. The twin has the same footprint, so no
+wire changes.
+
 9.2 Slice budgets
 -----------------
 
@@ -1106,7 +1167,9 @@ from the south-centre pins through the south channel to the middle of each
 slice's south edge. For slices 0 and 3 that is about 420 um, or 189 ps of
 repeated wire, plus the pin buffer and the branch buffers, 240 ps in all. The
 134 ps left inside the slice hold the input buffer, one gate and one select
-ahead of the read pointer and count registers beside the pin, about 95 ps. The
+ahead of the read pointer and select registers beside the pin, about 95 ps.
+The data outputs leave through one 2:1 select behind those registers, well
+inside their 344 ps. The
 command bus has about 215 ps of wire and branch buffers to slices 0 and 3.
 The top is allotted 350 ps for it, which leaves room for detours in the
 south channel, and the slice's 269 ps are ample for an input register beside

@@ -39,15 +39,32 @@ proc sink_class {pin} {
   return flop
 }
 
+# Ports of the core clock
+proc clock_port_names {} {
+  return [lmap source [get_property [lindex [all_clocks] 0] sources] {get_name $source}]
+}
+
+# Hardened-block instances, the SRAMs left out
+proc hardened_blocks {} {
+  set insts {}
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ni $::sram_masters} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
 proc clock_sink_pins {} {
   set pins [get_pins -hierarchical */CLK]
   foreach inst [$::block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getName] in $::sram_masters} {
+    if {[[$inst getMaster] getName] in $::sram_masters} {
       lappend pins [get_pins [$inst getName]/clk]
-    } elseif {[$master isBlock]} {
-      lappend pins [get_pins [$inst getName]/$::block_clock_pin]
     }
+  }
+  foreach inst [hardened_blocks] {
+    lappend pins [get_pins [$inst getName]/$::block_clock_pin]
   }
   return $pins
 }
@@ -168,9 +185,16 @@ proc report_scenes {name} {
       with_output_to_variable text {
         report_checks -path_delay $side -scenes $scene -format end -group_path_count 1
       }
-      set slack [lindex [regexp -all -inline -- {-?\d+\.\d+ \((?:MET|VIOLATED)\)} $text] 0]
-      puts $handle "$scene $side worst [lindex $slack 0]"
-      puts "$scene $side worst [lindex $slack 0]"
+      # One line for each path group, so the worst is the least of them
+      set worst {}
+      foreach {match} [regexp -all -inline -- {-?\d+\.\d+ \((?:MET|VIOLATED)\)} $text] {
+        set slack [lindex $match 0]
+        if {$worst eq {} || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      puts $handle "$scene $side worst $worst"
+      puts "$scene $side worst $worst"
     }
   }
   foreach side {max min} {

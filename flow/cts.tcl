@@ -10,7 +10,7 @@ source flow/backend.tcl
 # ----------------------------------------------------------------------------
 # A port wired straight to a hardened block's pin gets its buffer in the
 # rows between the pin and the block, a third of the way from the pin.
-set clock_ports [lmap source [get_property [lindex [all_clocks] 0] sources] {get_name $source}]
+set clock_ports [clock_port_names]
 set block_port_nets {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -58,11 +58,7 @@ estimate_parasitics -placement
 # tree balances the level's registers against the latest. The block's mean
 # lies below that, so cells ahead of each block clock pin bring the block's
 # registers level with this level's own.
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] || [$master getName] in $sram_masters} {
-    continue
-  }
+foreach inst [hardened_blocks] {
   set index 0
   foreach cell $block_clock_cells {
     incr index
@@ -80,6 +76,71 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Ready registers behind the mean
+# ----------------------------------------------------------------------------
+# The ready inputs leave about 130 ps inside the slice, and their registers
+# stand beside the clock entry, where the tree's leaves come early. Each
+# leaf that reaches a ready register ahead of the flops' mean arrival plus
+# the lag gets buffers ahead of those registers, up to a set number. The ready inputs' hold
+# budget (section 9.1 of the specification) leaves room for the lag.
+if {[info exists ready_ports]} {
+  set mids {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[sink_class $pin] ne "flop"} {
+      continue
+    }
+    set arrival [rise_arrival slow $pin]
+    if {$arrival ne {}} {
+      lappend mids [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
+
+  set leaves {}
+  foreach port $ready_ports {
+    foreach endpoint [get_fanout -from [get_ports $port] -endpoints_only -flat] {
+      set clock_pin [get_pins [get_full_name [get_property $endpoint instance]]/CLK]
+      set net [get_full_name [get_nets -of_objects $clock_pin]]
+      if {![dict exists $leaves $net] || [get_full_name $clock_pin] ni [dict get $leaves $net]} {
+        dict lappend leaves $net [get_full_name $clock_pin]
+      }
+    }
+  }
+
+  proc earliest_arrival {pins} {
+    set earliest {}
+    foreach pin $pins {
+      set arrival [rise_arrival slow [get_pins $pin]]
+      set mid [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}]
+      if {$earliest eq {} || $mid < $earliest} {
+        set earliest $mid
+      }
+    }
+    return $earliest
+  }
+
+  set index 0
+  dict for {net pins} $leaves {
+    set added 0
+    while {$added < $ready_clock_buffers && [earliest_arrival $pins] < $mean + $ready_clock_lag} {
+      incr index
+      incr added
+      insert_buffer -buffer_cell $ready_clock_buffer -load_pins [get_pins $pins] \
+        -buffer_name ready_clock_$index -net_name ready_clock_$index
+      estimate_parasitics -placement
+    }
+    puts [format "cts: ready leaf %s, %d buffers, earliest %.1f ps" \
+      $net $added [earliest_arrival $pins]]
+  }
+  puts [format "cts: flop mean %.1f ps, %d buffers on %d ready leaves" \
+    $mean $index [dict size $leaves]]
+  detailed_placement
+  estimate_parasitics -placement
+  read_sdc $::env(SDC_FUNC)
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -55,6 +55,49 @@ if {$::env(LEVEL) eq "fec_slice"} {
 # over the whole die that land on the slices' M6 pins, and M8 and M9 for
 # supply only.
 if {$::env(LEVEL) eq "fec_top"} {
+  # --------------------------------------------------------------------------
+  # Strap positions from the slices
+  # --------------------------------------------------------------------------
+  # Each slice's current enters the top grid along its M6 pins, most of it
+  # near the slice's centre line. The VDD and VSS straps of M7 and M9 stand
+  # either side of that line and the M8 straps over the pins, so the current
+  # rises through stacked vias.
+  set core_box [$block getCoreArea]
+  set core_x   [um [$core_box xMin]]
+  set core_y   [um [$core_box yMin]]
+  set centres  {}
+  set pin_y    {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq $record_master} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend centres [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+    foreach shape [[$inst findITerm VDD] getGeometries] {
+      lassign $shape layer rect
+      if {[$layer getName] eq "M6"} {
+        lappend pin_y [expr {([um [$rect yMin]] + [um [$rect yMax]]) / 2.0}]
+      }
+    }
+  }
+  set centres [lsort -real $centres]
+  foreach centre $centres {
+    set turns [expr {($centre - [lindex $centres 0]) / $m9_strap_pitch}]
+    if {abs($turns - round($turns)) > 1e-6} {
+      error "pdn: slice centre $centre is off the M9 pitch"
+    }
+  }
+  set centre    [lindex $centres 0]
+  set m7_pair   [expr {$m7_strap_width + $m7_strap_spacing}]
+  set m9_pair   [expr {$m9_strap_width + $m9_strap_spacing}]
+  set m7_strap_offset [expr {fmod($centre - $m7_pair / 2.0 - $core_x, $m7_strap_pitch)}]
+  set m9_strap_offset [expr {fmod($centre - $m9_pair / 2.0 - $core_x, $m9_strap_pitch)}]
+  set m8_strap_offset [expr {fmod([lindex [lsort -real $pin_y] 0] - $m8_strap_width / 2.0 - $core_y, \
+                                  $m8_strap_pitch)}]
+  puts [format "pdn: M7 offset %.3f, M8 offset %.3f, M9 offset %.3f" \
+    $m7_strap_offset $m8_strap_offset $m9_strap_offset]
+
   define_pdn_grid -name core -voltage_domains CORE -pins M9
   add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
   add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins

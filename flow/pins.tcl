@@ -42,8 +42,8 @@ if {$::env(LEVEL) eq "fec_slice"} {
   # Command bus, clock, ready and scan
   # --------------------------------------------------------------------------
   # These sit between the two data groups of the south edge, over the
-  # command input registers, with the clock pin in the middle and each
-  # ready pin on the side of its output stage.
+  # command input registers, with the clock pin in the middle and the
+  # rx_out ready pin on the side of its output stage.
   set bus {}
   foreach port [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
     if {[string match cmd_* $port]} {
@@ -52,7 +52,7 @@ if {$::env(LEVEL) eq "fec_slice"} {
   }
   set half [expr {[llength $bus] / 2}]
   set control [concat rx_out_ready core_rst_n [lrange $bus 0 [expr {$half - 1}]] \
-                      core_clk [lrange $bus $half end] scan_en scan_in scan_out tx_out_ready]
+                      core_clk [lrange $bus $half end] scan_en scan_in scan_out]
 
   set middle [expr {$die_right / 2}]
   set x [expr {$middle - ([lsearch $control core_clk]) * $control_pin_pitch}]
@@ -63,6 +63,10 @@ if {$::env(LEVEL) eq "fec_slice"} {
     edge_pin $port $x south
     set x [expr {$x + $control_pin_pitch}]
   }
+
+  # The tx_out ready pin sits on the north edge amid its data lanes, between
+  # lanes 127 and 128, beside the tx_out stage that it drains.
+  edge_pin tx_out_ready [expr {$tx_first_pin + 127.5 * $data_pin_pitch}] north
 }
 
 # ============================================================================
@@ -95,17 +99,27 @@ if {$::env(LEVEL) eq "fec_top"} {
   # --------------------------------------------------------------------------
   # Sideband, APB, resets and scan
   # --------------------------------------------------------------------------
-  # The remaining pins go to the middle of the south edge. They take M7 so
-  # that they may pass over the M5 data pins of slices 1 and 2.
-  set others {}
+  # The MAC's sideband and ready pins (rx_in and tx_out) go to the middle of
+  # the north edge beside the clock, and the transport engine's, the APB,
+  # the resets and scan to the middle of the south edge. They take M7 as
+  # well, so that they may pass over the M5 data pins of slices 1 and 2.
+  set north {}
+  set south {}
   foreach bterm [$block getBTerms] {
-    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
-      lappend others [$bterm getName]
+    if {[$bterm getFirstPinPlacementStatus] ne "NONE"} {
+      continue
+    }
+    if {[string match rx_in_* [$bterm getName]] || [string match tx_out_* [$bterm getName]]} {
+      lappend north [$bterm getName]
+    } else {
+      lappend south [$bterm getName]
     }
   }
   set middle [expr {$die_right / 2}]
-  set_io_pin_constraint -pin_names $others \
-    -region bottom:[expr {$middle - $sideband_span / 2}]-[expr {$middle + $sideband_span / 2}]
+  set_io_pin_constraint -pin_names $north \
+    -region top:[expr {$middle - $north_sideband_span / 2}]-[expr {$middle + $north_sideband_span / 2}]
+  set_io_pin_constraint -pin_names $south \
+    -region bottom:[expr {$middle - $south_sideband_span / 2}]-[expr {$middle + $south_sideband_span / 2}]
   place_pins -hor_layers $side_pin_layers_h -ver_layers $side_pin_layers_v \
     -min_distance $side_pin_spacing -min_distance_in_tracks
 }

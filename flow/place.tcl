@@ -7,9 +7,10 @@ source flow/open.tcl
 # ----------------------------------------------------------------------------
 # Long nets
 # ----------------------------------------------------------------------------
-# At the top the command bus, the slice resets and the ready inputs run along
-# the south channel to all four slices. They keep to the upper layers, which
-# the estimates and the router then both take.
+# At the top the command bus, the slice resets and rx_out_ready run along the
+# south channel to all four slices, and tx_out_ready along the north band.
+# They keep to the upper layers, which the estimates and the router then both
+# take.
 if {[info exists long_net_pins]} {
   set long_nets {}
   foreach inst [$block getInsts] {

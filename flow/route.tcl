@@ -63,7 +63,7 @@ if {$step eq "global"} {
 
   # Inputs that hold repair left without a buffer get one at the port, and
   # setup is repaired once more for the delay that it adds.
-  set clock_ports [lmap source [get_property [lindex [all_clocks] 0] sources] {get_name $source}]
+  set clock_ports [clock_port_names]
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || [$net isDoNotTouch]} {

@@ -1,7 +1,7 @@
 # Kongur-FEC slice partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 144000
+cells = 60000
 
 [limits]
 ir_drop_pct = 1.0
@@ -24,3 +24,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.022]
+
+[[goal]]
+figure = "die_area_um2"
+max = 50000

@@ -26,7 +26,8 @@ sdc  = ["constraints/fec_slice_shift.sdc"]
 # ----------------------------------------------------------------------------
 # The partition's share of the block budgets, as derived in the specification
 # (section on partition I/O budgets).
-# The ready inputs come first, since their minimum also counts the top's
+# The first entry that names a port sets its budget, so every named port
+# comes ahead of "*". The ready inputs' minimum also counts the top's
 # shortest ready path (45 ps at FF), which the top's own sign-off holds
 # against the slice's timing view.
 [[timing.port]]
@@ -45,12 +46,6 @@ modes     = ["shift"]
 input_pct = [0.3, 50.0]
 
 [[timing.port]]
-name      = "*"
-modes     = ["func"]
-input_ns  = [-0.015, 0.300]
-output_ns = [-0.015, 0.300]
-
-[[timing.port]]
 name      = ["rx_out_data*", "tx_in_data*"]
 modes     = ["func"]
 input_ns  = [-0.015, 0.375]
@@ -60,6 +55,12 @@ output_ns = [-0.015, 0.375]
 name      = ["cmd_*", "core_rst_n"]
 modes     = ["func"]
 input_ns  = [-0.015, 0.450]
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [-0.015, 0.300]
+output_ns = [-0.015, 0.300]
 
 [[timing.port]]
 name       = "*"

@@ -1,7 +1,7 @@
 # Kongur-FEC top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 60000
+cells = 25000
 
 [limits]
 ir_drop_pct = 2.0
@@ -69,3 +69,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_rx_cycles_per_beat"
 max = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 245000

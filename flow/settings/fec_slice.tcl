@@ -52,8 +52,10 @@ set m5_strap_width      0.12
 set m5_strap_spacing    0.072
 set m5_strap_pitch      5.4
 set m5_strap_offset     0.3
+# The M6 supply pins alternate every 2.7 um, so that the top's M8 straps,
+# at the same pitch, can lie over them.
 set m6_strap_width      0.288
-set m6_strap_spacing    0.096
+set m6_strap_spacing    2.412
 set m6_strap_pitch      5.4
 set m6_strap_offset     0.513
 # The SRAM grid stops short of the row halo, so that the core straps still
@@ -97,6 +99,12 @@ set clock_buffers       {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t
                          BUFx24_ASAP7_75t_SL}
 set clock_max_skew      25
 set cts_setup_margin    10
+# Registers fed by a ready input are clocked at least this far behind the
+# flops' mean.
+set ready_ports         {rx_out_ready tx_out_ready}
+set ready_clock_buffer  BUFx4f_ASAP7_75t_SL
+set ready_clock_lag     15.0
+set ready_clock_buffers 3
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -114,7 +122,9 @@ set hold_buffer_percent 25
 set droute_end_iter     64
 set route_repair_rounds 3
 set route_setup_margin  0
-set route_hold_margin   2
+# After detailed routing only what misses is repaired: a margin of 2 ps
+# there took about 5,000 delay cells, 0.9% of the cell area.
+set route_hold_margin   0
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -18,8 +18,11 @@ set clock_min_layer     M4
 # The die is derived from the slice size and the margins below.
 set core_margin         1.08
 set west_margin         6.48
-set slice_channel       8.208
-set centre_width        42.336
+# Slices stand 259.2 um apart across a channel and 302.4 um across the
+# centre region, 12 and 14 times the M9 pitch, so that one M7 and one M9
+# supply pair can straddle the centre line of every slice.
+set slice_channel       5.616
+set centre_width        48.816
 set south_channel       20.25
 set north_gap           5.4
 
@@ -37,7 +40,8 @@ set macro_halo          2.16
 # Pins
 # ----------------------------------------------------------------------------
 set pin_layer           M5
-set sideband_span       120.0
+set north_sideband_span 80.0
+set south_sideband_span 100.0
 set side_pin_layers_h   M4
 set side_pin_layers_v   {M5 M7}
 set side_pin_spacing    4
@@ -54,18 +58,19 @@ set m6_strap_width      0.288
 set m6_strap_spacing    0.096
 set m6_strap_pitch      5.4
 set m6_strap_offset     0.513
+# M7, M8 and M9 are placed against the slices: an M7 and an M9 pair
+# straddle each slice's centre line, and the M8 straps lie over the slices'
+# M6 supply pins (section 8.5 of the specification). Their offsets follow
+# from the slice positions in the power grid script.
 set m7_strap_width      0.544
 set m7_strap_spacing    0.256
 set m7_strap_pitch      10.8
-set m7_strap_offset     2.0
 set m8_strap_width      1.6
-set m8_strap_spacing    1.0
-set m8_strap_pitch      21.6
-set m8_strap_offset     4.0
+set m8_strap_spacing    1.1
+set m8_strap_pitch      5.4
 set m9_strap_width      1.6
 set m9_strap_spacing    1.0
 set m9_strap_pitch      21.6
-set m9_strap_offset     4.0
 set m6_m7_cut_pitch     0.078
 set m8_m9_cut_pitch     0.114
 set grid_halo           1.08
