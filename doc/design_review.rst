@@ -14,10 +14,11 @@ The architecture plan was reviewed against the Kongur-FEC requirements before
 design work, by working concrete cases through it and recomputing its budgets.
 Findings DR-1 to DR-9 come from the first review. Cases R2-1 to R2-6 come from
 a second review of the amended plan. Cases R3-1 to R3-3 are later changes to
-the decoder rules, each given with the case that the earlier rule fails. Every
-fix below is part of the Kongur-FEC Block Specification. A finding is rated
-high when it loses or corrupts data or breaks a limit, and medium when it costs
-rate or margin only.
+the decoder rules, each given with the case that the earlier rule fails. Case
+R4-1 is a later change of the slice's output stages, given with the flat
+timing miss of the structure before it. Every fix below is part of the
+Kongur-FEC Block Specification. A finding is rated high when it loses or
+corrupts data or breaks a limit, and medium when it costs rate or margin only.
 
 
 2 Findings
@@ -142,6 +143,16 @@ R3-4   At 2 banks (1,0,0) retags row 0. A        high      A stale packet waits 
        4 is later retagged to group 0 without              becomes DEAD for the packet's group
        it, solved, and (0,0,4) leaves rx_out               with the member bit set
        a second time
+R4-1   The read pointer of each output stage     high      The data ports leave from two head    bench runs backpressure and
+       was set by rx_out_ready or tx_out_ready             registers, which take turns holding   review (full stages under
+       late in the cycle and drove the 8:1                 the entry at the read pointer. The    ready windows), bench run
+       select onto rx_out_data and tx_out_data             hidden one loads the word behind the  resets (output stages full
+       early in the next, so it sat between the            head, or the word pushed there in     at a core reset, first beats
+       ready input budget and the data output              that cycle, from registers alone,     after a core reset held by
+       budget. Flat timing at SS missed setup              and a push into an empty stage loads  ready), flat timing
+       by 4.41 ps on 73 endpoints, from the                the shown one. The ready only flips
+       read pointers to the data ports of                  the select and advances the pointer
+       slices 0 to 2 (run 006 in runs/)
 =====  ========================================  ========  ====================================  ==============================
 
 The tracker model checks DR-1, DR-4, R2-4 and R2-5 at its smallest size, and

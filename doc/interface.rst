@@ -178,6 +178,9 @@ The four streams follow one set of rules.
   the sop beat. On rx_out and tx_out every field except sop, eop and data is
   held constant over all 32 beats of a packet.
 * rx_out and tx_out each carry one packet at a time and never interleave two.
+* Outside a core reset, ``rx_out_data`` and ``tx_out_data`` hold their value
+  while the valid of their stream is low. After a core reset they hold a value
+  that carries no meaning until the first beat of the stream.
 * ``rx_in_ready`` and ``tx_in_ready`` are registered. The block acts on
   ``rx_out_ready`` and ``tx_out_ready`` in the cycle in which they are high.
 * Quarter i of a data port (bits 256i+255 to 256i) belongs to slice i. A

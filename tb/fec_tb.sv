@@ -1212,6 +1212,33 @@ module fec_tb;
   endfunction
 
   // ==========================================================================
+  // Output data while valid is low
+  // ==========================================================================
+
+  // Outside a core reset a data port holds its value while its valid is low.
+  // The slices leave reset a cycle after the top, so the check starts a few
+  // edges after the pin rises.
+  int            idle_release_edges = 0;
+  bit            rxo_idle = 0;
+  bit            txo_idle = 0;
+  logic [1023:0] rxo_idle_data;
+  logic [1023:0] txo_idle_data;
+
+  always @(posedge core_clk) begin
+    idle_release_edges = core_rst_n ? idle_release_edges + 1 : 0;
+    if (judging && core_rst_n && rxo_idle && rx_out_valid === 1'b0 && rx_out_data !== rxo_idle_data) begin
+      fail("rx_out_data changed while rx_out_valid was low");
+    end
+    if (judging && core_rst_n && txo_idle && tx_out_valid === 1'b0 && tx_out_data !== txo_idle_data) begin
+      fail("tx_out_data changed while tx_out_valid was low");
+    end
+    rxo_idle      = idle_release_edges > 4 && rx_out_valid === 1'b0;
+    txo_idle      = idle_release_edges > 4 && tx_out_valid === 1'b0;
+    rxo_idle_data = rx_out_data;
+    txo_idle_data = tx_out_data;
+  end
+
+  // ==========================================================================
   // Loopback channel from tx_out to rx_in
   // ==========================================================================
 
@@ -2104,6 +2131,82 @@ module fec_tb;
     wait_quiet(100, 5000);
   endtask
 
+  // Output stages across a core reset. Ready is held low so that both
+  // stages fill, released for a few beats so that the read pointers stop
+  // away from entry 0, and held again while the reset arrives. The first
+  // beats after the reset then land in the emptied stages with ready low.
+  localparam int READY_HOLD = 1000000;
+
+  task automatic wait_out_valid(input int limit);
+    int waited;
+    waited = 0;
+    while (!(rx_out_valid === 1'b1 && tx_out_valid === 1'b1)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("rx_out_valid and tx_out_valid not both high within %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  // Each ready is high for exactly the given number of clock edges
+  task automatic release_ready(input int rx_edges, input int tx_edges);
+    @(negedge core_clk);
+    rxo_low = 0;
+    txo_low = 0;
+    for (int edge_count = 1; edge_count <= rx_edges || edge_count <= tx_edges; edge_count++) begin
+      @(negedge core_clk);
+      if (edge_count == rx_edges) begin
+        rxo_low = READY_HOLD;
+      end
+      if (edge_count == tx_edges) begin
+        txo_low = READY_HOLD;
+      end
+    end
+  endtask
+
+  task automatic stage_reset_cases();
+    loop_enable = 0;
+    fresh_decoder();
+
+    phase   = "output stages full at a core reset";
+    rxo_low = READY_HOLD;
+    txo_low = READY_HOLD;
+    rx_queue.push_back(make_data(4'd7, 16'd40, 1, 2));
+    rx_queue.push_back(make_data(4'd7, 16'd40, 1, 3));
+    expect_data(4'd7, 16'd40, 1, 2, HOW_FORWARDED);
+    expect_data(4'd7, 16'd40, 1, 3, HOW_FORWARDED);
+    queue_tx(3);
+    wait_out_valid(3000);
+    wait_cycles(200);
+    release_ready(3, 5);
+    wait_cycles(200);
+    sb_relax();
+    rx_queue.delete();
+    core_reset_pulse(8, encoder_epoch + 4'd1);
+    wait_ready(1000);
+    wait_configured(encoder_epoch + 4'd1);
+
+    phase = "first beats after a core reset held by ready";
+    rx_queue.push_back(make_data(4'd7, 16'd41, 2, 5));
+    expect_data(4'd7, 16'd41, 2, 5, HOW_FORWARDED);
+    queue_tx(1);
+    wait_out_valid(3000);
+    wait_cycles(40);
+    release_ready(2, 1);
+    wait_cycles(20);
+    @(negedge core_clk);
+    rxo_low = 0;
+    txo_low = 0;
+    wait_quiet(300, 30000);
+    apb_write(REG_CTRL, 32'h1);
+    wait_tx_closed(3000);
+    drain(10000);
+    sb_check();
+    check_tx_final();
+  endtask
+
   task automatic test_resets();
     logic [63:0] lost;
     logic [31:0] value;
@@ -2216,7 +2319,10 @@ module fec_tb;
     sb_check();
     check_tx_final();
 
-    summary = $sformatf("core and APB resets in traffic, %0d minimum resets at swept offsets, DR-5 and DR-7 cases",
+    // Output stages held full by ready across a core reset
+    stage_reset_cases();
+
+    summary = $sformatf("core and APB resets in traffic, %0d minimum resets at swept offsets, DR-5 and DR-7 cases, output stages across a core reset",
                         reset_iterations);
   endtask
 
