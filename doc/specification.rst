@@ -309,7 +309,7 @@ bit leaves through one 2:1 select behind registers. The select's load of 768
 pins is buffered on the path to the port, which has over 300 ps to spare. A push into a full stage would overwrite the head's
 entry, and the top's credit count never issues one (the RTL asserts both
 rules). The read pointers, selects and counts are the only slice registers
-that depend on a ready input in the same cycle (DR-9, DR-14).
+that depend on a ready input in the same cycle (DR-9, R4-1).
 
 3.7 FIFO and stage depths
 -------------------------

@@ -70,6 +70,86 @@ foreach inst [hardened_blocks] {
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Top branches behind the slices
+# ----------------------------------------------------------------------------
+# The tree leaves this level's registers about 25 ps ahead of the slices'
+# mean, where section 6.2 of the specification allows 22.5 ps. One buffer
+# at the head of each branch that reaches no hardened block moves them
+# behind, and leaves the branches to the blocks as they are.
+if {[info exists top_branch_cell]} {
+  # Clock buffers and gates carry the tree on; every other cell is a sink.
+  proc tree_output {inst} {
+    set master [[$inst getMaster] getName]
+    if {$master ni $::clock_buffers && ![string match ICG* $master]} {
+      return NULL
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        return [$output getNet]
+      }
+    }
+    return NULL
+  }
+
+  proc reaches_block {net} {
+    global reaches_memo
+    set name [$net getName]
+    if {[info exists reaches_memo($name)]} {
+      return $reaches_memo($name)
+    }
+    set found 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {$inst in $::block_insts} {
+        set found 1
+        break
+      }
+      set next [tree_output $inst]
+      if {$next ne "NULL" && [reaches_block $next]} {
+        set found 1
+        break
+      }
+    }
+    set reaches_memo($name) $found
+    return $found
+  }
+
+  set block_insts [hardened_blocks]
+  set heads {}
+  set pending [list [[$block findBTerm $block_clock_pin] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set next [tree_output [$iterm getInst]]
+      if {$next eq "NULL"} {
+        continue
+      }
+      if {[reaches_block $next]} {
+        lappend pending $next
+      } else {
+        lappend heads $next
+      }
+    }
+  }
+  set index 0
+  foreach net $heads {
+    incr index
+    insert_buffer -buffer_cell $top_branch_cell -net [get_nets [$net getName]] \
+      -buffer_name top_branch_$index -net_name top_branch_$index
+  }
+  puts "cts: $index top branches behind one buffer each"
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Constraints behind the tree
 # ----------------------------------------------------------------------------
 # Port delays count from the registers' mean arrival once the tree stands.

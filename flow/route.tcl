@@ -108,8 +108,9 @@ if {$step eq "global"} {
   # Repair on extracted wires
   # --------------------------------------------------------------------------
   set before [cell_names]
+  set hold_switch [expr {$route_hold_repair ? {} : {-skip_hold}}]
   unset_dont_use $hold_cells
-  repair_routed_timing -rounds $route_repair_rounds \
+  repair_routed_timing -rounds $route_repair_rounds {*}$hold_switch \
     -setup_margin $route_setup_margin -hold_margin $route_hold_margin \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/$extraction_rules] \
     -route_args [list -output_drc $reports/route_drc.rpt]

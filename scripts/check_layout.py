@@ -207,11 +207,14 @@ def check(level, design, settings, chains, sizes, slice_pins):
                 if abs(channel - pair_channel) > 0.1:
                     failures.append(f"channel of banks {first}/{first + 1} is {channel:.2f} um")
 
-        # Control pins on the south edge
-        for name in ("core_clk", "rx_out_ready", "tx_out_ready", "core_rst_n"):
+        # Control pins on the south edge, tx_out_ready on the north edge
+        for name in ("core_clk", "rx_out_ready", "core_rst_n"):
             pin = design["pins"].get(name)
             if pin is None or abs(pin["y"] - die[1]) > 0.5:
                 failures.append(f"pin {name} is not on the south edge")
+        pin = design["pins"].get("tx_out_ready")
+        if pin is None or abs(pin["y"] - die[3]) > 0.5:
+            failures.append("pin tx_out_ready is not on the north edge")
 
     if level == "fec_top":
         slices = sorted((c["x"], name, c) for name, c in macros.items()
@@ -250,17 +253,23 @@ def check(level, design, settings, chains, sizes, slice_pins):
         if misplaced:
             failures.append(f"{misplaced} data pins are not in line with their slice pins")
 
-        # Clock at the middle of the north edge, the rest in the south middle
+        # Clock at the middle of the north edge, the MAC's sideband in the
+        # north middle and the rest in the south middle
         clock = design["pins"].get("core_clk")
         if clock is None or abs(clock["y"] - die[3]) > 0.5 or \
                 abs(clock["x"] - die_width / 2) > 0.05 * die_width:
             failures.append("core_clk is not at the middle of the north edge")
-        span = float(settings["sideband_span"])
+        north_span = float(settings["north_sideband_span"])
+        south_span = float(settings["south_sideband_span"])
         for name, pin in design["pins"].items():
             if re.match(r"^(rx_in|tx_out|rx_out|tx_in)_data\[", name) or name == "core_clk":
                 continue
-            if abs(pin["y"] - die[1]) > 0.5 or abs(pin["x"] - die_width / 2) > span / 2 + 0.5:
-                failures.append(f"pin {name} is not in the middle of the south edge")
+            if re.match(r"^(rx_in|tx_out)_", name):
+                edge, y, span = "north", die[3], north_span
+            else:
+                edge, y, span = "south", die[1], south_span
+            if abs(pin["y"] - y) > 0.5 or abs(pin["x"] - die_width / 2) > span / 2 + 0.5:
+                failures.append(f"pin {name} is not in the middle of the {edge} edge")
                 break
     return failures
 
@@ -332,7 +341,7 @@ def selftest(level, inputs):
 
     def widen_channel(broken, _):
         for name in ("u_slice1",):
-            broken["components"][name]["x"] += 6.0
+            broken["components"][name]["x"] += MAX_CHANNEL_UM
 
     breaks = [("macro turned", turn_macro, "not"),
               ("cell in a keep-out", cell_in_halo, "keep-out"),

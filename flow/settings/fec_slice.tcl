@@ -122,8 +122,10 @@ set hold_buffer_percent 25
 set droute_end_iter     64
 set route_repair_rounds 3
 set route_setup_margin  0
-# After detailed routing only what misses is repaired: a margin of 2 ps
-# there took about 5,000 delay cells, 0.9% of the cell area.
+# Hold is not repaired on the detailed routes: that repair took about 3,800
+# delay cells for 430 endpoints that missed by under 4 ps. The ECO step
+# gives each such endpoint one delay cell instead.
+set route_hold_repair   0
 set route_hold_margin   0
 
 # ----------------------------------------------------------------------------

@@ -108,14 +108,21 @@ set port_buffer         BUFx4_ASAP7_75t_L
 set block_port_buffer   BUFx4_ASAP7_75t_L
 set sram_masters        {fakeram7_128x64}
 set block_clock_pin     core_clk
-# The slice's mean insertion lies about 20 ps below its latest, which one
-# buffer ahead of each slice clock pin makes up.
-set block_clock_cells   {BUFx12f_ASAP7_75t_SL}
+# The tree balances the top's registers against the slices' latest
+# insertion, which lies about 40 ps above their mean. It brings the top's
+# registers within about 20 ps of the slices' mean, which section 6.2 of the
+# specification allows, so no cell stands ahead of the slice clock pins.
+set block_clock_cells   {}
+# One buffer at the head of each branch that reaches only this level's
+# sinks (clock tree stage)
+set top_branch_cell     BUFx12f_ASAP7_75t_SL
 set clock_wire_layer    M5
 set clock_buffers       {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
                          BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
                          BUFx24_ASAP7_75t_SL}
-set clock_max_skew      25
+# At 25 ps the tree held back about 47 ps for what routing adds and came out
+# 100 ps longer, with the top's registers at 620 ps, near the 650 ps limit.
+set clock_max_skew      40
 set cts_setup_margin    10
 
 # ----------------------------------------------------------------------------
@@ -134,6 +141,7 @@ set hold_buffer_percent 25
 set droute_end_iter     64
 set route_repair_rounds 3
 set route_setup_margin  10
+set route_hold_repair   1
 set route_hold_margin   2
 
 # ----------------------------------------------------------------------------
