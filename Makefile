@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 
+RELEASE      := 1.0
 BUILD        := build
 SHELL        := /bin/bash
 PYTHON       ?= python3

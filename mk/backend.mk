@@ -107,22 +107,138 @@ slack-top: $(TOP_DIR)/final.gds
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
-# GDS, LEF, Liberty for each corner, netlist, parasitics and the constraints
-# of both levels, gathered in one folder for chip integration.
-HANDOFF_DIR := $(BUILD)/handoff
+# GDS, LEF, netlist, and Liberty, parasitics and constraints for each
+# corner and mode, gathered in one folder for chip integration.
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_LEVELS  := fec_slice fec_top
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_THREADS ?= 4
 
-handoff_level = mkdir -p $(HANDOFF_DIR)/$(1) && \
+VIEW_CORNER_SS  := slow
+VIEW_CORNER_TT  := typ
+VIEW_CORNER_FF  := fast
+
+handoff_level    = $(firstword $(subst /, ,$(1)))
+
+# The kit's clock gate views put a condition on one clock arc, so that with
+# scan_en held at 1 the timer passes no rising edge through a gate, and the
+# registers behind it are not timed in shift mode. Sign-off times them, so
+# the hand-off sessions read copies of the sequential views without it.
+HANDOFF_LIB_DIR  := $(BUILD)/handoff_libs
+handoff_libs      = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))), \
+                      $(HANDOFF_LIB_DIR)/$(notdir $(lib)),$(lib)))
+HANDOFF_LIB_SLOW := $(strip $(call handoff_libs,$(LIB_SLOW)))
+HANDOFF_LIB_TYP  := $(strip $(call handoff_libs,$(LIB_TYP)))
+HANDOFF_LIB_FAST := $(strip $(call handoff_libs,$(LIB_FAST)))
+HANDOFF_LIBS     := $(filter $(HANDOFF_LIB_DIR)/%,$(HANDOFF_LIB_SLOW) $(HANDOFF_LIB_TYP) $(HANDOFF_LIB_FAST))
+handoff_lib_env   = LIB_SLOW="$(HANDOFF_LIB_SLOW)" LIB_TYP="$(HANDOFF_LIB_TYP)" LIB_FAST="$(HANDOFF_LIB_FAST)"
+
+# Exactly one line goes from each clock gate cell.
+$(HANDOFF_LIBS): $(HANDOFF_LIB_DIR)/%: $(LIB_DIR)/%
+	@mkdir -p $(dir $@)
+	sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@.new
+	test $$(( $$(wc -l < $<) - $$(wc -l < $@.new) )) -eq $$(grep -c '^ *cell (ICG' $<) \
+	  || { echo "handoff: the clock gate arcs of $< are not as expected"; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+# Parasitics are extracted again in OpenROAD from the final DEF, with the
+# kit's rules and the platform's via resistances. The router's own
+# extraction gives the cuts no resistance and more capacitance than
+# sign-off's, which moved the top's worst setup slack by several ps. The kit
+# has one set of rules, so every corner takes a copy of this one file.
+HANDOFF_SPEF_RUN = openroad -no_splash -threads $(HANDOFF_THREADS) -exit
+HANDOFF_SPEFS   := $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/handoff/$(level).spef)
+
+$(HANDOFF_SPEFS): $(BUILD)/%.spef: flow/handoff_spef.tcl $$(BUILD)/$$(call handoff_level,$$*)/final.def \
+                  $$(DEPS_$$(call handoff_level,$$*))
+	@mkdir -p $(dir $@)
+	env $(call level_env,$(call handoff_level,$*)) \
+	  HANDOFF_DEF=$(BUILD)/$(call handoff_level,$*)/final.def HANDOFF_SPEF=$@ \
+	  $(HANDOFF_SPEF_RUN) flow/handoff_spef.tcl > $(dir $@)spef.log 2>&1 \
+	  || { tail -20 $(dir $@)spef.log; rm -f $@; exit 1; }
+
+# The port budgets are resolved in OpenROAD, where sign-off resolves them,
+# on the netlist and parasitics that the hand-off carries.
+HANDOFF_SDC_RUN  = openroad -no_splash -threads $(HANDOFF_THREADS) -exit
+HANDOFF_SDCS    := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
+                     $(BUILD)/$(level)/handoff/$(level)_$(mode).sdc))
+
+$(HANDOFF_SDCS): $(BUILD)/%.sdc: flow/handoff_sdc.tcl constraints/$$(notdir $$*).sdc \
+                 $(SDC_HELPER_DIR)/sdc.tcl $(HANDOFF_LIBS) \
+                 $$(BUILD)/$$(call handoff_level,$$*)/views/views.done \
+                 $$(BUILD)/$$(call handoff_level,$$*)/handoff/$$(call handoff_level,$$*).spef
+	@mkdir -p $(dir $@)
+	env $(call level_env,$(call handoff_level,$*)) $(handoff_lib_env) \
+	  HANDOFF_NETLIST=$(BUILD)/$(call handoff_level,$*)/views/$(call handoff_level,$*).v \
+	  HANDOFF_SPEF=$(BUILD)/$(call handoff_level,$*)/handoff/$(call handoff_level,$*).spef \
+	  HANDOFF_SDC_IN=constraints/$(notdir $*).sdc HANDOFF_SDC_OUT=$@ \
+	  $(HANDOFF_SDC_RUN) flow/handoff_sdc.tcl > $(dir $@)$(notdir $*).log 2>&1 \
+	  || { tail -20 $(dir $@)$(notdir $*).log; rm -f $@; exit 1; }
+
+handoff_copy = mkdir -p $(HANDOFF_DIR)/$(1) && \
   cp $(BUILD)/$(1)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds && \
-  cp $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).v $(BUILD)/$(1)/views/$(1).spef \
-     $(BUILD)/$(1)/views/$(1)_slow.lib $(BUILD)/$(1)/views/$(1)_fast.lib \
-     $(BUILD)/$(1)/views/$(1)_typ.lib $(HANDOFF_DIR)/$(1)/ && \
-  cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF_DIR)/$(1)/
+  cp $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).v $(HANDOFF_DIR)/$(1)/ && \
+  $(foreach corner,$(HANDOFF_CORNERS), \
+    cp $(BUILD)/$(1)/views/$(1)_$(VIEW_CORNER_$(corner)).lib $(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib && \
+    cp $(BUILD)/$(1)/handoff/$(1).spef $(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef &&) \
+  cp $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/handoff/$(1)_$(mode).sdc) $(HANDOFF_DIR)/$(1)/
 
-.PHONY: handoff
-handoff: $(SLICE_DIR)/views/views.done $(TOP_DIR)/views/views.done \
-         $(SLICE_DIR)/final.gds $(TOP_DIR)/final.gds
+# The commit file names the checkout that the views were built from, and
+# says so when its working tree held changes.
+$(HANDOFF_DIR)/MANIFEST.sha256: $(foreach level,$(HANDOFF_LEVELS), \
+                                  $(BUILD)/$(level)/views/views.done $(BUILD)/$(level)/final.gds) \
+                                $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 	rm -rf $(HANDOFF_DIR)
-	$(call handoff_level,fec_slice)
-	$(call handoff_level,fec_top)
-	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_copy,$(level)) &&) true
+	{ echo "Kongur-FEC release $(RELEASE)"; git rev-parse HEAD; git status --porcelain --untracked-files=no | grep -q . \
+	  && echo "working tree modified" || echo "working tree clean"; } > $(HANDOFF_DIR)/COMMIT
+	cd $(HANDOFF_DIR) && find . -type f ! -name 'MANIFEST.sha256*' | sort | xargs sha256sum > MANIFEST.sha256.new
+	mv $@.new $@
+
+.PHONY: handoff handoff-timing
+handoff: $(HANDOFF_DIR)/MANIFEST.sha256
 	@echo "hand-off views in $(HANDOFF_DIR)"
+
+# ----------------------------------------------------------------------------
+# Hand-off timing
+# ----------------------------------------------------------------------------
+# Each level is timed from the hand-off folder alone, with the kit's cell
+# and SRAM Liberty, and its worst slack is held to sign-off's figures of the
+# same layout. The sessions run in OpenSTA, the timer that sign-off uses,
+# which links a netlist without LEF. The sign-off folders come from make
+# slack-slice and slack-top.
+HANDOFF_TIMING_DIR        := $(BUILD)/handoff_timing
+HANDOFF_TIMING_RUNS       := func_SS func_FF shift_SS shift_FF
+HANDOFF_TIMING_RUN         = sta -no_splash -threads $(HANDOFF_THREADS) -exit
+HANDOFF_SIGNOFF_fec_slice ?= $(SIGNOFF_OUT)/fec_slice.slack
+HANDOFF_SIGNOFF_fec_top   ?= $(SIGNOFF_OUT)/fec_top.slack
+HANDOFF_MACRO_LIBS_fec_slice := $(LIB_DIR)/$(SRAM_256X128).lib
+HANDOFF_MACRO_LIBS_fec_top   := $(LIB_DIR)/$(SRAM_128X64).lib
+HANDOFF_BLOCKS_fec_slice     :=
+HANDOFF_BLOCKS_fec_top       := fec_slice
+
+HANDOFF_TIMING_REPORTS := $(foreach level,$(HANDOFF_LEVELS),$(foreach run,$(HANDOFF_TIMING_RUNS), \
+                            $(HANDOFF_TIMING_DIR)/$(level).$(run).rpt))
+handoff_run_level  = $(basename $(1))
+handoff_run_mode   = $(firstword $(subst _, ,$(subst .,,$(suffix $(1)))))
+handoff_run_corner = $(lastword $(subst _, ,$(suffix $(1))))
+
+$(HANDOFF_TIMING_REPORTS): $(HANDOFF_TIMING_DIR)/%.rpt: flow/handoff_timing.tcl \
+                           $(HANDOFF_LIBS) $(HANDOFF_DIR)/MANIFEST.sha256
+	@mkdir -p $(HANDOFF_TIMING_DIR)/logs
+	env $(handoff_lib_env) DESIGN=$(call handoff_run_level,$*) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  HANDOFF_MODE=$(call handoff_run_mode,$*) HANDOFF_CORNER=$(call handoff_run_corner,$*) \
+	  HANDOFF_MACRO_LIBS="$(HANDOFF_MACRO_LIBS_$(call handoff_run_level,$*))" \
+	  HANDOFF_BLOCKS="$(HANDOFF_BLOCKS_$(call handoff_run_level,$*))" HANDOFF_REPORT=$@ \
+	  $(HANDOFF_TIMING_RUN) flow/handoff_timing.tcl > $(HANDOFF_TIMING_DIR)/logs/$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_TIMING_DIR)/logs/$*.log; rm -f $@; exit 1; }
+
+handoff_signoff = $(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF_SIGNOFF_$(level)))
+
+# The check is first shown to catch doctored copies of its reports.
+handoff-timing: $(HANDOFF_TIMING_REPORTS)
+	$(PYTHON) scripts/handoff_timing.py --selftest --dir $(HANDOFF_TIMING_DIR) \
+	  --signoff $(handoff_signoff)
+	set -o pipefail; $(PYTHON) scripts/handoff_timing.py --dir $(HANDOFF_TIMING_DIR) \
+	  --signoff $(handoff_signoff) | tee $(HANDOFF_TIMING_DIR)/handoff_timing.txt

@@ -66,3 +66,37 @@ cell-mix: $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST)
 	$(PYTHON) scripts/cell_mix.py --selftest --top $(FLAT_TOP_NETLIST) --slice $(FLAT_SLICE_NETLIST)
 	set -o pipefail; $(PYTHON) scripts/cell_mix.py --top $(FLAT_TOP_NETLIST) \
 	  --slice $(FLAT_SLICE_NETLIST) | tee $(FLAT_DIR)/cell_mix.txt
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Each level is timed against its own port budgets, setup at SS and hold at
+# FF. The slice runs alone and the block's ports run on the flat block.
+BUDGET_DIR         := $(BUILD)/budgets
+BUDGET_RUNS        := fec_slice_SS fec_slice_FF fec_top_SS fec_top_FF
+
+$(BUDGET_DIR)/budget_fec_slice_%.rpt: PNR_THREADS = $(FLAT_THREADS)
+$(BUDGET_DIR)/budget_fec_slice_%.rpt: flow/budget_timing.tcl constraints/fec_slice_func.sdc \
+                                      $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF)
+	@mkdir -p $(BUDGET_DIR)/logs
+	env BUDGET_LEVEL=fec_slice BUDGET_CORNER=$* BUDGET_REPORTS=$(BUDGET_DIR) \
+	  BUDGET_NETLIST=$(FLAT_SLICE_NETLIST) BUDGET_SPEF=$(FLAT_SLICE_SPEF) \
+	  BUDGET_SDC=constraints/fec_slice_func.sdc BUDGET_MACRO_LIBS="$(LIB_DIR)/$(SRAM_256X128).lib" \
+	  $(PNR_RUN) flow/budget_timing.tcl > $(BUDGET_DIR)/logs/budget_fec_slice_$*.log 2>&1 \
+	  || { tail -20 $(BUDGET_DIR)/logs/budget_fec_slice_$*.log; rm -f $@; exit 1; }
+
+$(BUDGET_DIR)/budget_fec_top_%.rpt: PNR_THREADS = $(FLAT_THREADS)
+$(BUDGET_DIR)/budget_fec_top_%.rpt: flow/budget_timing.tcl $(flat_inputs) constraints/fec_top_func.sdc
+	@mkdir -p $(BUDGET_DIR)/logs
+	env $(flat_env) FLAT_MODE=func FLAT_CORNER=$* \
+	  FLAT_SDC=constraints/fec_top_func.sdc \
+	  BUDGET_LEVEL=fec_top BUDGET_CORNER=$* BUDGET_REPORTS=$(BUDGET_DIR) \
+	  $(PNR_RUN) flow/budget_timing.tcl > $(BUDGET_DIR)/logs/budget_fec_top_$*.log 2>&1 \
+	  || { tail -20 $(BUDGET_DIR)/logs/budget_fec_top_$*.log; rm -f $@; exit 1; }
+
+.PHONY: budgets
+
+budgets: $(foreach run,$(BUDGET_RUNS),$(BUDGET_DIR)/budget_$(run).rpt)
+	$(PYTHON) scripts/budget_table.py --selftest --dir $(BUDGET_DIR) --runs $(BUDGET_RUNS)
+	set -o pipefail; $(PYTHON) scripts/budget_table.py --dir $(BUDGET_DIR) --runs $(BUDGET_RUNS) \
+	  | tee $(BUDGET_DIR)/budget_table.txt
