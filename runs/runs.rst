@@ -28,6 +28,14 @@ Run    Level      Stage           WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC
 006    fec_top    sign-off slack  -13.5      -13.5     +12.5 (FF)  n/a       0      5,800         `006-top-closure`_
 006    fec_top    sign-off slack  +8.0       0         +4.4 (FF)   1,297     0      5,625         `006-top-closure`_
 006    block      flat timing     -4.4       -81.4     -5.2 (FF)   n/a       n/a    n/a           `006-top-closure`_
+007    fec_slice  detailed route  -120.6     n/a       n/a         n/a       0      n/a           `007-stages-and-grid`_
+007    fec_slice  detailed route  -188.1     -84,922   n/a         n/a       0      n/a           `007-stages-and-grid`_
+007    fec_slice  detailed route  -85.4      -1,102    +2.5 (FF)   n/a       0      n/a           `007-stages-and-grid`_
+007    fec_slice  sign-off slack  +12.3      0         -2.6 (SS)   1         0      15,732        `007-stages-and-grid`_
+007    fec_top    sign-off slack  -17.5      n/a       +6.3 (FF)   3         0      5,422         `007-stages-and-grid`_
+007    fec_slice  sign-off slack  +8.1       0         +0.4 (FF)   1         0      15,659        `007-stages-and-grid`_
+007    fec_top    sign-off slack  +15.6      0         +7.4 (FF)   4         0      5,501         `007-stages-and-grid`_
+007    block      flat timing     +20.8      0         +2.7 (FF)   n/a       n/a    n/a           `007-stages-and-grid`_
 =====  =========  ==============  =========  ========  ==========  ========  =====  ============  =====================
 
 .. _001-placement: 001-placement.rst
@@ -35,3 +43,4 @@ Run    Level      Stage           WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC
 .. _004-top-stale-rule: 004-top-stale-rule.rst
 .. _005-ready-paths: 005-ready-paths.rst
 .. _006-top-closure: 006-top-closure.rst
+.. _007-stages-and-grid: 007-stages-and-grid.rst
