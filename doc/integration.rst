@@ -10,33 +10,169 @@ Kongur-FEC Integration Notes
 1 Design
 ========
 
-Kongur-FEC is delivered as one hard block, ``fec_top``, that contains four
-hardened slices and the top logic. It abuts the MAC on its north edge and the
-transport engine on its south edge, and it is configured over APB. Its ports,
-registers and behaviour are given in the Kongur-FEC Interface Specification,
-and its internals and budgets in the Kongur-FEC Block Specification. These
-notes cover what the chip around it must provide.
+Kongur-FEC is delivered as one hard block, ``fec_top``. It holds four hardened
+slices in a row, ``u_slice0`` in the west to ``u_slice3`` in the east, with the
+top logic and its two record SRAMs in a centre region between slices 1 and 2.
+The block abuts the MAC on its north edge and the transport engine on its
+south edge, and software configures it over APB. Its ports, registers and
+behaviour are given in the Kongur-FEC Interface Specification, and its
+internals and budgets in the Kongur-FEC Block Specification. These notes give
+what the chip around the block must provide.
+
+The main figures of the block are listed below, from the build of commit
+3485026 unless another source is named.
+
+=====================  =====================================================
+Item                   Value
+=====================  =====================================================
+Outline                1,087.344 um by 220.86 um, origin at the south-west
+                       corner
+Signal pins            4,563 on the north and south edges, on M5 and M7
+Supply pins            VDD and VSS, 51 straps each on M9
+Routing                M1 to M7 for signals, M8 and M9 for supply, all
+                       closed to the chip over the whole outline
+Clocks                 ``core_clk`` at 741 ps, ``apb_clk`` at 10 ns,
+                       asynchronous to each other
+Power                  518.4 mW at the typical corner (section 5.2, run 006)
+=====================  =====================================================
+
+The regions of the outline are listed below, in um from the west edge. The
+slices are 253.584 um wide and stand from y = 20.25 um to 215.46 um, above a
+south channel of 20.25 um and below a north band of 5.4 um.
+
+==================  ====================  ===================================
+Region              x range (um)          Content
+==================  ====================  ===================================
+West margin         0 to 6.48             top grid only
+Slice 0             6.48 to 260.064       ``u_slice0``
+Channel             260.064 to 265.68     routing and supply (5.616 um)
+Slice 1             265.68 to 519.264     ``u_slice1``
+Centre region       519.264 to 568.08     top logic, the two 128x64 record
+                                          SRAMs (48.816 um)
+Slice 2             568.08 to 821.664     ``u_slice2``
+Channel             821.664 to 827.28     routing and supply (5.616 um)
+Slice 3             827.28 to 1080.864    ``u_slice3``
+East margin         1080.864 to 1087.344  top grid only
+==================  ====================  ===================================
+
+The block must be placed without rotation or mirroring, because either would
+reverse the byte-lane order of its pins (section 2.1). No chip signal may
+cross the outline on any layer.
 
 
-2 Clocks and resets
+2 Pins and abutment
 ===================
 
-``core_clk`` enters at the middle of the north edge and ``apb_clk`` on the
-south edge. The two clocks are asynchronous to each other, and every crossing
-between them is inside the block. Scan shift runs both at 10 ns.
+2.1 Data pins
+-------------
 
-Inside the block the clock reaches every flop and SRAM clock pin between 502.5
-and 577.5 ps after the block's clock pin at SS (the Kongur-FEC Block
-Specification, section 6.2). The port budgets of 260 ps towards the MAC and
-330 ps towards the transport engine count from the mean arrival at the
-block's registers, about 540 ps after the pin. The chip's clock tree must
-therefore deliver the MAC's and the transport engine's registers about 540 ps
-later than ``core_clk`` reaches the block pin, or the chip must account for the
-difference in those budgets. The timing views carry the block's own latency.
+Each data port has 1024 pins on M5, 0.024 um wide and 0.084 um deep, that
+touch the die edge. Quarter i of a port (bits 256i to 256i+255) lies over or
+under slice i. Within a quarter the bits rise from west to east at a pitch of
+0.432 um, which is the MAC's byte-lane order with the lowest lane to the west.
+The receive quarter takes the west half of its slice and the transmit quarter
+the east half. ``rx_in_data[n]`` and ``rx_out_data[n]`` have the same x, and so
+do ``tx_out_data[n]`` and ``tx_in_data[n]``, so the receive and transmit lanes
+run straight through the block.
+
+The x of the lowest and highest bit of every quarter is listed below, in um,
+on the build of commit 3485026.
+
+============  =====  ===================  ===================  ===================  ===================
+Port          Edge   Quarter 0            Quarter 1            Quarter 2            Quarter 3
+============  =====  ===================  ===================  ===================  ===================
+rx_in_data    north  8.508 to 118.668     267.708 to 377.868   570.108 to 680.268   829.308 to 939.468
+tx_out_data   north  147.324 to 257.484   406.524 to 516.684   708.924 to 819.084   968.124 to 1078.284
+rx_out_data   south  8.508 to 118.668     267.708 to 377.868   570.108 to 680.268   829.308 to 939.468
+tx_in_data    south  147.324 to 257.484   406.524 to 516.684   708.924 to 819.084   968.124 to 1078.284
+============  =====  ===================  ===================  ===================  ===================
+
+The MAC's and the transport engine's pins should face these pins in the same
+order and on the same tracks, so that the wires between them run straight on
+M5. Every data pin has a buffer inside the block, a third of the way from the
+pin to the slice.
+
+2.2 Control pins
+----------------
+
+Each neighbour's sideband and ready pins stand on the edge that faces it, in
+the middle of that edge. The MAC's 206 pins (the rx_in and tx_out sideband and
+ready) and ``core_clk`` are on the north edge, in a span of 80 um centred on
+its middle at x = 543.672 um. The transport engine's 260 pins (the tx_in and
+rx_out sideband and ready), with the APB, scan and reset pins, are on the
+south edge, in a span of 100 um centred on its middle. Their groups are listed
+below, on the build of commit 3485026.
+
+=================================  =====  =====  ====================
+Group                              Edge   Pins   x range (um)
+=================================  =====  =====  ====================
+rx_in sideband and rx_in_ready     north  103    521.820 to 543.516
+tx_out sideband                    north  102    520.284 to 545.052
+tx_out_ready                       north  1      583.644
+core_clk                           north  1      543.660
+tx_in sideband and tx_in_ready     south  68     520.144 to 541.020
+rx_out sideband and rx_out_ready   south  95     510.928 to 533.532
+APB, apb_clk and apb_rst_n         south  83     494.032 to 553.168
+core_rst_n                         south  1      519.888
+scan_en, scan_in, scan_out         south  13     493.776 to 593.628
+=================================  =====  =====  ====================
+
+On the north edge 121 of these pins are on M5 and 85 on M7, besides the
+clock on M5. On the south edge 146 are on M5 and 114 on M7. An M5 pin is
+0.024 um by 0.084 um and an M7 pin 0.032 um by 0.069 um.
+
+The order of these pins was left to the pin placement step and is not by
+bit. Of the buses, only ``rx_in_kind``, ``rx_in_path``, ``rx_in_slot``,
+``tx_out_kind`` and ``scan_out`` happen to rise from west to east. The groups
+also interleave, so the LEF of the block is the only reference for the
+position of each pin. Most of them lie in the gap between
+the data quarters of slices 1 and 2 (x = 516.684 um to 570.108 um). The
+following 29 lie among data pins, those on M5 between the data pins and those
+on M7 over them:
+
+* ``tx_out_ready`` on M5 among the ``rx_in_data`` pins of quarter 2,
+* 26 south pins (12 on M5, 14 on M7) from x = 493.776 um to 516.304 um among
+  the ``tx_in_data`` pins of quarter 1, among them ``rx_out_sop``,
+  ``rx_out_valid``, four bits of ``scan_in`` and 20 bits of ``apb_pwdata``,
+* ``scan_in[2]`` and ``scan_in[3]`` at x = 593.6 um among the ``rx_out_data``
+  pins of quarter 2.
+
+The neighbours' pin plans must leave room for these pins.
+
+
+3 Clocks, resets and configuration
+==================================
+
+3.1 Clock entry
+---------------
+
+``core_clk`` enters on M5 at x = 543.660 um in the middle of the north edge.
+``apb_clk`` enters on M7 at x = 546.768 um on the south edge. The two clocks
+are asynchronous to each other, and every crossing between them is inside the
+block.
+
+The top's clock tree runs from the pin down the centre region to the south
+channel, and east and west to a clock pin in the middle of each slice's south
+edge. One clock buffer stands at the head of the only branch that reaches no
+slice, so that the top's own registers come level with the slices' registers.
+The block's port budgets count from the mean clock arrival at the block's
+registers. The chip's clock tree must therefore reach the MAC's and the
+transport engine's interface registers that much later than it reaches the
+``core_clk`` pin, at every corner, or the chip must count the difference
+against the budgets of section 8. The timing views carry the block's own
+latency.
+
+The arrivals and the latency budget are given in section 7. On the build of
+commit 3485026, timed flat, the slices' flops are reached 521.5 ps after the
+pin at SS and 358.7 ps at FF on average, and the top's own registers at 520.0
+ps and 359.4 ps.
+
+3.2 Resets
+----------
 
 Each domain has one active-low reset, asserted asynchronously and released
-through a synchronizer. The resets must meet the minimum lengths below, with
-both clocks running.
+through a two-stage synchronizer. Both clocks must run during a reset. The
+minimum lengths are listed below.
 
 ==========  ===================  ===============================================
 Reset       Minimum              Note
@@ -48,13 +184,14 @@ apb_rst_n   4 apb_clk cycles     APB accesses get wait states until the release
                                  has passed the synchronizer
 ==========  ===================  ===============================================
 
-Either reset can be applied alone. A core reset alone truncates any packet in
-progress on rx_out and tx_out, so the MAC and the transport engine must drop a
-packet that ends without eop.
+Either reset can be applied alone. A core reset alone cuts short any packet
+in progress on rx_out and tx_out, so the transport engine and the MAC must
+drop a packet that ends without eop. After a core reset ``rx_out_data`` and
+``tx_out_data`` can show a stale word until the first beat of their stream,
+while its valid is low, as the Kongur-FEC Interface Specification allows.
 
-
-3 Configuration order
-=====================
+3.3 Configuration order
+-----------------------
 
 The configuration travels from the APB registers to the core in a handshake
 loop that runs continuously and takes at most about 86 ns. After a core
@@ -105,114 +242,384 @@ abandoned before their parity arrives. RX_UNRECOVERED counts each of them.
 A larger ``DEC_TIMEOUT`` delays the return of abandoned contexts. A DEAD
 context becomes free after at most 7/4 ``DEC_TIMEOUT`` cycles. A value of 0
 turns the timeout off, and with it the decoder's way of following a peer whose
-epoch went back (section 5).
+epoch went back (the Kongur-FEC Interface Specification, section 5).
 
 
-5 Epochs
+5 Supply
 ========
 
-Every packet carries the 4-bit epoch of its sender. The encoder advances its
-epoch by one at every core reset of the block, and its group numbers restart
-at 0. When both domains of the block are reset, its epoch starts again at 1.
+5.1 Supply pins
+---------------
 
-The decoder adopts the epoch of the first packet after its own core reset. A
-packet of a newer epoch (1 to 7 ahead) empties the decoder's window, after
-any running peel has ended, and is then decided normally. A packet of an older
-epoch is forwarded without protection, and a parity packet of an older epoch
-is dropped. When no packet of the decoder's epoch has arrived for 4 timeout
-ticks, a packet of any other epoch counts as newer. A peer whose epoch went
-back, for example after a reset of both its domains, is therefore followed
-again about one ``DEC_TIMEOUT`` after its old stream stopped. Until then its
-packets pass unprotected and RX_STALE counts them.
+The block has one supply pair, VDD and VSS. Its pins are the M9 straps of the
+top's grid, 51 for each net, listed below from the build of commit 3485026.
 
-A peer reset more than 7 times while its stream cannot reach the decoder looks
-older in the same way and is followed by the same rule.
+=====  ===================  ======  =======  ==============================
+Net    Westmost strap (um)  Width   Pitch    Length
+=====  ===================  ======  =======  ==============================
+VDD    x 4.172 to 5.772     1.6 um  21.6 um  y 1.071 to 219.789 um, north
+                                             to south
+VSS    x 1.572 to 3.172     1.6 um  21.6 um  the same
+=====  ===================  ======  =======  ==============================
+
+Each VSS strap lies 2.6 um west of its VDD strap, and the eastmost VDD strap
+ends at x = 1,085.772 um. A VSS and a VDD strap straddle the centre line of
+every slice, 0.5 um from it on either side. The block's M8 straps and
+everything below them are inside its obstruction, so the chip's grid must land
+on the M9 straps from above.
+
+Below the pins the top's grid has M8 straps 1.6 um wide at a pitch of 5.4 um,
+each over the slices' M6 supply pins of its own net, and M7 straps of
+0.544 um at a pitch of 10.8 um with a VDD and VSS pair at each slice's centre
+line. A slice's current therefore rises through stacked vias close to the
+middle of its M6 pins (the Kongur-FEC Block Specification, section 8.5).
+
+5.2 Power
+---------
+
+The power of each level at the typical corner (TT, 0.7 V, 25 C) is listed
+below, from the testbench's workload run on the final netlists with their
+parasitics. The slice figure comes from the slice's whole sign-off run on
+commit 851751c and the block figure from the top's whole sign-off run on
+commit bf8d27f, both recorded under run 006. Neither has been repeated on the
+build of commit 3485026.
+
+=========================  =========  ================
+Part                       Power      Current at 0.7 V
+=========================  =========  ================
+One slice                  123.3 mW   176 mA
+Four slices                493.0 mW   704 mA
+Top logic and records      25.4 mW    36 mA
+Block                      518.4 mW   741 mA
+=========================  =========  ================
+
+The macros count 3 mW for each 256x128 and 1.5 mW for each 128x64, which is
+147 mW of the total. The SRAM figures rest on typical-only views and are
+estimates.
+
+5.3 IR drop
+-----------
+
+The Kongur-FEC Block Specification, section 8.5, limits the static drop to 3%
+per rail and shares it out between the levels, because their drops add: 1%
+inside a slice from its M6 pins to any cell, and 2% in the top grid from the
+block's M9 pins to the slices' pins. The block's two shares therefore take the
+whole 3%, counted from its M9 pins. The drop in the chip's own grid, up to
+those pins, is not part of that budget and must be held by the chip's budget
+for its supply, on top of the block's 3%. The block's timing views assume the
+library supply at each corner (0.63 V at SS) with no allowance for drop.
+Sign-off judges the drop at the typical corner as a share of 0.7 V.
+
+The figures are listed below.
+
+=====  ======  ==========================  =========================================
+Level  Share   Worst drop                  Source
+=====  ======  ==========================  =========================================
+Slice  1%      0.88%                       slice's whole sign-off run on commit
+                                           851751c (run 006)
+Top    2%      0.98% on VDD, 0.99% on VSS  trial figure of run 007, with 123.25 mW a
+                                           slice, worst in slice 0 near (133.3,
+                                           119.0) um
+=====  ======  ==========================  =========================================
+
+The top's figure comes from a trial analysis with each slice's power given by
+hand. The top's whole sign-off run on the new grid has not been made, and its
+figure will replace this one.
 
 
 6 Hand-off views
 ================
 
-The Makefile builds every view from a clean checkout of the repository
-(``make handoff``), and gathers them in ``build/handoff/`` with a checksum
-list. The views are listed below.
+6.1 Files
+---------
 
-=============  ===============================================================
-View           Content
-=============  ===============================================================
-GDS            fec_top with the four slices and all macros merged, and
-               fec_slice on its own
-LEF            abstracts of fec_top and fec_slice, with pins, obstructions on
-               M1 to M7 and the supply straps
-Liberty        timing views of fec_top and fec_slice at SS, TT and FF, each
-               written in a session with its corner alone
-Netlist        routed Verilog of each level, with scan chains and clock tree
-SPEF           parasitics of each level; the kit has one set of extraction
-               rules, so one file serves every corner
-SDC            constraints of each level in the modes func and shift, as
-               committed; they source the sign-off command's helper for the
-               port budgets against the mean clock arrival
-=============  ===============================================================
+``make handoff`` gathers the views of both levels in ``build/handoff/``, in
+one folder for each level. Beside them it writes COMMIT, which holds the
+commit that the views were built from and whether its working tree held
+changes, and MANIFEST.sha256, the checksum of every other file. The views of
+a release come from a clean checkout of the commit that the release names,
+so its COMMIT reads ``working tree clean``. The files of each level are listed
+below, with LEVEL standing for ``fec_slice`` or ``fec_top``.
 
-The SRAM views are typical only and carry a 10% derate. Every figure that rests
-on them, the timing views among them, is an estimate. The clock arrival report
-by sink class (``make clock-arrival``) and the flat timing of both levels at
-both corners (``make flat-timing``) are summarized in runs/ beside the other
-run records.
+=============================  ==========================================  =======================================
+File                           Content                                     Made by
+=============================  ==========================================  =======================================
+LEVEL.gds                      layout of the level with the kit's cells,   the GDS merge of the router's final DEF
+                               and at fec_top the four slices. The SRAMs
+                               stay empty cells, since the kit has no
+                               layout for them.
+LEVEL.lef                      abstract with the signal pins, the supply   the layout flow's abstract step
+                               pins (VDD and VSS on M6 for the slice, on
+                               M9 for the top) and one obstruction over
+                               the outline on every layer of the level
+                               (M1 to M6 for the slice, M1 to M9 for the
+                               top)
+LEVEL.v                        routed netlist with the scan chains, the    the router's final stage
+                               clock tree and the fill, tap and decap
+                               cells
+LEVEL_SS.lib, LEVEL_TT.lib,    timing view at each corner, written in a    the layout flow's abstract step
+LEVEL_FF.lib                   session with that corner alone and without
+                               the input drivers
+LEVEL_SS.spef, LEVEL_TT.spef,  parasitics of the final layout, as three    the hand-off's extraction session, from
+LEVEL_FF.spef                  copies of one extraction                    the router's final DEF
+LEVEL_func.sdc,                constraints of each mode as committed,      the hand-off's timing session, on the
+LEVEL_shift.sdc                with the port budgets resolved to numbers   final netlist and these parasitics
+                               against one reference register. They
+                               source nothing.
+COMMIT, MANIFEST.sha256        the commit and the checksums, once for      make handoff
+                               both levels
+=============================  ==========================================  =======================================
+
+The kit has one set of extraction rules, with a single corner model, so the
+three parasitics files of a level are the same extraction under the three
+corner names. It is made afresh from the final DEF with those rules and the
+platform's via resistances, in the same way as sign-off extracts, and equals
+the parasitics that sign-off timed. The router's own extraction, from which
+the timing views were written, gives the vias no resistance and about 8% more
+capacitance in total (both levels, build of commit 407e5ff), so a view's port
+timing can differ from the hand-off parasitics by several ps.
+
+The port budgets count from the mean clock arrival at the registers of the
+level. Each constraints file names the register nearest that mean at all
+three corners as the reference pin of every port delay, so that one file
+serves every corner.
+
+The kit's clock gate views (ICG) put a condition on one arc from CLK to
+GCLK. With ``scan_en`` held at 1 the timer then passes no rising edge through
+a gate, and the registers behind it are not timed in shift mode. The hand-off's
+timing sessions read copies of the kit's sequential views without that
+condition, and a chip that times the shift mode must do the same.
+
+The kit's SRAM views (fakeram_256x128 in the slice, fakeram7_128x64 in the
+top) are typical only, and the constraints give those cells a 10% derate in
+place of 5%. The timing views of both levels, the top's through the slice's,
+and every slack on a path through an SRAM rest on them and are estimates.
+
+6.2 Stand-alone timing
+----------------------
+
+``make handoff-timing`` times each level from its hand-off folder alone, in
+one session for each mode at SS and at FF. It reads the netlist, parasitics
+and constraints of the level, the kit's cell and SRAM views, and for the top
+the slice's hand-off timing views. The worst setup and hold slack of every
+session must lie within 2 ps of sign-off's figures for the same layout, and
+sign-off's run must have read the files that are built now. The typical
+corner is not timed by this check.
+
+The figures are listed below, in ps, from ``make handoff`` and ``make
+handoff-timing`` on the build of commit 3485026 plus uncommitted changes to
+the hand-off scripts, against sign-off's slack runs on the same files.
+
+=========  =====  ======  ===============  ===============  ==============  ==============
+Level      Mode   Corner  Setup, hand-off  Setup, sign-off  Hold, hand-off  Hold, sign-off
+=========  =====  ======  ===============  ===============  ==============  ==============
+fec_slice  func   SS      7.78             8.09             0.46            0.74
+fec_slice  func   FF      58.45            58.98            0.40            0.40
+fec_slice  shift  SS      4624.91          4624.59          0.46            0.74
+fec_slice  shift  FF      4757.97          4757.45          0.40            0.40
+fec_top    func   SS      15.01            15.60            21.55           21.55
+fec_top    func   FF      131.72           131.26           7.44            7.44
+fec_top    shift  SS      4284.97          4285.00          21.55           21.55
+fec_top    shift  FF      4598.30          4598.68          7.44            7.44
+=========  =====  ======  ===============  ===============  ==============  ==============
+
+Every figure lies within 0.59 ps of sign-off's, and both levels meet setup and
+hold in every session. The differences lie on port paths, whose delays count
+from the reference register. Sign-off takes the register nearest the mean at
+each corner on its own, while one hand-off file names one register for all
+three corners.
+
+On the build of commit 4c39450 the same check had failed while the hand-off
+carried the router's own parasitics and the sessions read the kit's clock
+gate views as they are. The top's setup at SS lay 9.6 ps from sign-off's,
+and the slice's setup in shift mode 11.7 ps.
+
+7 Clock latency budget
+======================
+
+The latency budget of the Kongur-FEC Block Specification, section 6.2, is
+listed below beside the arrivals that ``make clock-arrival`` measured on the
+build of commit 3485026, with both levels timed flat on their extracted
+parasitics. All figures are in ps and count from the block's ``core_clk``
+pin, except the slice segments, which count from the slice clock pin. The
+target and its window hold at SS. Each measured figure is a range of arrivals
+midway between early and late, with the mean in parentheses.
+
+==============================  ==========  ==================  ===================  ===================  ===================
+Segment                         Target      Window or limit     SS                   TT                   FF
+==============================  ==========  ==================  ===================  ===================  ===================
+Block pin to slice clock pin    280         272.5 to 287.5,     231.4 to 251.4       183.2 to 205.8       157.8 to 182.2
+                                            all four within 15
+Slice pin to slice flops        260         230 to 290          (282.4 in slice 0)   (221.2 in slice 0)   (189.0 in slice 0)
+Slice pin to SRAM clock pins    230 to 260  up to 30 ahead of   (287.1 in slice 0)   (223.9 in slice 0)   (190.2 in slice 0)
+                                            nearby flops
+Block pin to any slice sink     540         502.5 to 577.5      501.4 to 553.3       393.1 to 440.6       334.5 to 382.5
+                                                                (521.5)              (414.6)              (358.7)
+Block pin to top registers      540         within 22.5 of the  510.4 to 532.0       405.1 to 423.7       349.2 to 367.2
+                                            slices' mean        (520.0)              (414.6)              (359.4)
+Latest late arrival, any sink               650                 591.5                470.7                408.7
+Skew across the block                       120                 52.0                 47.5                 48.0
+Skew within each slice                      60                  32.1                 24.9                 23.7
+==============================  ==========  ==================  ===================  ===================  ===================
+
+The limits of the requirements are met at every corner. The top's registers
+lie 1.5 ps from the slices' mean at SS, well inside the 22.5 ps of the plan.
+
+Some windows of the plan are not met, and none of them breaks a limit. The
+top tree reaches the slice clock pins 21 to 41 ps earlier than its window at
+SS, and the four pins spread over 20.0 ps against 15 ps. The slices' tree is
+correspondingly longer, so the slices' sinks still arrive within 1 ps of the
+window for any slice sink. The SRAM clock pins of a slice follow the slice's
+flops by about 5 ps on average at SS instead of leading them. The clock slew
+limit of 60 ps at the typical corner is judged by each level's sign-off run.
 
 
-7 Floorplan abutment
-====================
+8 Port budgets
+==============
 
-The block is a rectangle of about 5:1, 1,086.048 um by 220.86 um as built. The pins are
-placed as listed below.
+The port budgets of the block, section 1.1 of the Kongur-FEC Block
+Specification, are listed below beside the worst slack of each port group.
+The block's ports are timed on the flat block, both levels routed with their
+parasitics. Setup is timed at SS and hold at FF, both with 5% OCV and the
+uncertainties of the requirements. Each budget is read from the external delay
+of the worst path of its group, so it shows the constraint that was applied.
+All figures are in ps, from ``make budgets`` on the build of commit 3485026.
 
-=========================  ===================================================
-Pins                       Position
-=========================  ===================================================
-rx_in_data, tx_out_data    north edge, quarter i over slice i, the receive
-                           quarter in the west half of the slice and the
-                           transmit quarter in the east half, each in the
-                           MAC's byte-lane order with the lowest lane west
-rx_out_data, tx_in_data    south edge, in the same order under each slice
-core_clk                   middle of the north edge
-sideband, APB, scan,       south edge under the 42 um centre region
-core_rst_n, apb_clk,
-apb_rst_n
-=========================  ===================================================
+========================  ===  ==============  ==========  =========
+Ports                     Dir  Budget min,     Setup at    Hold at
+                               max             SS          FF
+========================  ===  ==============  ==========  =========
+rx_in_data                in   0, 260          102.7       12.4
+rx_in sideband            in   0, 260          128.1       11.6
+rx_in_ready               out  0, 260          127.9       85.6
+tx_out_data               out  0, 260          20.8        19.1
+tx_out sideband           out  0, 260          258.8       5.8
+tx_out_ready              in   0, 260          21.5        17.6
+tx_in_data                in   0, 330          31.5        13.8
+tx_in sideband            in   0, 330          20.8        12.6
+tx_in_ready               out  0, 330          158.5       17.4
+rx_out_data               out  0, 330          23.6        34.8
+rx_out sideband           out  0, 330          80.5        10.5
+rx_out_ready              in   0, 330          22.0        9.5
+APB inputs                in   0, 5000         4266.5      9.9
+APB outputs               out  0, 5000         4565.8      53.7
+========================  ===  ==============  ==========  =========
 
-Data pins lie on M5, one every 0.49 um or so. The pins under the centre region
-lie on M5 and M7. The MAC's and the transport engine's pins should face the
-block's pins in the same order, so that the wires between them run straight.
-The block routes signals on M1 to M7 and uses M8 and M9 for its supply. The
-chip must route no signal over the block.
+Every group of the block meets its budget. The chip may therefore use the
+whole 260 ps towards the MAC and 330 ps towards the transport engine, counted
+from the mean clock arrival at the block's registers (section 3.1).
+
+The slice's own budgets (the Kongur-FEC Block Specification, section 9.2) are
+listed below in the same way, from the slice timed alone on its parasitics.
+
+========================  ===  ==============  ==========  =========
+Ports                     Dir  Budget min,     Setup at    Hold at
+                               max             SS          FF
+========================  ===  ==============  ==========  =========
+cmd_*, core_rst_n         in   -15, 450        27.7        6.8
+rx_in_data                in   -15, 300        171.5       9.0
+tx_out_data               out  -15, 300        26.3        9.9
+tx_in_data                in   -15, 375        91.9        8.4
+rx_out_data               out  -15, 375        27.1        27.8
+rx_out_ready              in   30, 585         5.5         8.3
+tx_out_ready              in   30, 515         30.1        24.6
+========================  ===  ==============  ==========  =========
+
+The scan ports are not in the table, because ``scan_en`` holds them constant
+in functional mode. Their budget is half of the period in either mode, and
+the shift mode was not timed by this target. Hold at SS is not in the table.
 
 
-8 Power
-=======
+9 Scan chains
+=============
 
-The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner. Its
-pins are the supply straps of its M8 and M9 grid, which the chip's supply
-reaches from above or at the block's edges. The block's static IR-drop budget
-of 3% (18.9 mV) counts from these pins to any cell, 2% in the top grid and 1%
-in the slices, so the chip's own drop up to the pins comes on top of it. The
-macros draw 147 mW in all (48 macros of 3 mW and 2 of 1.5 mW). The logic's
-power is estimated from the activity of the testbench's workload run.
+The block has six scan chains of muxed scan flops. Each chain stays inside one
+level and one clock domain and has its own bit of ``scan_in`` and
+``scan_out``. The chains are listed below, with the lengths that the scan
+stage of each level reported on the build of commit 3485026.
 
+=====  ==============  ========  ================
+Bit    Chain           Clock     Flops
+=====  ==============  ========  ================
+0      slice 0         core_clk  28,777
+1      slice 1         core_clk  28,777
+2      slice 2         core_clk  28,777
+3      slice 3         core_clk  28,777
+4      top core        core_clk  7,095
+5      top APB         apb_clk   471
+=====  ==============  ========  ================
 
-9 Scan and test mode
-====================
-
-The block has six scan chains of muxed scan flops, one in each slice, one on
-the top's core_clk flops and one on its apb_clk flops. Each chain has its own
-bit of ``scan_in`` and ``scan_out`` (bits 0 to 3 for slices 0 to 3, bit 4 for
-the top's core chain, bit 5 for its APB chain). The scan stage of the flow
-reports the length of every chain.
+Shift runs at 10 ns (100 MHz) on both clocks, so one load of the slice
+chains takes 28,777 cycles, about 288 us. The shift constraints give every
+input, ``scan_in`` among them, and every output half of the period outside
+the block, counted from the mean clock arrival. The scan shift simulation was
+not run on this build for these notes.
 
 There is no separate test-mode pin. ``scan_en`` = 1 shifts the chains and is
 also the test enable of every clock gate, so every gated clock runs during
-shift. ``scan_en`` = 0 captures with the functional clocks. Shift runs at
-10 ns on both clocks, with ``scan_in`` sampled and ``scan_out`` driven within
-half of that period. The reset synchronizers are not on any chain, so both
-reset pins must be held high during shift and capture. The kit's scan flop
-has an inverting output, so the data in a chain inverts from one flop to the
-next, and patterns must account for that.
+shift. ``scan_en`` = 0 captures with the functional clocks, and holds every
+``scan_out`` bit at 0. The reset synchronizers and the first stage of every
+synchronizer are not on a chain, so both reset pins must be held high during
+shift and capture. The kit's scan flop has an inverting output, so the data in
+a chain inverts from one flop to the next, and patterns must account for that.
+
+
+10 Known weaknesses and open items
+==================================
+
+10.1 Open items
+---------------
+
+The block is not signed off. The items below concern the chip around it, each
+with its latest figure and what the chip must allow for until it is closed.
+
+==========================  ========================================  ==========================================
+Item                        Figure and run                            Effect on the chip
+==========================  ========================================  ==========================================
+Top IR drop                 0.98% on VDD and 0.99% on VSS against     the block's 3% is expected to hold, but
+                            2% (trial figure of run 007)              the whole sign-off figure is still due
+MAC registers               the MAC's 206 pins lie in the middle of   each 100 um of repeated wire costs about
+                            the north edge (section 2.2)              45 ps of the 260 ps budget, so the MAC's
+                                                                      registers for them stand near the middle
+Control pin order           466 pins not in bit order, with the       the neighbours' pin plans follow the LEF,
+                            groups interleaved, 29 of them among      and their wires cross outside the block
+                            the data pins of slices 1 and 2
+SRAM timing and power       typical-only views with a 10% derate,     every figure that rests on them is an
+                            since the kit's SRAM models have one      estimate
+                            corner
+DRC and LVS                 DRC on drawn windows of the GDS, LVS by   the chip's own checks of the merged GDS
+                            tracing metal to the pins, since the      stand without a full check of the block
+                            kit has no LVS deck
+==========================  ========================================  ==========================================
+
+The wire cost of 45 ps for 100 um is the figure that the Kongur-FEC Block
+Specification, section 6.2, takes for a repeated M6 or M7 wire at SS. No chip
+route was timed.
+
+10.2 Known weaknesses
+---------------------
+
+The weaknesses below are known and kept, each with its reason.
+
+===================================  ==========================================================
+Weakness                             Reason
+===================================  ==========================================================
+Stale word on the data ports after   the output stages' data registers have no reset, and
+a core reset                         valid stays low until the first push, as the interface
+                                     allows
+Output stage select reset unseen     a push into an empty stage loads whichever head register
+                                     is shown, so the select's reset value never reaches the
+                                     ports
+``a_no_overflow`` also flags a push  the assertion compares pointers before the pop, and the
+into a full stage with a pop in the  top's credit count never issues such a push
+same cycle
+Bypass entries 2 to 5 unreachable    with the three-cycle loop only entries 0 and 1 can
+                                     supply a word, and the Kongur-FEC Block Specification
+                                     fixes six entries as margin for a loop of up to six
+                                     cycles, so the mutants that survive there stay listed
+Seven unread beat_bad flags in       every packet has 32 beats, so its last beat always takes
+``fec_rx_header``                    entry 7 of the eight and only that flag is read
+Optimistic slice timing views        they are written from the router's own parasitics and read
+                                     ``rx_out_ready`` setup about 9.5 ps more optimistic than
+                                     the slice netlist with the OpenROAD extraction
+===================================  ==========================================================
