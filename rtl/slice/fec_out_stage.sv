@@ -119,10 +119,21 @@ module fec_out_stage import fec_pkg::*; #(
   // ==========================================================================
 
   // The head register holds the entry at the read pointer whenever the
-  // stage holds words, and no push lands in a full stage.
-  a_head_follows : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  // stage holds words, and no push lands in a full stage. Both hold from the
+  // first reset on, since a run may start from random register values.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_head_follows : assert property (@(posedge clk) disable iff (!rst_n || scan_en || !reset_seen)
     not_empty |-> data_out == head_entry);
-  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n || scan_en || !reset_seen)
     !(push && not_empty && write_pointer[INDEX_BITS-1:0] == read_index));
 `endif
 
