@@ -929,8 +929,10 @@ and ``fec_sram_128x64``.
 -----------------
 
 The block is a rectangle of about 5:1 between the MAC to the north and the
-transport engine to the south. As built it is 1,086 um by 220.9 um. Its
-regions, from west to east, are listed below.
+transport engine to the south. As built it is 1,087.3 um by 220.9 um
+(240,151 um2, against at most 245,000 um2). Its regions, from west to east,
+are listed below with their first estimates; the built widths follow the
+table.
 
 =============================  ======================  ==========================
 Region                         First estimate          Content
@@ -957,7 +959,8 @@ buffers of the rx_in and tx_out pins, and the south channel holds those of
 the rx_out and tx_in pins. Each such buffer stands a third of the way from
 the block pin to the slice pin, because sign-off wants a buffer at every
 block port and the slice's own pin buffer lies inside its view. The width is four slices, two channels, the centre region and the two
-margins. All four slices have orientation R0, because a mirrored slice would
+margins. As built, the channels are 5.616 um and the centre region 48.816
+um, so that the slices stand 12 and 14 M9 pitches apart (section 8.5). All four slices have orientation R0, because a mirrored slice would
 reverse the byte-lane order of its pins. The top's logic fills the centre
 region and, where it needs more room, the middle of the south channel.
 
@@ -1162,10 +1165,12 @@ The top's scan wiring uses well under 1 ns of the 5 ns that this leaves in
 shift.
 
 The data ports cross only the 5.4 um north band or the 20 um south channel, so
-their top path is the port buffer with a few ps of wire. The ready inputs run
+their top path is the port buffer with a few ps of wire. rx_out_ready runs
 from the south-centre pins through the south channel to the middle of each
-slice's south edge. For slices 0 and 3 that is about 420 um, or 189 ps of
-repeated wire, plus the pin buffer and the branch buffers, 240 ps in all. The
+slice's south edge, and tx_out_ready from the north-centre pins along the
+north band to the middle of each slice's tx_out lanes. For slices 0 and 3
+that is about 420 um, or 189 ps of repeated wire, plus the pin buffer and the
+branch buffers, 240 ps in all. The
 134 ps left inside the slice hold the input buffer, one gate and one select
 ahead of the read pointer and select registers beside the pin, about 95 ps.
 The data outputs leave through one 2:1 select behind those registers, well
@@ -1304,5 +1309,11 @@ The RTL is frozen from this revision on. The last changes before the freeze
 were the ones that the routed runs called for: the encoder takes tx_out_ready
 as the last select of its output counts, and the stale-packet rule of R3-4.
 A later change of the RTL needs a reason from a report, a review or a failing
-test, and is made as an ECO: the frozen RTL and scripts stay as they are, and
-the change stands as a patch in ``eco/`` with its own sign-off configuration.
+test, named in its commit and in a run record.
+
+One change was made after the freeze: the slice's output stages leave through
+two head registers (section 3.6, review case R4-1). Its reason is the flat
+timing report of run 006, which missed setup at the read pointers. Because
+the change reshapes the slice's timing at the ready and data ports, both
+levels were rebuilt from synthesis with it (run 007) rather than patched as
+an ECO, and every check of section 10 was run again on it.

@@ -1,28 +1,28 @@
 name,figure,value
 fec_slice,bench_rx_cycles_per_beat,1.998
-fec_slice,cell_area_um2,14967.5
+fec_slice,cell_area_um2,15658.7
 fec_slice,core_area_um2,48537.4
 fec_slice,die_area_um2,49502.1
 fec_slice,excepted_endpoints,0
 fec_slice,exceptions,2
-fec_slice,hold_slack_ns,0.00027
+fec_slice,hold_slack_ns,0.000404
 fec_slice,period_ns,0.741
-fec_slice,power_mw,123.25
-fec_slice,setup_slack_ns,0.011238
-fec_slice,synth_cells,58895
-fec_slice,timed_endpoints,115541
-fec_slice,wire_length_um,789756
+fec_slice,power_mw,127.912
+fec_slice,setup_slack_ns,0.008093
+fec_slice,synth_cells,62844
+fec_slice,timed_endpoints,119645
+fec_slice,wire_length_um,830717
 fec_top,bench_rx_cycles_per_beat,1.998
-fec_top,cell_area_um2,5625.97
-fec_top,core_area_um2,237046
-fec_top,die_area_um2,239865
+fec_top,cell_area_um2,5500.48
+fec_top,core_area_um2,237330
+fec_top,die_area_um2,240151
 fec_top,excepted_endpoints,1612
 fec_top,exceptions,19
-fec_top,hold_slack_ns,0.004413
+fec_top,hold_slack_ns,0.007438
 fec_top,max_delays_ns,10.741
 fec_top,period_ns,0.741
-fec_top,power_mw,518.395
-fec_top,setup_slack_ns,0.008034
+fec_top,power_mw,536.604
+fec_top,setup_slack_ns,0.015597
 fec_top,synth_cells,24824
 fec_top,timed_endpoints,39890
-fec_top,wire_length_um,411904
+fec_top,wire_length_um,375677
