@@ -122,6 +122,16 @@ Two checks failed, and both were mended without a change of the layout:
 * levels: the slice's report predates that commit, which changed the slice's
   RTL file. The slice's whole run was repeated on the commit (section 3).
 
+The checks that read the changed file were run again on commit ``b9357ec``
+and the same layout (``--only lock,design,bench,gatesim,coverage,mutants``)::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 18 s
+  PASS  bench        12 of 12 items passed, 421 s
+  PASS  coverage     3 of 3 items passed, 476 s
+  PASS  gatesim      16 of 16 items passed, 542 s
+  PASS  mutants      2 of 2 items passed, 934 s
+
 Notes of the run that limit what it shows: DRC ran the deck on 502 of the
 die's 2,507 windows; the kit has no LVS deck, so metal and vias were traced
 to the pins; SRAM paths, power and IR drop rest on typical-only views; the IR
@@ -132,3 +142,45 @@ Figures of the run: setup slack +15.6 ps, hold slack +7.4 ps, power
 536.6 mW, 24,824 synthesized cells, 5,501 um2 of cell area, 375,680 um of
 wire, mutants 28 of 30 and 20 of 20, coverage 99.8% of lines and 99.4% of
 branches.
+
+3 Slice, whole run repeated
+---------------------------
+
+The whole run of the slice repeated on commit ``b9357ec`` (the same layout,
+after the assertion fix)::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 33 s
+  PASS  placement    4 of 4 items passed, 33 s
+  PASS  structure    6 of 6 items passed, 40 s
+  PASS  grid         7 of 7 items passed, 55 s
+  PASS  design       14 of 14 items passed, 109 s
+  PASS  crossings    2 of 2 items passed, 127 s
+  PASS  lvs          7 of 7 items passed, 260 s
+  PASS  equiv        6 of 6 items passed, 550 s
+  PASS  macros       7 of 7 items passed, 618 s
+  PASS  rtl          6 of 6 items passed, 625 s
+  PASS  parasitics   3 of 3 items passed, 744 s
+  PASS  electrical   13 of 13 items passed, 745 s
+  PASS  corners      11 of 11 items passed, 747 s
+  PASS  slack        36 of 36 items passed, 752 s
+  PASS  bench        11 of 11 items passed, 880 s
+  PASS  coverage     3 of 3 items passed, 1263 s
+  PASS  power        3 of 3 items passed, 1468 s
+  PASS  routing      6 of 6 items passed, 1629 s
+  PASS  ir           2 of 2 items passed, 1694 s
+  PASS  gatesim      16 of 16 items passed, 1852 s
+  PASS  drc          3 of 3 items passed, 2176 s
+  PASS  exceptions   3 of 3 items passed, 2199 s
+  PASS  constrained  19 of 19 items passed, 2201 s
+  PASS  clocks       10 of 10 items passed, 2201 s
+  PASS  sdc          20 of 20 items passed, 2204 s
+  PASS  mutants      2 of 2 items passed, 2259 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        1 of 1 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       13 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS fec_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -18,7 +18,8 @@ The design is **signed off at the slice and not yet at the top**. Both levels
 are synthesized, placed, clock-balanced, routed with no router DRC violation
 and streamed to GDS at full size, and a clean checkout rebuilds both layouts
 with the same sign-off slack. The slice's whole sign-off run gives SIGNOFF
-PASS (28 checks). The top's whole run passes 27 checks and failed two: gatesim
+PASS (28 checks), on the layout of commit `3485026` and again on commit
+`b9357ec`. The top's whole run passes 27 checks and failed two: gatesim
 fired the testbench's own output-stage assertion from random start values
 before any reset, and levels found the slice's report older than the fix of
 that assertion. The fix changes no netlist, and sign-off's bench and gatesim
@@ -67,7 +68,8 @@ parasitics. The planned cell counts are the synthesized sizes measured at
 known weaknesses:
 
 - The top is not signed off until its whole run is repeated on commit
-  `b9357ec` or later (see above).
+  `b9357ec` or later (see above). On that commit its bench, coverage,
+  gatesim and mutants checks pass on the same layout.
 - Slice hold slack is +0.4 ps at sign-off, a thin margin, although a clean
   rebuild gives the same figure.
 - After a core reset in mid-packet the data ports show a stale word until the
