@@ -1545,17 +1545,26 @@ module fec_tb;
     repeat (count) @(posedge core_clk);
   endtask
 
-  task automatic wait_ready(input int limit);
+  // Waits up to limit cycles until both inputs' ready (outputs = 0) or both
+  // outputs' valid (outputs = 1) are high, and fails otherwise
+  task automatic wait_both(input bit outputs, input int limit);
     int waited;
     waited = 0;
-    while (!(rx_in_ready === 1'b1 && tx_in_ready === 1'b1)) begin
+    while (outputs ? !(rx_out_valid === 1'b1 && tx_out_valid === 1'b1)
+                   : !(rx_in_ready === 1'b1 && tx_in_ready === 1'b1)) begin
       @(posedge core_clk);
       waited++;
       if (waited > limit) begin
-        fail($sformatf("rx_in_ready and tx_in_ready not both high %0d cycles after reset", limit));
+        fail($sformatf("%s not both high within %0d cycles",
+                       outputs ? "rx_out_valid and tx_out_valid" : "rx_in_ready and tx_in_ready",
+                       limit));
         return;
       end
     end
+  endtask
+
+  task automatic wait_ready(input int limit);
+    wait_both(1'b0, limit);
   endtask
 
   // STATUS shows the configured bit once a snapshot taken after the configuration has crossed
@@ -2138,16 +2147,7 @@ module fec_tb;
   localparam int READY_HOLD = 1000000;
 
   task automatic wait_out_valid(input int limit);
-    int waited;
-    waited = 0;
-    while (!(rx_out_valid === 1'b1 && tx_out_valid === 1'b1)) begin
-      @(posedge core_clk);
-      waited++;
-      if (waited > limit) begin
-        fail($sformatf("rx_out_valid and tx_out_valid not both high within %0d cycles", limit));
-        return;
-      end
-    end
+    wait_both(1'b1, limit);
   endtask
 
   // Each ready is high for exactly the given number of clock edges
