@@ -130,11 +130,11 @@ backend_keys = \
          $(call backend_inputs,$(1)),global) \
   $(call stage_key,$(1),10_route,routing,$(BUILD)/$(1)/9_grt.key flow/route.tcl \
          $(call backend_inputs,$(1)),detailed) \
-  $(call stage_key,$(1),11_eco,eco,$(BUILD)/$(1)/10_route.key flow/eco.tcl \
+  $(call stage_key,$(1),11_eco,eco,$(BUILD)/$(1)/10_route.key flow/eco.tcl flow/extract.tcl \
          $(call backend_inputs,$(1)) $(wildcard eco/$(1)/*.tcl)) \
   $(call stage_key,$(1),final,finish,$(BUILD)/$(1)/11_eco.key flow/finish.tcl \
          $(call backend_inputs,$(1))) \
-  $(call stage_key,$(1),views/views,views,$(BUILD)/$(1)/final.key flow/abstract.tcl \
+  $(call stage_key,$(1),views/views,views,$(BUILD)/$(1)/final.key flow/abstract.tcl flow/extract.tcl \
          $(call layout_inputs,$(1)))
 
 # The top's layout starts from the slice's views, so its keys come last.

@@ -360,8 +360,8 @@ LEVEL.v                        routed netlist with the scan chains, the    the r
 LEVEL_SS.lib, LEVEL_TT.lib,    timing view at each corner, written in a    the layout flow's abstract step
 LEVEL_FF.lib                   session with that corner alone and without
                                the input drivers
-LEVEL_SS.spef, LEVEL_TT.spef,  parasitics of the final layout, as three    the hand-off's extraction session, from
-LEVEL_FF.spef                  copies of one extraction                    the router's final DEF
+LEVEL_SS.spef, LEVEL_TT.spef,  parasitics of the final layout, as three    the flow's extraction step (OpenROAD),
+LEVEL_FF.spef                  copies of one extraction                    from the router's final DEF
 LEVEL_func.sdc,                constraints of each mode as committed,      the hand-off's timing session, on the
 LEVEL_shift.sdc                with the port budgets resolved to numbers   final netlist and these parasitics
                                against one reference register. They
@@ -374,10 +374,13 @@ The kit has one set of extraction rules, with a single corner model, so the
 three parasitics files of a level are the same extraction under the three
 corner names. It is made afresh from the final DEF with those rules and the
 platform's via resistances, in the same way as sign-off extracts, and equals
-the parasitics that sign-off timed. The router's own extraction, from which
-the timing views were written, gives the vias no resistance and about 8% more
-capacitance in total (both levels, build of commit 407e5ff), so a view's port
-timing can differ from the hand-off parasitics by several ps.
+the parasitics that sign-off timed. The timing views, the flat timing and
+the final reports of the flow read the same file, and the ECO stage reads the
+same kind of extraction of the routed DEF. The router's own extraction gives
+the vias no resistance and about 8% more capacitance in total (both levels,
+build of commit 407e5ff); views written from it read the slice's
+``rx_out_ready`` setup about 9.5 ps optimistic, so it is no longer used for
+them.
 
 The port budgets count from the mean clock arrival at the registers of the
 level. Each constraints file names the register nearest that mean at all

@@ -12,7 +12,7 @@ set stem    [file rootname $::env(FLOW_IN)]
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# The final stage wrote them from the filled database.
+# Extracted from the final DEF (extract.tcl), the kind that sign-off reads
 read_spef $stem.spef
 
 # ----------------------------------------------------------------------------

@@ -51,7 +51,7 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
+build_clock_tree $clock_buffers $clock_max_skew
 estimate_parasitics -placement
 
 # A hardened block's view gives its earliest and latest insertion, and the
@@ -163,20 +163,11 @@ estimate_parasitics -placement
 # The ready inputs leave about 130 ps inside the slice, and their registers
 # stand beside the clock entry, where the tree's leaves come early. Each
 # leaf that reaches a ready register ahead of the flops' mean arrival plus
-# the lag gets buffers ahead of those registers, up to a set number. The ready inputs' hold
-# budget (section 9.1 of the specification) leaves room for the lag.
+# the lag gets buffers ahead of those registers, up to a set number. The
+# ready inputs' hold budget (section 9.1 of the specification) leaves room
+# for the lag.
 if {[info exists ready_ports]} {
-  set mids {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {[sink_class $pin] ne "flop"} {
-      continue
-    }
-    set arrival [rise_arrival slow $pin]
-    if {$arrival ne {}} {
-      lappend mids [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}]
-    }
-  }
-  set mean [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
+  set mean [lindex [dict get [sink_figures slow] flop] 1]
 
   set leaves {}
   foreach port $ready_ports {

@@ -8,25 +8,81 @@ source flow/open.tcl
 source flow/backend.tcl
 
 # ----------------------------------------------------------------------------
+# Delay cells for hold
+# ----------------------------------------------------------------------------
+# The flow repairs hold on the global routes. The few ps that detailed
+# routing takes from some endpoints are mended after the level's own edits,
+# one delay cell ahead of each data pin whose hold slack is under its target
+# and whose setup slack can spare the cell (settings eco_hold_*).
+proc hold_delay_cells {} {
+  global block eco_hold_cell eco_hold_target eco_port_hold_target eco_setup_spare
+  unset_dont_use $eco_hold_cell
+  set index   0
+  set skipped 0
+  set limit [expr {max($eco_hold_target, $eco_port_hold_target)}]
+  foreach pin [all_registers -data_pins] {
+    set hold [get_property $pin slack_min]
+    if {$hold eq "" || $hold >= $limit} {
+      continue
+    }
+    if {$hold >= $eco_hold_target} {
+      # Between the two targets only pins whose shortest path starts at a
+      # port, a name without an instance, take a cell.
+      set path [find_timing_paths -path_delay min -to $pin]
+      if {[string first / [get_full_name [get_property $path startpoint]]] >= 0} {
+        continue
+      }
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup ne "" && $setup < $eco_setup_spare} {
+      incr skipped
+      puts [format "hold cells: %s hold %.1f ps, setup %.1f ps, left" \
+        [get_full_name $pin] $hold $setup]
+      continue
+    }
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    incr index
+    insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin \
+      -buffer_name hold_eco_$index -net_name hold_eco_$index
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set_dont_use $eco_hold_cell
+  puts "hold cells: $index delay cells, $skipped endpoints left for their setup"
+}
+
+# ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
-# Each script in the level's ECO folder edits the database in name order.
-# A script removes the wires of every net whose pins it changes or moves.
+# Each script in the level's ECO folder edits the database in name order,
+# and the delay cells for hold follow. A script removes the wires of every
+# net whose pins it changes or moves.
 set edits [lsort [glob -nocomplain -directory $::env(ECO_DIR) *.tcl]]
 
-if {[llength $edits]} {
-  set_extraction_rules_file $::env(PLATFORM_DIR)/$extraction_rules
+if {[llength $edits] || [info exists eco_hold_cell]} {
+  # The edits judge timing on parasitics of sign-off's kind, extracted from
+  # the routed DEF (extract.tcl). The file is read for each corner, since a
+  # single read left the fast corner's hold a few ps off.
+  foreach scene $scenes {
+    read_spef -corner $scene [file rootname $::env(FLOW_IN)].spef
+  }
+  use_extraction_rules $::env(PLATFORM_DIR)/$extraction_rules
   global_route -start_incremental
   foreach edit $edits {
     puts "eco: $edit"
     source $edit
+  }
+  if {[info exists eco_hold_cell]} {
+    hold_delay_cells
   }
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
   detailed_route -output_drc $::env(FLOW_REPORTS)/eco_drc.rpt -droute_end_iter $droute_end_iter
 } else {
-  puts "eco: no edits in $::env(ECO_DIR)"
+  puts "eco: no edits in $::env(ECO_DIR) and no delay cells"
 }
 
 # ----------------------------------------------------------------------------

@@ -14,7 +14,7 @@ set reports $::env(FLOW_REPORTS)
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_extraction_rules_file $::env(PLATFORM_DIR)/$extraction_rules
+use_extraction_rules $::env(PLATFORM_DIR)/$extraction_rules
 
 # Cells that this stage adds get the stage's prefix
 proc name_new_cells {before prefix} {
@@ -56,8 +56,7 @@ if {$step eq "global"} {
 
   set before [cell_names]
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin \
-    -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
+  repair_hold $hold_margin $grt_setup_margin $hold_buffer_percent
   set_dont_use $hold_cells
   name_new_cells $before hold_grt
 
@@ -108,16 +107,14 @@ if {$step eq "global"} {
   # Repair on extracted wires
   # --------------------------------------------------------------------------
   set before [cell_names]
-  set hold_switch [expr {$route_hold_repair ? {} : {-skip_hold}}]
   unset_dont_use $hold_cells
-  repair_routed_timing -rounds $route_repair_rounds {*}$hold_switch \
-    -setup_margin $route_setup_margin -hold_margin $route_hold_margin \
-    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/$extraction_rules] \
-    -route_args [list -output_drc $reports/route_drc.rpt]
+  repair_on_routes $route_repair_rounds $route_hold_repair \
+    $route_setup_margin $route_hold_margin \
+    $::env(PLATFORM_DIR)/$extraction_rules $reports/route_drc.rpt
   set_dont_use $hold_cells
   name_new_cells $before repair_route
 
-  detailed_route -check_only -output_drc $reports/route_drc.rpt
+  check_routes $reports/route_drc.rpt
   check_antennas
 
   # --------------------------------------------------------------------------
@@ -128,7 +125,7 @@ if {$step eq "global"} {
   write_db  $::env(FLOW_OUT)
   write_def [file rootname $::env(FLOW_OUT)].def
 
-  extract_parasitics -for_timing
+  extract_routed
   report_clock_sinks route_sinks
   report_cell_mix route_cells
   report_scenes route

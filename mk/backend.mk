@@ -16,13 +16,42 @@ $(BUILD)/%/10_route.odb: export ROUTE_STEP := detailed
 $(BUILD)/%/10_route.odb: $(BUILD)/%/10_route.key $(BUILD)/%/9_grt.odb
 	$(call layout_stage,route,$(BUILD)/$*/9_grt.odb)
 
-$(BUILD)/%/11_eco.odb: $(BUILD)/%/11_eco.key $(BUILD)/%/10_route.odb
+$(BUILD)/%/11_eco.odb: $(BUILD)/%/11_eco.key $(BUILD)/%/10_route.odb $(BUILD)/%/10_route.spef
 	$(call layout_stage,eco,$(BUILD)/$*/10_route.odb)
 
 $(BUILD)/%/final.odb: $(BUILD)/%/final.key $(BUILD)/%/11_eco.odb
 	$(call layout_stage,finish,$(BUILD)/$*/11_eco.odb)
 
 $(BUILD)/%/final.def: $(BUILD)/%/final.odb ;
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# Extracted in OpenROAD from a routed DEF, with the kit's rules and the
+# platform's via resistances: the kind that sign-off reads. The router's own
+# extraction gives the vias no resistance (flow/extract.tcl has the figures).
+# The ECO steps read the routed level's; the final reports, timing views,
+# flat timing and hand-off read the final level's.
+EXTRACT_THREADS ?= 4
+EXTRACT_RUN      = openroad -no_splash -threads $(EXTRACT_THREADS) -exit
+
+extract_stage = @echo "extract $(notdir $(basename $@)) $*" >> $(dir $@)logs/times.log; \
+	$(RUN_TIME) env $(call level_env,$*) EXTRACT_DEF=$(basename $@).def EXTRACT_SPEF=$@ \
+	  $(EXTRACT_RUN) flow/extract.tcl > $(dir $@)logs/$(notdir $(basename $@))_spef.log 2>&1 \
+	  || { tail -20 $(dir $@)logs/$(notdir $(basename $@))_spef.log; rm -f $@; exit 1; }
+
+$(BUILD)/%/10_route.spef: $(BUILD)/%/10_route.odb flow/extract.tcl $$(DEPS_$$*)
+	$(extract_stage)
+
+$(BUILD)/%/final.spef: $(BUILD)/%/final.odb flow/extract.tcl $$(DEPS_$$*)
+	$(extract_stage)
+
+# Timing, clock sinks and cell mix of the final level, on those parasitics
+$(BUILD)/%/reports/final.rpt: $(BUILD)/%/final.spef flow/report.tcl flow/backend.tcl
+	@echo "report final $*" >> $(BUILD)/$*/logs/times.log
+	env $(call level_env,$*) FLOW_IN=$(BUILD)/$*/final.odb FLOW_REPORTS=$(dir $@) FLOW_SCAN_FREE=1 \
+	  $(PNR_RUN) flow/report.tcl > $(BUILD)/$*/logs/final_report.log 2>&1 \
+	  || { tail -30 $(BUILD)/$*/logs/final_report.log; rm -f $@; exit 1; }
 
 # The GDS merge runs in KLayout, from the final DEF, the kit's cell GDS and
 # the slice GDS at the top. The reader takes relative LEF paths from the
@@ -64,7 +93,7 @@ $(BUILD)/%/reports/congestion.png: $(BUILD)/%/9_grt.odb flow/congestion.tcl
 # LEF, netlist and parasitics from the final database, and one timing view a
 # corner, each in a session of its own: with several corners loaded, the fast
 # view would get the slow clock-to-output.
-$(BUILD)/%/views/views.done: $(BUILD)/%/views/views.key $(BUILD)/%/final.odb
+$(BUILD)/%/views/views.done: $(BUILD)/%/views/views.key $(BUILD)/%/final.odb $(BUILD)/%/final.spef
 	@for corner in slow fast typ; do \
 	  echo "views $$corner" >> $(BUILD)/$*/logs/times.log; \
 	  /usr/bin/time -f "elapsed %e s, peak memory %M kB" -a -o $(BUILD)/$*/logs/times.log \
@@ -85,14 +114,14 @@ cts-slice:     $(SLICE_DIR)/8_cts.odb
 grt-slice:     $(SLICE_DIR)/9_grt.odb $(SLICE_DIR)/reports/congestion.png
 route-slice:   $(SLICE_DIR)/10_route.odb
 eco-slice:     $(SLICE_DIR)/11_eco.odb
-gds-slice:     $(SLICE_DIR)/final.gds $(SLICE_DIR)/reports/final.png
+gds-slice:     $(SLICE_DIR)/final.gds $(SLICE_DIR)/reports/final.png $(SLICE_DIR)/reports/final.rpt
 views-slice:   $(SLICE_DIR)/views/views.done
 
 cts-top:       $(TOP_DIR)/8_cts.odb
 grt-top:       $(TOP_DIR)/9_grt.odb $(TOP_DIR)/reports/congestion.png
 route-top:     $(TOP_DIR)/10_route.odb
 eco-top:       $(TOP_DIR)/11_eco.odb
-gds-top:       $(TOP_DIR)/final.gds $(TOP_DIR)/reports/final.png
+gds-top:       $(TOP_DIR)/final.gds $(TOP_DIR)/reports/final.png $(TOP_DIR)/reports/final.rpt
 views-top:     $(TOP_DIR)/views/views.done
 
 # Timing, limits and the clock tree of a final level, between layouts
@@ -142,21 +171,8 @@ $(HANDOFF_LIBS): $(HANDOFF_LIB_DIR)/%: $(LIB_DIR)/%
 	  || { echo "handoff: the clock gate arcs of $< are not as expected"; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
-# Parasitics are extracted again in OpenROAD from the final DEF, with the
-# kit's rules and the platform's via resistances. The router's own
-# extraction gives the cuts no resistance and more capacitance than
-# sign-off's, which moved the top's worst setup slack by several ps. The kit
-# has one set of rules, so every corner takes a copy of this one file.
-HANDOFF_SPEF_RUN = openroad -no_splash -threads $(HANDOFF_THREADS) -exit
-HANDOFF_SPEFS   := $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/handoff/$(level).spef)
-
-$(HANDOFF_SPEFS): $(BUILD)/%.spef: flow/handoff_spef.tcl $$(BUILD)/$$(call handoff_level,$$*)/final.def \
-                  $$(DEPS_$$(call handoff_level,$$*))
-	@mkdir -p $(dir $@)
-	env $(call level_env,$(call handoff_level,$*)) \
-	  HANDOFF_DEF=$(BUILD)/$(call handoff_level,$*)/final.def HANDOFF_SPEF=$@ \
-	  $(HANDOFF_SPEF_RUN) flow/handoff_spef.tcl > $(dir $@)spef.log 2>&1 \
-	  || { tail -20 $(dir $@)spef.log; rm -f $@; exit 1; }
+# The hand-off carries the final level's parasitics (see Parasitics above).
+HANDOFF_SPEFS   := $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/final.spef)
 
 # The port budgets are resolved in OpenROAD, where sign-off resolves them,
 # on the netlist and parasitics that the hand-off carries.
@@ -167,11 +183,11 @@ HANDOFF_SDCS    := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MO
 $(HANDOFF_SDCS): $(BUILD)/%.sdc: flow/handoff_sdc.tcl constraints/$$(notdir $$*).sdc \
                  $(SDC_HELPER_DIR)/sdc.tcl $(HANDOFF_LIBS) \
                  $$(BUILD)/$$(call handoff_level,$$*)/views/views.done \
-                 $$(BUILD)/$$(call handoff_level,$$*)/handoff/$$(call handoff_level,$$*).spef
+                 $$(BUILD)/$$(call handoff_level,$$*)/final.spef
 	@mkdir -p $(dir $@)
 	env $(call level_env,$(call handoff_level,$*)) $(handoff_lib_env) \
 	  HANDOFF_NETLIST=$(BUILD)/$(call handoff_level,$*)/views/$(call handoff_level,$*).v \
-	  HANDOFF_SPEF=$(BUILD)/$(call handoff_level,$*)/handoff/$(call handoff_level,$*).spef \
+	  HANDOFF_SPEF=$(BUILD)/$(call handoff_level,$*)/final.spef \
 	  HANDOFF_SDC_IN=constraints/$(notdir $*).sdc HANDOFF_SDC_OUT=$@ \
 	  $(HANDOFF_SDC_RUN) flow/handoff_sdc.tcl > $(dir $@)$(notdir $*).log 2>&1 \
 	  || { tail -20 $(dir $@)$(notdir $*).log; rm -f $@; exit 1; }
@@ -181,7 +197,7 @@ handoff_copy = mkdir -p $(HANDOFF_DIR)/$(1) && \
   cp $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).v $(HANDOFF_DIR)/$(1)/ && \
   $(foreach corner,$(HANDOFF_CORNERS), \
     cp $(BUILD)/$(1)/views/$(1)_$(VIEW_CORNER_$(corner)).lib $(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib && \
-    cp $(BUILD)/$(1)/handoff/$(1).spef $(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef &&) \
+    cp $(BUILD)/$(1)/final.spef $(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef &&) \
   cp $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/handoff/$(1)_$(mode).sdc) $(HANDOFF_DIR)/$(1)/
 
 # The commit file names the checkout that the views were built from, and

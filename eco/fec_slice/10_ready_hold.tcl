@@ -3,8 +3,7 @@
 # ============================================================================
 # The ready inputs' window is narrow (section 9.1 of the specification).
 # Their registers are clocked behind the mean for setup, which leaves their
-# shortest paths a few ps of hold, and sign-off's extraction can take those
-# away. Where a register fed by a ready input has less hold slack than the
+# shortest paths a few ps of hold. Where a register fed by a ready input has less hold slack than the
 # target and setup to spare, the cell driving its data pin takes its LVT
 # twin, about 6 ps slower at SS. The twin has the same footprint and pins,
 # so no wire changes.
@@ -12,8 +11,6 @@
 set hold_ports   {rx_out_ready tx_out_ready}
 set hold_target  4.0
 set setup_spare  10.0
-
-extract_parasitics -for_timing
 
 set pins {}
 foreach port $hold_ports {

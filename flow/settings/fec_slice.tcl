@@ -123,10 +123,25 @@ set droute_end_iter     64
 set route_repair_rounds 3
 set route_setup_margin  0
 # Hold is not repaired on the detailed routes: that repair took about 3,800
-# delay cells for 430 endpoints that missed by under 4 ps. The ECO step
-# gives each such endpoint one delay cell instead.
+# delay cells for 430 endpoints that missed by under 4 ps. The ECO stage
+# gives each such endpoint one delay cell instead (see ECO below).
 set route_hold_repair   0
 set route_hold_margin   0
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# One delay cell ahead of each data pin whose hold slack on the extracted
+# routes is under its target and whose setup slack is over the spare. The
+# slice's port paths kept 8.6 ps or more of hold at sign-off apart from the
+# ready and reset inputs, whose setup leaves no room for a cell, and a port
+# target of 10 ps took 410 more cells, which put the hold cells at 7.05% of
+# the cell area, over the 7% of the specification (section 1.1). Ports
+# therefore take the common target here.
+set eco_hold_cell        HB1xp67_ASAP7_75t_L
+set eco_hold_target      3.0
+set eco_port_hold_target 3.0
+set eco_setup_spare      30.0
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -1,15 +1,21 @@
 # ============================================================================
-# handoff_spef.tcl : parasitics of one level for the hand-off
+# extract.tcl : parasitics of a routed level from its DEF
 # ============================================================================
+# Runs in OpenROAD. The router's own extraction gives the vias no resistance
+# and more capacitance than sign-off's: it read hold at the fast corner about
+# 3 ps long on short scan hops, the slice's ready inputs 9.5 ps early, and
+# moved the top's worst setup slack by several ps. This extraction is the
+# kind that sign-off makes, and the flow reads it wherever it judges routed
+# timing: the ECO steps, the timing views, flat timing and the hand-off.
 
 source $::env(FLOW_SETTINGS)
 
 set design $::env(DESIGN)
-set def    $::env(HANDOFF_DEF)
-set spef   $::env(HANDOFF_SPEF)
+set def    $::env(EXTRACT_DEF)
+set spef   $::env(EXTRACT_SPEF)
 
 if {![file readable $def]} {
-  error "handoff: $def is missing"
+  error "extract: $def is missing"
 }
 
 # ----------------------------------------------------------------------------
@@ -23,7 +29,7 @@ read_def $def
 
 set block [ord::get_db_block]
 if {[$block getName] ne $design} {
-  error "handoff: $def holds [$block getName], not $design"
+  error "extract: $def holds [$block getName], not $design"
 }
 
 # ----------------------------------------------------------------------------
@@ -41,13 +47,13 @@ foreach {line layer kohm} [regexp -all -inline -line \
     {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $rc_text] {
   set cut [$tech findLayer $layer]
   if {$cut eq "NULL"} {
-    error "handoff: the technology has no cut layer $layer"
+    error "extract: the technology has no cut layer $layer"
   }
   $cut setResistance [expr {$kohm * 1000.0}]
   incr cuts
 }
 if {$cuts == 0} {
-  error "handoff: no via resistance in $::env(RC_SCRIPT)"
+  error "extract: no via resistance in $::env(RC_SCRIPT)"
 }
 
 # ----------------------------------------------------------------------------
@@ -58,4 +64,4 @@ if {$cuts == 0} {
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/$extraction_rules
 write_spef $spef
-puts "handoff: wrote $spef with $cuts via resistances"
+puts "extract: wrote $spef with $cuts via resistances"
