@@ -72,11 +72,12 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Top branches behind the slices
 # ----------------------------------------------------------------------------
-# The tree leaves this level's registers about 25 ps ahead of the slices'
-# mean, where section 6.2 of the specification allows 22.5 ps. One buffer
-# at the head of each branch that reaches no hardened block moves them
-# behind, and leaves the branches to the blocks as they are.
-if {[info exists top_branch_cell]} {
+# The tree leaves this level's registers ahead of the slices' mean, where
+# section 6.2 of the specification allows 22.5 ps. The buffers of the
+# setting top_branch_cells, in series at the head of each branch that
+# reaches no hardened block, move them behind, and leave the branches to the
+# blocks as they are.
+if {[info exists top_branch_cells]} {
   # Clock buffers and gates carry the tree on; every other cell is a sink.
   proc tree_output {inst} {
     set master [[$inst getMaster] getName]
@@ -140,11 +141,13 @@ if {[info exists top_branch_cell]} {
   }
   set index 0
   foreach net $heads {
-    incr index
-    insert_buffer -buffer_cell $top_branch_cell -net [get_nets [$net getName]] \
-      -buffer_name top_branch_$index -net_name top_branch_$index
+    foreach cell $top_branch_cells {
+      incr index
+      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+        -buffer_name top_branch_$index -net_name top_branch_$index
+    }
   }
-  puts "cts: $index top branches behind one buffer each"
+  puts "cts: [llength $heads] top branches behind [llength $top_branch_cells] buffers each"
   detailed_placement
   estimate_parasitics -placement
 }

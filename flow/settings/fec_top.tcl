@@ -113,9 +113,12 @@ set block_clock_pin     core_clk
 # registers within about 20 ps of the slices' mean, which section 6.2 of the
 # specification allows, so no cell stands ahead of the slice clock pins.
 set block_clock_cells   {}
-# One buffer at the head of each branch that reaches only this level's
-# sinks (clock tree stage)
-set top_branch_cell     BUFx12f_ASAP7_75t_SL
+# Buffers in series at the head of each branch that reaches only this
+# level's sinks (clock tree stage). With one, the top's registers came out
+# 17.4 ps ahead of the slices' mean at SS in flat timing once the slice
+# views were written from sign-off's kind of parasitics, and the top's
+# record outputs missed hold at FF by 3.6 ps there.
+set top_branch_cells    {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_wire_layer    M5
 set clock_buffers       {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
                          BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
