@@ -20,7 +20,7 @@ internals and budgets in the Kongur-FEC Block Specification. These notes give
 what the chip around the block must provide.
 
 The main figures of the block are listed below, from the build of commit
-3485026 unless another source is named.
+87045a4 (the release build, run 009) unless another source is named.
 
 =====================  =====================================================
 Item                   Value
@@ -33,7 +33,7 @@ Routing                M1 to M7 for signals, M8 and M9 for supply, all
                        closed to the chip over the whole outline
 Clocks                 ``core_clk`` at 741 ps, ``apb_clk`` at 10 ns,
                        asynchronous to each other
-Power                  518.4 mW at the typical corner (section 5.2, run 006)
+Power                  536.4 mW at the typical corner (section 5.2)
 =====================  =====================================================
 
 The regions of the outline are listed below, in um from the west edge. The
@@ -76,7 +76,7 @@ do ``tx_out_data[n]`` and ``tx_in_data[n]``, so the receive and transmit lanes
 run straight through the block.
 
 The x of the lowest and highest bit of every quarter is listed below, in um,
-on the build of commit 3485026.
+in the release build of commit 87045a4.
 
 ============  =====  ===================  ===================  ===================  ===================
 Port          Edge   Quarter 0            Quarter 1            Quarter 2            Quarter 3
@@ -101,7 +101,7 @@ ready) and ``core_clk`` are on the north edge, in a span of 80 um centred on
 its middle at x = 543.672 um. The transport engine's 260 pins (the tx_in and
 rx_out sideband and ready), with the APB, scan and reset pins, are on the
 south edge, in a span of 100 um centred on its middle. Their groups are listed
-below, on the build of commit 3485026.
+below, in the release build of commit 87045a4.
 
 =================================  =====  =====  ====================
 Group                              Edge   Pins   x range (um)
@@ -153,8 +153,9 @@ block.
 
 The top's clock tree runs from the pin down the centre region to the south
 channel, and east and west to a clock pin in the middle of each slice's south
-edge. One clock buffer stands at the head of the only branch that reaches no
-slice, so that the top's own registers come level with the slices' registers.
+edge. Two clock buffers stand in series at the head of the only branch that
+reaches no slice, so that the top's own registers come level with the
+slices' registers.
 The block's port budgets count from the mean clock arrival at the block's
 registers. The chip's clock tree must therefore reach the MAC's and the
 transport engine's interface registers that much later than it reaches the
@@ -162,10 +163,10 @@ transport engine's interface registers that much later than it reaches the
 against the budgets of section 8. The timing views carry the block's own
 latency.
 
-The arrivals and the latency budget are given in section 7. On the build of
-commit 3485026, timed flat, the slices' flops are reached 521.5 ps after the
-pin at SS and 358.7 ps at FF on average, and the top's own registers at 520.0
-ps and 359.4 ps.
+The arrivals and the latency budget are given in section 7. In the release
+run of commit 87045a4, timed flat, the slices' flops are reached 520.9 ps
+after the pin at SS and 361.6 ps at FF on average, and the top's own
+registers at 517.6 ps and 358.9 ps.
 
 3.2 Resets
 ----------
@@ -252,7 +253,8 @@ epoch went back (the Kongur-FEC Interface Specification, section 5).
 ---------------
 
 The block has one supply pair, VDD and VSS. Its pins are the M9 straps of the
-top's grid, 51 for each net, listed below from the build of commit 3485026.
+top's grid, 51 for each net, listed below from the release build of commit
+87045a4.
 
 =====  ===================  ======  =======  ==============================
 Net    Westmost strap (um)  Width   Pitch    Length
@@ -279,18 +281,17 @@ middle of its M6 pins (the Kongur-FEC Block Specification, section 8.5).
 
 The power of each level at the typical corner (TT, 0.7 V, 25 C) is listed
 below, from the testbench's workload run on the final netlists with their
-parasitics. The slice figure comes from the slice's whole sign-off run on
-commit 851751c and the block figure from the top's whole sign-off run on
-commit bf8d27f, both recorded under run 006. Neither has been repeated on the
-build of commit 3485026.
+parasitics, in the two whole sign-off runs of the release run of commit
+87045a4 (run 009). The top's run counts each slice at the slice run's
+figure.
 
 =========================  =========  ================
 Part                       Power      Current at 0.7 V
 =========================  =========  ================
-One slice                  123.3 mW   176 mA
-Four slices                493.0 mW   704 mA
-Top logic and records      25.4 mW    36 mA
-Block                      518.4 mW   741 mA
+One slice                  127.9 mW   183 mA
+Four slices                511.7 mW   731 mA
+Top logic and records      24.7 mW    35 mA
+Block                      536.4 mW   766 mA
 =========================  =========  ================
 
 The macros count 3 mW for each 256x128 and 1.5 mW for each 128x64, which is
@@ -315,16 +316,16 @@ The figures are listed below.
 =====  ======  ==========================  =========================================
 Level  Share   Worst drop                  Source
 =====  ======  ==========================  =========================================
-Slice  1%      0.88%                       slice's whole sign-off run on commit
-                                           851751c (run 006)
-Top    2%      0.98% on VDD, 0.99% on VSS  trial figure of run 007, with 123.25 mW a
-                                           slice, worst in slice 0 near (133.3,
-                                           119.0) um
+Slice  1%      0.85% on VDD, 0.83% on VSS  slice's whole sign-off run, release run
+                                           of commit 87045a4 (run 009)
+Top    2%      1.01% on VDD, 1.02% on VSS  top's whole sign-off run of the same
+                                           release run, worst in slice 0 near
+                                           (133.3, 119.0) um
 =====  ======  ==========================  =========================================
 
-The top's figure comes from a trial analysis with each slice's power given by
-hand. The top's whole sign-off run on the new grid has not been made, and its
-figure will replace this one.
+Both figures are static drops at the typical corner, from the sign-off
+command, which feeds each level over its own supply pins and draws each
+slice's current at the middle of its M6 pins in the top's analysis.
 
 
 6 Hand-off views
@@ -409,28 +410,29 @@ session must lie within 2 ps of sign-off's figures for the same layout, and
 sign-off's run must have read the files that are built now. The typical
 corner is not timed by this check.
 
-The figures are listed below, in ps, from ``make handoff`` and ``make
-handoff-timing`` on the build of commit 3485026 plus uncommitted changes to
-the hand-off scripts, against sign-off's slack runs on the same files.
+The figures are listed below, in ps, from ``make handoff-timing`` in the
+release run of commit 87045a4 (run 009), against that run's two whole
+sign-off runs.
 
 =========  =====  ======  ===============  ===============  ==============  ==============
 Level      Mode   Corner  Setup, hand-off  Setup, sign-off  Hold, hand-off  Hold, sign-off
 =========  =====  ======  ===============  ===============  ==============  ==============
-fec_slice  func   SS      7.78             8.09             0.46            0.74
-fec_slice  func   FF      58.45            58.98            0.40            0.40
-fec_slice  shift  SS      4624.91          4624.59          0.46            0.74
-fec_slice  shift  FF      4757.97          4757.45          0.40            0.40
-fec_top    func   SS      15.01            15.60            21.55           21.55
-fec_top    func   FF      131.72           131.26           7.44            7.44
-fec_top    shift  SS      4284.97          4285.00          21.55           21.55
-fec_top    shift  FF      4598.30          4598.68          7.44            7.44
+fec_slice  func   SS      7.78             8.62             0.47            1.27
+fec_slice  func   FF      58.40            58.08            2.59            2.59
+fec_slice  shift  SS      4624.92          4624.08          0.47            1.27
+fec_slice  shift  FF      4757.98          4758.30          2.59            2.59
+fec_top    func   SS      12.96            11.06            18.49           18.49
+fec_top    func   FF      129.14           128.97           5.71            5.71
+fec_top    shift  SS      4277.25          4276.41          19.65           19.65
+fec_top    shift  FF      4579.59          4579.05          5.71            5.71
 =========  =====  ======  ===============  ===============  ==============  ==============
 
-Every figure lies within 0.59 ps of sign-off's, and both levels meet setup and
+Every figure lies within 1.9 ps of sign-off's, and both levels meet setup and
 hold in every session. The differences lie on port paths, whose delays count
 from the reference register. Sign-off takes the register nearest the mean at
 each corner on its own, while one hand-off file names one register for all
-three corners.
+three corners. The top's setup at SS, 1.9 ps apart, is the closest to the
+2 ps tolerance.
 
 On the build of commit 4c39450 the same check had failed while the hand-off
 carried the router's own parasitics and the sessions read the kit's clock
@@ -441,40 +443,45 @@ and the slice's setup in shift mode 11.7 ps.
 ======================
 
 The latency budget of the Kongur-FEC Block Specification, section 6.2, is
-listed below beside the arrivals that ``make clock-arrival`` measured on the
-build of commit 3485026, with both levels timed flat on their extracted
-parasitics. All figures are in ps and count from the block's ``core_clk``
-pin, except the slice segments, which count from the slice clock pin. The
-target and its window hold at SS. Each measured figure is a range of arrivals
-midway between early and late, with the mean in parentheses.
+listed below beside the arrivals that ``make clock-arrival`` measured in the
+release run of commit 87045a4 (run 009), with both levels timed flat on
+their extracted parasitics. All figures are in ps and count from the block's
+``core_clk`` pin, except the slice segments, which count from the slice clock
+pin. The target and its window hold at SS. Each measured figure is a range of
+arrivals midway between early and late, with the mean in parentheses; the
+slice clock pins are given by the range of their four means.
 
 ==============================  ==========  ==================  ===================  ===================  ===================
 Segment                         Target      Window or limit     SS                   TT                   FF
 ==============================  ==========  ==================  ===================  ===================  ===================
-Block pin to slice clock pin    280         272.5 to 287.5,     231.4 to 251.4       183.2 to 205.8       157.8 to 182.2
+Block pin to slice clock pin    280         272.5 to 287.5,     227.9 to 244.6       182.1 to 200.2       158.1 to 177.0
                                             all four within 15
-Slice pin to slice flops        260         230 to 290          (282.4 in slice 0)   (221.2 in slice 0)   (189.0 in slice 0)
-Slice pin to SRAM clock pins    230 to 260  up to 30 ahead of   (287.1 in slice 0)   (223.9 in slice 0)   (190.2 in slice 0)
+Slice pin to slice flops        260         230 to 290          (285.9 in slice 0)   (225.8 in slice 0)   (194.2 in slice 0)
+Slice pin to SRAM clock pins    230 to 260  up to 30 ahead of   (291.1 in slice 0)   (228.8 in slice 0)   (195.5 in slice 0)
                                             nearby flops
-Block pin to any slice sink     540         502.5 to 577.5      501.4 to 553.3       393.1 to 440.6       334.5 to 382.5
-                                                                (521.5)              (414.6)              (358.7)
-Block pin to top registers      540         within 22.5 of the  510.4 to 532.0       405.1 to 423.7       349.2 to 367.2
-                                            slices' mean        (520.0)              (414.6)              (359.4)
-Latest late arrival, any sink               650                 591.5                470.7                408.7
-Skew across the block                       120                 52.0                 47.5                 48.0
-Skew within each slice                      60                  32.1                 24.9                 23.7
+Block pin to any slice sink     540         502.5 to 577.5      502.6 to 549.5       397.5 to 438.7       339.4 to 383.2
+                                                                (520.9)              (416.4)              (361.6)
+Block pin to top registers      540         within 22.5 of the  509.4 to 533.7       406.0 to 428.4       350.9 to 373.3
+                                            slices' mean        (517.6)              (413.8)              (358.9)
+Latest late arrival, any sink               650                 587.6                468.6                409.4
+Skew across the block                       120                 46.9                 41.1                 43.8
+Skew within each slice                      60                  31.2                 24.2                 26.1
 ==============================  ==========  ==================  ===================  ===================  ===================
 
 The limits of the requirements are met at every corner. The top's registers
-lie 1.5 ps from the slices' mean at SS, well inside the 22.5 ps of the plan.
+lie 3.3 ps ahead of the slices' mean at SS, well inside the 22.5 ps of the
+plan. The clock tree stage puts two buffers in series at the head of the only
+branch that reaches no slice for this; with one, the top's registers came out
+about 17 ps ahead and the record outputs missed hold in flat timing (run 008).
 
 Some windows of the plan are not met, and none of them breaks a limit. The
-top tree reaches the slice clock pins 21 to 41 ps earlier than its window at
-SS, and the four pins spread over 20.0 ps against 15 ps. The slices' tree is
-correspondingly longer, so the slices' sinks still arrive within 1 ps of the
-window for any slice sink. The SRAM clock pins of a slice follow the slice's
-flops by about 5 ps on average at SS instead of leading them. The clock slew
-limit of 60 ps at the typical corner is judged by each level's sign-off run.
+top tree reaches the slice clock pins 28 to 45 ps earlier than its window at
+SS, and the four pins' means spread over 16.7 ps against 15 ps (slice 1 is
+the latest). The slices' tree is correspondingly longer, so the slices' sinks
+still arrive inside the window for any slice sink. The SRAM clock pins of a
+slice follow the slice's flops by about 5 ps on average at SS instead of
+leading them. The clock slew limit of 60 ps at the typical corner is judged
+by each level's sign-off run.
 
 
 8 Port budgets
@@ -486,26 +493,27 @@ The block's ports are timed on the flat block, both levels routed with their
 parasitics. Setup is timed at SS and hold at FF, both with 5% OCV and the
 uncertainties of the requirements. Each budget is read from the external delay
 of the worst path of its group, so it shows the constraint that was applied.
-All figures are in ps, from ``make budgets`` on the build of commit 3485026.
+All figures are in ps, from ``make budgets`` in the release run of commit
+87045a4 (run 009).
 
 ========================  ===  ==============  ==========  =========
 Ports                     Dir  Budget min,     Setup at    Hold at
                                max             SS          FF
 ========================  ===  ==============  ==========  =========
-rx_in_data                in   0, 260          102.7       12.4
-rx_in sideband            in   0, 260          128.1       11.6
-rx_in_ready               out  0, 260          127.9       85.6
-tx_out_data               out  0, 260          20.8        19.1
-tx_out sideband           out  0, 260          258.8       5.8
-tx_out_ready              in   0, 260          21.5        17.6
-tx_in_data                in   0, 330          31.5        13.8
-tx_in sideband            in   0, 330          20.8        12.6
-tx_in_ready               out  0, 330          158.5       17.4
-rx_out_data               out  0, 330          23.6        34.8
-rx_out sideband           out  0, 330          80.5        10.5
-rx_out_ready              in   0, 330          22.0        9.5
-APB inputs                in   0, 5000         4266.5      9.9
-APB outputs               out  0, 5000         4565.8      53.7
+rx_in_data                in   0, 260          119.7       8.9
+rx_in sideband            in   0, 260          138.2       8.1
+rx_in_ready               out  0, 260          125.1       84.0
+tx_out_data               out  0, 260          27.5        16.3
+tx_out sideband           out  0, 260          238.2       6.3
+tx_out_ready              in   0, 260          54.3        8.5
+tx_in_data                in   0, 330          69.2        10.3
+tx_in sideband            in   0, 330          31.2        8.3
+tx_in_ready               out  0, 330          163.3       8.9
+rx_out_data               out  0, 330          23.2        34.9
+rx_out sideband           out  0, 330          107.0       3.5
+rx_out_ready              in   0, 330          7.4         17.1
+APB inputs                in   0, 5000         4276.1      17.6
+APB outputs               out  0, 5000         4629.0      51.2
 ========================  ===  ==============  ==========  =========
 
 Every group of the block meets its budget. The chip may therefore use the
@@ -519,13 +527,13 @@ listed below in the same way, from the slice timed alone on its parasitics.
 Ports                     Dir  Budget min,     Setup at    Hold at
                                max             SS          FF
 ========================  ===  ==============  ==========  =========
-cmd_*, core_rst_n         in   -15, 450        27.7        6.8
-rx_in_data                in   -15, 300        171.5       9.0
-tx_out_data               out  -15, 300        26.3        9.9
-tx_in_data                in   -15, 375        91.9        8.4
-rx_out_data               out  -15, 375        27.1        27.8
-rx_out_ready              in   30, 585         5.5         8.3
-tx_out_ready              in   30, 515         30.1        24.6
+cmd_*, core_rst_n         in   -15, 450        14.2        5.1
+rx_in_data                in   -15, 300        172.0       9.5
+tx_out_data               out  -15, 300        32.8        9.2
+tx_in_data                in   -15, 375        93.5        10.7
+rx_out_data               out  -15, 375        24.4        27.1
+rx_out_ready              in   30, 585         8.4         7.1
+tx_out_ready              in   30, 515         28.6        25.4
 ========================  ===  ==============  ==========  =========
 
 The scan ports are not in the table, because ``scan_en`` holds them constant
@@ -539,7 +547,7 @@ the shift mode was not timed by this target. Hold at SS is not in the table.
 The block has six scan chains of muxed scan flops. Each chain stays inside one
 level and one clock domain and has its own bit of ``scan_in`` and
 ``scan_out``. The chains are listed below, with the lengths that the scan
-stage of each level reported on the build of commit 3485026.
+stage of each level reported in the release run of commit 87045a4.
 
 =====  ==============  ========  ================
 Bit    Chain           Clock     Flops
@@ -573,14 +581,13 @@ a chain inverts from one flop to the next, and patterns must account for that.
 10.1 Open items
 ---------------
 
-The block is not signed off. The items below concern the chip around it, each
-with its latest figure and what the chip must allow for until it is closed.
+The block is signed off: the release run of commit 87045a4 gave SIGNOFF PASS
+at both levels. The items below concern the chip around it, each with its
+figure and what the chip must allow for.
 
 ==========================  ========================================  ==========================================
 Item                        Figure and run                            Effect on the chip
 ==========================  ========================================  ==========================================
-Top IR drop                 0.98% on VDD and 0.99% on VSS against     the block's 3% is expected to hold, but
-                            2% (trial figure of run 007)              the whole sign-off figure is still due
 MAC registers               the MAC's 206 pins lie in the middle of   each 100 um of repeated wire costs about
                             the north edge (section 2.2)              45 ps of the 260 ps budget, so the MAC's
                                                                       registers for them stand near the middle
@@ -594,10 +601,6 @@ DRC and LVS                 DRC on drawn windows of the GDS, LVS by   the chip's
                             tracing metal to the pins, since the      stand without a full check of the block
                             kit has no LVS deck
 ==========================  ========================================  ==========================================
-
-The wire cost of 45 ps for 100 um is the figure that the Kongur-FEC Block
-Specification, section 6.2, takes for a repeated M6 or M7 wire at SS. No chip
-route was timed.
 
 10.2 Known weaknesses
 ---------------------
@@ -622,7 +625,10 @@ Bypass entries 2 to 5 unreachable    with the three-cycle loop only entries 0 an
                                      cycles, so the mutants that survive there stay listed
 Seven unread beat_bad flags in       every packet has 32 beats, so its last beat always takes
 ``fec_rx_header``                    entry 7 of the eight and only that flag is read
-Optimistic slice timing views        they are written from the router's own parasitics and read
-                                     ``rx_out_ready`` setup about 9.5 ps more optimistic than
-                                     the slice netlist with the OpenROAD extraction
+Narrow window on the slice's         the ready budgets (Kongur-FEC Block Specification, section
+``rx_out_ready``                     9.1) leave the read pointer about 12 ps: +1.3 ps of hold
+                                     and +10.6 ps of setup at SS in the release run
+Port budget reference                the flow and sign-off may count the port budgets from
+                                     registers up to 8 ps apart at FF; the top's delay-cell
+                                     step gives port-fed pins a 14 ps hold target for it
 ===================================  ==========================================================

@@ -36,6 +36,15 @@ Run    Level      Stage           WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC
 007    fec_slice  sign-off slack  +8.1       0         +0.4 (FF)   1         0      15,659        `007-stages-and-grid`_
 007    fec_top    sign-off slack  +15.6      0         +7.4 (FF)   4         0      5,501         `007-stages-and-grid`_
 007    block      flat timing     +20.8      0         +2.7 (FF)   n/a       n/a    n/a           `007-stages-and-grid`_
+008    fec_slice  sign-off slack  +8.6       0         +1.3 (SS)   1         0      15,686        `008-parasitics-and-hold`_
+008    fec_top    sign-off slack  +23.8      0         -2.7 (FF)   2         0      n/a           `008-parasitics-and-hold`_
+008    fec_top    sign-off slack  +23.8      0         +3.1 (FF)   2         0      n/a           `008-parasitics-and-hold`_
+008    block      flat timing     +5.0       0         -3.6 (FF)   n/a       n/a    n/a           `008-parasitics-and-hold`_
+008    fec_top    sign-off slack  +11.1      0         +5.7 (FF)   2         0      5,379         `008-parasitics-and-hold`_
+008    block      flat timing     +7.4       0         +2.6 (FF)   n/a       n/a    n/a           `008-parasitics-and-hold`_
+009    fec_slice  whole sign-off  +8.6       0         +1.3 (SS)   1         0      15,686        `009-release-1.0`_
+009    fec_top    whole sign-off  +11.1      0         +5.7 (FF)   2         0      5,379         `009-release-1.0`_
+009    block      flat timing     +7.4       0         +2.6 (FF)   n/a       n/a    n/a           `009-release-1.0`_
 =====  =========  ==============  =========  ========  ==========  ========  =====  ============  =====================
 
 .. _001-placement: 001-placement.rst
@@ -44,3 +53,5 @@ Run    Level      Stage           WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC
 .. _005-ready-paths: 005-ready-paths.rst
 .. _006-top-closure: 006-top-closure.rst
 .. _007-stages-and-grid: 007-stages-and-grid.rst
+.. _008-parasitics-and-hold: 008-parasitics-and-hold.rst
+.. _009-release-1.0: 009-release-1.0.rst

@@ -12,66 +12,70 @@ the slices in lockstep.
 
 ![Routed block: four slices in a row, top logic and its two SRAMs in the centre](doc/images/fec_top_routed.png)
 
-This is release 1.0 of the block (`RELEASE` in the Makefile).
+This is release 1.0 of the block (`RELEASE` in the Makefile), built from
+commit `87045a4`.
 
-The design is **signed off at the slice and not yet at the top**. Both levels
-are synthesized, placed, clock-balanced, routed with no router DRC violation
-and streamed to GDS at full size, and a clean checkout rebuilds both layouts
-with the same sign-off slack. The slice's whole sign-off run gives SIGNOFF
-PASS (28 checks), on the layout of commit `3485026` and again on commit
-`b9357ec`. The top's whole run passes 27 checks and failed two: gatesim
-fired the testbench's own output-stage assertion from random start values
-before any reset, and levels found the slice's report older than the fix of
-that assertion. The fix changes no netlist, and sign-off's bench and gatesim
-then passed on the same layout, but the top's whole run has not been repeated
-on it (see [runs/excerpts/signoff.rst](runs/excerpts/signoff.rst)). Flat
-timing, clock arrival, cell mix, port budgets, hand-off timing, scan shift,
-four-state simulation and equivalence pass. `make signoff` as one command from
-a clean checkout was not run for this release; its steps were run one by one
-on the build that a clean checkout reproduces.
+The design is **signed off at both levels**. One `make signoff` from a clean
+checkout of commit `87045a4` (run 009 in [runs/runs.rst](runs/runs.rst))
+synthesized, placed, clock-balanced, routed and streamed both levels to GDS
+at full size, and gave SIGNOFF PASS for `fec_slice` (27 checks) and
+`fec_top` (28 checks), and then passed every project check it runs:
+flat timing at SS and FF, clock arrival, cell mix, port budgets, hand-off
+timing, the layout check, scan shift through every chain and four-state
+simulation of the RTL and the final netlists. The clean checkout has no
+locked limits beside it, so the sign-off command's `lock` check was not
+applicable there; `make lock` in the repository passes (LOCK PASS, 2 files).
+The release build's final DEFs are byte-identical to those of the build that
+the figures of run 008 came from. Excerpts of both whole runs are in
+[runs/excerpts/signoff.rst](runs/excerpts/signoff.rst).
 
 ## Targets and results
 
-The layout figures come from commit `3485026` (run 007 in
-[runs/runs.rst](runs/runs.rst)), whose whole sign-off runs are excerpted in
+Every figure below comes from the release run of commit `87045a4` (run 009),
+whose whole sign-off runs are excerpted in
 [runs/excerpts/signoff.rst](runs/excerpts/signoff.rst) and recorded in
-[runs/signoff.csv](runs/signoff.csv). Slack is at the slow corner (SS, 0.63 V,
-100 C) for setup and the fast corner (FF) for hold, with 5% OCV, 22 ps setup
-and 8 ps hold uncertainty, as the sign-off command times it on extracted
+[runs/signoff.csv](runs/signoff.csv), and whose flat timing and clock
+arrival are excerpted in [runs/excerpts/timing.rst](runs/excerpts/timing.rst).
+Slack is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast
+corner (FF) for hold unless a corner is named, with 5% OCV, 22 ps setup and
+8 ps hold uncertainty, as the sign-off command times it on extracted
 parasitics. The planned cell counts are the synthesized sizes measured at
 `DEC_BANKS` = 4 (60,000 and 25,000), which replace the first estimates of
 72,000 and 30,000; sign-off accepts up to 1.5 times them.
 
 | Target (from the requirements) | Measured | Status |
 |---|---|---|
-| Core clock 741 ps at SS, hold at FF, slice | +8.1 ps setup, +0.4 ps hold (sign-off command, whole run); a clean checkout rebuilds the same figures | met |
-| Core clock 741 ps at SS, hold at FF, top | +15.6 ps setup, +7.4 ps hold (sign-off command, whole run, slices by their views) | met |
-| Flat setup and hold across both levels | +20.8 ps setup at SS, +2.7 ps hold at FF (`make flat-timing`) | met |
+| Core clock 741 ps at SS, hold at SS and FF, slice | +8.6 ps setup; hold +1.3 ps at SS (the `rx_out_ready` input into the read pointer) and +2.6 ps at FF | met |
+| Core clock 741 ps at SS, hold at SS and FF, top | +11.1 ps setup, +5.7 ps hold at FF (slices by their views) | met |
+| Flat setup and hold across both levels | +7.4 ps setup at SS, +2.6 ps hold at FF (`make flat-timing`) | met |
 | Receive rate, at most 2.0 cycles per 1024-bit beat | 1.998 (bench workload run) | met in RTL simulation |
-| Slice 60,000 cells planned (at most 90,000) | 62,856 synthesized, 86,414 routed, at `DEC_BANKS` = 4 | met |
-| Top 25,000 cells planned (at most 37,500) | 24,830 synthesized, 35,977 routed | met |
+| Slice 60,000 cells planned (at most 90,000) | 62,844 synthesized, 86,888 routed, at `DEC_BANKS` = 4 | met |
+| Top 25,000 cells planned (at most 37,500) | 24,824 synthesized, 34,216 routed | met |
 | Slice utilization 63% | 63.0% at placement | met |
 | Slice outline at most 50,000 um2 | 49,502 um2 | met |
 | Block outline at most 245,000 um2, about 5:1 | 1087.344 x 220.86 um, 240,151 um2 (4.92:1) | met |
 | Channels between slices at most 12 um | 5.616 um | met |
-| Insertion at most 650 ps to every flop and SRAM pin | 591.5 ps at SS, 470.7 ps at TT (flat, `make clock-arrival`) | met |
-| Skew at most 120 ps across the block, 60 ps in a slice | 52.0 ps across the block, 32.1 ps in a slice at SS | met |
-| Hold buffers under 7% of cell area | slice 6.75%, top 5.77%, block 6.67% (`make cell-mix`) | met |
-| SLVT at most 35% of cells | slice 8.7%, top 12.6%, block 9.1% | met |
+| Insertion at most 650 ps to every flop and SRAM pin | 587.6 ps at SS, 468.6 ps at TT (flat, `make clock-arrival`) | met |
+| Skew at most 120 ps across the block, 60 ps in a slice | 46.9 ps across the block, 31.2 ps in a slice at SS | met |
+| Hold buffers under 7% of cell area | slice 6.91%, top 3.17%, block 6.62% (`make cell-mix`) | met |
+| SLVT at most 35% of cells | slice 8.65%, top 13.74%, block 9.11% | met |
 | Static IR drop (1% slice, 2% top of the 3% per rail) | slice 0.85% over its M6 pins; top 1.01% on VDD and 1.02% on VSS over its M9 pins, with each slice at the 127.9 mW of its own run | met |
 | Layers: slices M1-M6, top to M7, M8-M9 power | held by `scripts/check_layout.py` and the sign-off routing check | met |
 | Port budgets of each partition | every port group met at both levels (`make budgets`) | met |
-| Mutants 26 of 30 and 14 of 20, coverage 90% | top draws 28 of 30 and 20 of 20, slice draws 26 of 30 and 17 of 20; coverage 99.8% of lines and 99.4% of branches | met |
-| Sign-off at both levels | slice: SIGNOFF PASS, 28 checks; top: 27 checks pass, gatesim and levels failed on a testbench assertion since mended, and bench and gatesim then passed (run 007) | slice met, top open |
+| Mutants 26 of 30 and 14 of 20, coverage 90% | top draws 28 of 30 and 20 of 20, slice draws 26 of 30 and 17 of 20; coverage 99.8% of lines and 99.4% of branches at the top, 100% of both at the slice | met |
+| Sign-off at both levels | SIGNOFF PASS at `fec_slice` (27 checks) and `fec_top` (28 checks) | met |
 
-`signoff/pending` is empty: no check is expected to fail. Open items and
-known weaknesses:
+`signoff/pending` is empty: no check is expected to fail. Known weaknesses
+and open items:
 
-- The top is not signed off until its whole run is repeated on commit
-  `b9357ec` or later (see above). On that commit its bench, coverage,
-  gatesim and mutants checks pass on the same layout.
-- Slice hold slack is +0.4 ps at sign-off, a thin margin, although a clean
-  rebuild gives the same figure.
+- The slice's ready input leaves one register a narrow window: +1.3 ps of
+  hold and +10.6 ps of setup on the read pointer at SS. The ready budgets of
+  the Kongur-FEC Block Specification, section 9.1, leave about 12 ps between
+  the two, and the register's driver already takes its LVT twin.
+- The port budgets count from the register nearest the mean clock arrival.
+  The layout flow and sign-off may pick different registers, up to 8 ps
+  apart at FF at the top; the top's delay-cell step gives pins fed from a
+  port a 14 ps hold target to cover that.
 - After a core reset in mid-packet the data ports show a stale word until the
   first push (valid low, as the interface allows), and the select register's
   reset cannot be seen at the ports.
@@ -80,14 +84,13 @@ known weaknesses:
   specification fixes six entries, so they stay. `rx_push_q` without its
   reset and `b2_busy` stuck at 1 also survive. `rx_header` keeps eight
   `beat_bad` flags of which only one is read.
-- The slice's timing views are written from the router's own parasitics and
-  read `rx_out_ready` setup about 9.5 ps more optimistic than the netlist with
-  the hand-off extraction.
 - SRAM timing, power and IR drop rest on typical-only views and are
   estimates. DRC ran on drawn windows, and LVS traces metal only, since the
   kit has no LVS deck.
 - The pins of each sideband group are not in bit order; the LEF is the
   reference.
+- The hand-off timing session reads the top's setup at SS 1.9 ps from
+  sign-off's, inside its 2 ps tolerance but close to it.
 
 The review cases are in `doc/design_review.rst`. The
 routed slice is drawn in
