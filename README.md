@@ -91,6 +91,10 @@ and open items:
   reference.
 - The hand-off timing session reads the top's setup at SS 1.9 ps from
   sign-off's, inside its 2 ps tolerance but close to it.
+- The number of buffers at the head of the top-only clock branch is a fixed
+  setting (two), not derived from the slices' measured arrival, so a change
+  of the slice views can move the top's registers against the slices again;
+  flat clock arrival shows it (3.3 ps ahead at SS in run 009).
 
 The review cases are in `doc/design_review.rst`. The
 routed slice is drawn in
