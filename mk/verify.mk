@@ -32,7 +32,7 @@ function-slice:
 	signoff run signoff/fec_slice.toml --only lock,design \
 	  -j 2 --out $(SIGNOFF_OUT)/fec_slice.function
 
-# Slack of each routed level as sign-off times it, against signoff/pending
+# Slack of each routed level as sign-off times it, against tb/pending
 ci-slack-slice: $(SLICE_DIR)/final.gds
 	signoff run signoff/fec_slice.toml --only slack -j 4 --out $(SIGNOFF_OUT)/fec_slice.ci_slack
 
