@@ -235,3 +235,4 @@ include mk/backend.mk
 include model/murphi/model.mk
 include tools/fourstate.mk
 include mk/flat.mk
+include mk/census.mk

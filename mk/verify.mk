@@ -87,14 +87,15 @@ check-route-top: $(TOP_DIR)/final.gds
 # ----------------------------------------------------------------------------
 # Every level to GDS with its ECO steps, both whole sign-off runs (the top's
 # reads the slice's power from its run), then the project's own checks, the
-# port budgets and the hand-off timing against the whole runs. Outside CI.
+# port budgets, the hand-off timing and the power and delay-cell census
+# against the whole runs. Outside CI.
 .PHONY: signoff
 signoff: handoff
 	status=0; \
 	signoff run signoff/fec_slice.toml -j 4 --record --out $(SIGNOFF_OUT)/fec_slice || status=1; \
 	signoff run signoff/fec_top.toml -j 4 --record --out $(SIGNOFF_OUT)/fec_top || status=1; \
 	$(MAKE) --no-print-directory -k check-layout scan-slice scan-top fourstate fourstate-netlist \
-	  flat-timing clock-arrival cell-mix budgets handoff-timing \
+	  flat-timing clock-arrival cell-mix budgets handoff-timing census \
 	  HANDOFF_SIGNOFF_fec_slice=$(SIGNOFF_OUT)/fec_slice \
 	  HANDOFF_SIGNOFF_fec_top=$(SIGNOFF_OUT)/fec_top || status=1; \
 	exit $$status
