@@ -363,10 +363,10 @@ LEVEL_FF.lib                   session with that corner alone and without
                                the input drivers
 LEVEL_SS.spef, LEVEL_TT.spef,  parasitics of the final layout, as three    the flow's extraction step (OpenROAD),
 LEVEL_FF.spef                  copies of one extraction                    from the router's final DEF
-LEVEL_func.sdc,                constraints of each mode as committed,      the hand-off's timing session, on the
-LEVEL_shift.sdc                with the port budgets resolved to numbers   final netlist and these parasitics
-                               against one reference register. They
-                               source nothing.
+LEVEL_MODE_CORNER.sdc, with    constraints of one mode at one corner as    the hand-off's timing session, one
+MODE func or shift and CORNER  committed, with the port budgets resolved   corner a session, on the final
+SS, TT or FF                   to numbers against that corner's            netlist and these parasitics
+                               reference register. They source nothing.
 COMMIT, MANIFEST.sha256        the commit and the checksums, once for      make handoff
                                both levels
 =============================  ==========================================  =======================================
@@ -384,9 +384,14 @@ build of commit 407e5ff); views written from it read the slice's
 them.
 
 The port budgets count from the mean clock arrival at the registers of the
-level. Each constraints file names the register nearest that mean at all
-three corners as the reference pin of every port delay, so that one file
-serves every corner.
+level. Each constraints file names the register nearest that mean at its
+own corner as the reference pin of every port delay. It is resolved in a
+session with that corner alone, as sign-off resolves it, and holds the same
+constraints as sign-off's session of that mode and corner. The register
+differs from corner to corner (at the top,
+``u_decoder.u_tracker.g_entry[6].record_q[18]`` at SS and
+``u_decoder.u_rx_header.g_header[1].stored_q[72]`` at FF), so a chip
+session must read the file of the corner that it times.
 
 The kit's clock gate views (ICG) put a condition on one arc from CLK to
 GCLK. With ``scan_en`` held at 1 the timer then passes no rising edge through
@@ -404,35 +409,58 @@ and every slack on a path through an SRAM rest on them and are estimates.
 
 ``make handoff-timing`` times each level from its hand-off folder alone, in
 one session for each mode at SS and at FF. It reads the netlist, parasitics
-and constraints of the level, the kit's cell and SRAM views, and for the top
-the slice's hand-off timing views. The worst setup and hold slack of every
-session must lie within 2 ps of sign-off's figures for the same layout, and
-sign-off's run must have read the files that are built now. The typical
-corner is not timed by this check.
+and constraints of the level at that corner, the kit's cell and SRAM views,
+and for the top the slice's hand-off timing views. The worst setup and hold
+slack of every session must lie within 0.5 ps of sign-off's figures for the
+same layout, and sign-off's run must have read the files that are built
+now. The typical corner is not timed by this check.
 
-The figures are listed below, in ps, from ``make handoff-timing`` in the
-release run of commit 87045a4 (run 009), against that run's two whole
-sign-off runs.
+The figures are listed below, in ps. They were timed on the netlists,
+parasitics and timing views of the release build of commit 87045a4
+(run 009), with the constraints resolved one corner a session, and are
+compared with that run's two whole sign-off runs.
 
 =========  =====  ======  ===============  ===============  ==============  ==============
 Level      Mode   Corner  Setup, hand-off  Setup, sign-off  Hold, hand-off  Hold, sign-off
 =========  =====  ======  ===============  ===============  ==============  ==============
-fec_slice  func   SS      7.78             8.62             0.47            1.27
-fec_slice  func   FF      58.40            58.08            2.59            2.59
-fec_slice  shift  SS      4624.92          4624.08          0.47            1.27
-fec_slice  shift  FF      4757.98          4758.30          2.59            2.59
-fec_top    func   SS      12.96            11.06            18.49           18.49
-fec_top    func   FF      129.14           128.97           5.71            5.71
-fec_top    shift  SS      4277.25          4276.41          19.65           19.65
-fec_top    shift  FF      4579.59          4579.05          5.71            5.71
+fec_slice  func   SS      8.62             8.62             1.27            1.27
+fec_slice  func   FF      58.08            58.08            2.59            2.59
+fec_slice  shift  SS      4624.08          4624.08          1.27            1.27
+fec_slice  shift  FF      4758.30          4758.30          2.59            2.59
+fec_top    func   SS      11.06            11.06            18.49           18.49
+fec_top    func   FF      128.97           128.97           5.71            5.71
+fec_top    shift  SS      4276.41          4276.41          19.65           19.65
+fec_top    shift  FF      4579.05          4579.05          5.71            5.71
 =========  =====  ======  ===============  ===============  ==============  ==============
 
-Every figure lies within 1.9 ps of sign-off's, and both levels meet setup and
-hold in every session. The differences lie on port paths, whose delays count
-from the reference register. Sign-off takes the register nearest the mean at
-each corner on its own, while one hand-off file names one register for all
-three corners. The top's setup at SS, 1.9 ps apart, is the closest to the
-2 ps tolerance.
+Every figure lies within 0.001 ps of sign-off's. The same sessions at TT
+also gave sign-off's figures to within 0.001 ps.
+
+The hand-off of release 1.0 carried one constraints file a mode, resolved
+with all three corners loaded, whose reference register was the one nearest
+the mean at every corner together. At SS that register was reached earlier
+than sign-off's, so every input delay started earlier. The worst paths of
+the two figures that moved most are listed below, in ps, with each
+reference register's late clock arrival at SS.
+
+=========  =====  ===========  ===============================  ========  ========  ========  ======
+Level      Check  Constraints  Reference register               Clock     Data      Required  Slack
+                                                                arrival   arrival
+=========  =====  ===========  ===============================  ========  ========  ========  ======
+fec_top    setup  release 1.0  ``g_entry[17].tag_q[8]``         553.05    1100.61   1113.57   12.96
+fec_top    setup  per corner   ``g_entry[6].record_q[18]``      554.95    1102.51   1113.57   11.06
+fec_slice  hold   release 1.0  ``gen_entry[6].word[230]``       271.96    341.21    340.74    0.47
+fec_slice  hold   per corner   ``gen_entry[1].word[87]``        272.76    342.01    340.74    1.27
+=========  =====  ===========  ===============================  ========  ========  ========  ======
+
+The top's path runs from ``rx_out_ready`` into ``u_slice3`` and the slice's
+from ``rx_out_ready`` into ``u_rx_out_stage.u_read_pointer.read_pointer[2]``.
+The top's registers lie under ``u_decoder.u_tracker`` and the slice's under
+``u_rx_fifo.u_store`` and ``u_recovered_fifo.u_store``. Every cell, net and
+capture clock time on these paths was the same in both sessions, so the
+release figures differed from sign-off's by exactly the reference register's
+arrival (1.9 ps and 0.8 ps). The top's setup read better than sign-off's,
+inside the 2 ps tolerance that the check then had.
 
 On the build of commit 4c39450 the same check had failed while the hand-off
 carried the router's own parasitics and the sessions read the kit's clock

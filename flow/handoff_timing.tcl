@@ -24,7 +24,7 @@ foreach block $::env(HANDOFF_BLOCKS) {
 }
 
 set netlist $level/$design.v
-set sdc     $level/${design}_$mode.sdc
+set sdc     $level/${design}_${mode}_$corner.sdc
 set spef    $level/${design}_$corner.spef
 foreach path [concat $libs [list $netlist $sdc $spef]] {
   if {![file readable $path]} {

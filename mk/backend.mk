@@ -175,12 +175,15 @@ $(HANDOFF_LIBS): $(HANDOFF_LIB_DIR)/%: $(LIB_DIR)/%
 HANDOFF_SPEFS   := $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/final.spef)
 
 # The port budgets are resolved in OpenROAD, where sign-off resolves them,
-# on the netlist and parasitics that the hand-off carries.
+# on the netlist and parasitics that the hand-off carries, one corner in
+# each session as sign-off does.
 HANDOFF_SDC_RUN  = openroad -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_SDCS    := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
-                     $(BUILD)/$(level)/handoff/$(level)_$(mode).sdc))
+                     $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(level)/handoff/$(level)_$(mode)_$(corner).sdc)))
+handoff_sdc_corner = $(lastword $(subst _, ,$(1)))
+handoff_sdc_source = constraints/$(patsubst %_$(call handoff_sdc_corner,$(1)),%,$(notdir $(1))).sdc
 
-$(HANDOFF_SDCS): $(BUILD)/%.sdc: flow/handoff_sdc.tcl constraints/$$(notdir $$*).sdc \
+$(HANDOFF_SDCS): $(BUILD)/%.sdc: flow/handoff_sdc.tcl $$(call handoff_sdc_source,$$*) \
                  $(SDC_HELPER_DIR)/sdc.tcl $(HANDOFF_LIBS) \
                  $$(BUILD)/$$(call handoff_level,$$*)/views/views.done \
                  $$(BUILD)/$$(call handoff_level,$$*)/final.spef
@@ -188,7 +191,8 @@ $(HANDOFF_SDCS): $(BUILD)/%.sdc: flow/handoff_sdc.tcl constraints/$$(notdir $$*)
 	env $(call level_env,$(call handoff_level,$*)) $(handoff_lib_env) \
 	  HANDOFF_NETLIST=$(BUILD)/$(call handoff_level,$*)/views/$(call handoff_level,$*).v \
 	  HANDOFF_SPEF=$(BUILD)/$(call handoff_level,$*)/final.spef \
-	  HANDOFF_SDC_IN=constraints/$(notdir $*).sdc HANDOFF_SDC_OUT=$@ \
+	  HANDOFF_CORNER=$(call handoff_sdc_corner,$*) \
+	  HANDOFF_SDC_IN=$(call handoff_sdc_source,$*) HANDOFF_SDC_OUT=$@ \
 	  $(HANDOFF_SDC_RUN) flow/handoff_sdc.tcl > $(dir $@)$(notdir $*).log 2>&1 \
 	  || { tail -20 $(dir $@)$(notdir $*).log; rm -f $@; exit 1; }
 
@@ -198,7 +202,7 @@ handoff_copy = mkdir -p $(HANDOFF_DIR)/$(1) && \
   $(foreach corner,$(HANDOFF_CORNERS), \
     cp $(BUILD)/$(1)/views/$(1)_$(VIEW_CORNER_$(corner)).lib $(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib && \
     cp $(BUILD)/$(1)/final.spef $(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef &&) \
-  cp $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/handoff/$(1)_$(mode).sdc) $(HANDOFF_DIR)/$(1)/
+  cp $(filter $(BUILD)/$(1)/handoff/%,$(HANDOFF_SDCS)) $(HANDOFF_DIR)/$(1)/
 
 # The commit file names the checkout that the views were built from, and
 # says so when its working tree held changes.

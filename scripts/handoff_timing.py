@@ -11,7 +11,7 @@ import os
 import re
 import sys
 
-TOLERANCE_PS = 2.0
+TOLERANCE_PS = 0.5
 RUNS = ["func_SS", "func_FF", "shift_SS", "shift_FF"]
 COMPARED = [(run, side) for run in RUNS for side in ("setup", "hold")]
 KEYS = ["level", "mode", "corner", "unannotated", "setup_slack_ps", "hold_slack_ps"]
@@ -199,16 +199,16 @@ def selftest(levels):
 
     first_input = sorted(recorded)[0]
     breaks = {
-        "setup 2.5 ps above sign-off's": report_break(
-            "func_SS", lambda t: shift(t, "setup_slack_ps", 2.5)),
-        "hold 2.1 ps below sign-off's": report_break(
-            "shift_FF", lambda t: shift(t, "hold_slack_ps", -2.1)),
-        "hold at SS 2.1 ps above sign-off's": report_break(
-            "func_SS", lambda t: shift(t, "hold_slack_ps", 2.1)),
-        "setup at FF 2.1 ps above sign-off's": report_break(
-            "func_FF", lambda t: shift(t, "setup_slack_ps", 2.1)),
-        "setup 2.1 ps below sign-off's in shift mode": report_break(
-            "shift_SS", lambda t: shift(t, "setup_slack_ps", -2.1)),
+        "setup 1.9 ps above sign-off's": report_break(
+            "func_SS", lambda t: shift(t, "setup_slack_ps", 1.9)),
+        "hold 0.6 ps below sign-off's": report_break(
+            "shift_FF", lambda t: shift(t, "hold_slack_ps", -0.6)),
+        "hold at SS 0.6 ps above sign-off's": report_break(
+            "func_SS", lambda t: shift(t, "hold_slack_ps", 0.6)),
+        "setup at FF 0.6 ps above sign-off's": report_break(
+            "func_FF", lambda t: shift(t, "setup_slack_ps", 0.6)),
+        "setup 0.6 ps below sign-off's in shift mode": report_break(
+            "shift_SS", lambda t: shift(t, "setup_slack_ps", -0.6)),
         "drivers without parasitics": report_break(
             "func_FF", lambda t: replace(t, "unannotated", "12")),
         "report of another corner": report_break(

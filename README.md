@@ -89,8 +89,6 @@ and open items:
   kit has no LVS deck.
 - The pins of each sideband group are not in bit order; the LEF is the
   reference.
-- The hand-off timing session reads the top's setup at SS 1.9 ps from
-  sign-off's, inside its 2 ps tolerance but close to it.
 - The number of buffers at the head of the top-only clock branch is a fixed
   setting (two), not derived from the slices' measured arrival, so a change
   of the slice views can move the top's registers against the slices again;
@@ -119,8 +117,8 @@ outside CI. Other targets:
 |---|---|
 | `make place-slice`, `make place-top` | placed databases under `build/fec_slice/`, `build/fec_top/` |
 | `make views-slice`, `make views-top` | LEF, netlist, parasitics and one timing view a corner of each level |
-| `make handoff` | GDS, LEF, Liberty and SPEF for each corner, netlist and stand-alone SDC of each mode, for both levels, in `build/handoff/` |
-| `make handoff-timing` | a plain timing session on the hand-off files alone, held within 2 ps of sign-off's slack |
+| `make handoff` | GDS, LEF, Liberty and SPEF for each corner, netlist and stand-alone SDC of each mode at each corner, for both levels, in `build/handoff/` |
+| `make handoff-timing` | a plain timing session on the hand-off files alone, held within 0.5 ps of sign-off's slack |
 | `make budgets` | worst slack of every port group of both levels against its budget |
 | `make check-layout` | floorplan and scan targets of both placed levels |
 | `make early-slice`, `make early-top` | early sign-off of each placed level |
