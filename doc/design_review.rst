@@ -16,7 +16,8 @@ Findings DR-1 to DR-9 come from the first review. Cases R2-1 to R2-6 come from
 a second review of the amended plan. Cases R3-1 to R3-3 are later changes to
 the decoder rules, each given with the case that the earlier rule fails. Case
 R4-1 is a later change of the slice's output stages, given with the flat
-timing miss of the structure before it. Every fix below is part of the
+timing miss of the structure before it. R5-1 and R5-2 are changes of release
+1.1, the first for power and the second for the ready window it disturbed. Every fix below is part of the
 Kongur-FEC Block Specification. A finding is rated high when it loses or
 corrupts data or breaks a limit, and medium when it costs rate or margin only.
 
@@ -153,6 +154,23 @@ R4-1   The read pointer of each output stage     high      The data ports leave 
        by 4.41 ps on 73 endpoints, from the                the shown one. The ready only flips
        read pointers to the data ports of                  the select and advances the pointer
        slices 0 to 2 (run 006 in runs/)
+R5-1   Every macro clock pin draws 1.345 pJ on   medium    Each bank's two macros and each       bench runs, a lockstep bank
+       each clock edge whether or not ce_in is             record macro of the top take their    simulation of the gated and
+       high, 3.6 mW a macro at 1.35 GHz. The               clock from an ICG enabled by the      ungated bank (40,000
+       twelve macros took 43.6 mW of a slice's             macro's own enable, with its test     operations, two seeds),
+       127.9 mW in release 1.0, while the                  enable on scan_en. The tree puts a    sign-off's power check, clock
+       workload enables the decoder banks 41%              buffer behind each gate, and the      arrival by sink class, routed
+       and the encoder banks 78% of cycles,                macro pins stay in the window of      sign-off at SS and FF (run
+       and the top's two record macros 1 to 4%             section 6.2                           013 in runs/)
+R5-2   rx_out_ready and tx_out_ready arrive      medium    The ready selects between two kept    a proof of the old and new
+       late, and met the read pointers and                 values at the register input, each    pointer and output stage
+       output selects through an if and else               with the reset folded in. The         equal, bench runs, routed
+       if with reset and enable. Synthesis and             function is unchanged                 slice sign-off at SS and FF,
+       the router's repair built the ready                                                       flat timing (run 010 in
+       ahead of the increment, four cells                                                        runs/)
+       deep, and the slice missed setup by
+       10.4 ps once the gated macro clocks had
+       moved its tree
 =====  ========================================  ========  ====================================  ==============================
 
 The tracker model checks DR-1, DR-4, R2-4 and R2-5 at its smallest size, and

@@ -766,7 +766,9 @@ registers. The top's registers are balanced to the slices' mean arrival, taken
 from the slice's timing view, within 22.5 ps, so that a top register and a
 slice's mean differ by at most 30 ps (section 9).
 
-The SRAM clock pins may lead the flops around them by up to 30 ps. The
+The SRAM clock pins may lead the flops around them by up to 30 ps. They
+stand behind their clock gates (section 7) and the tree's buffer after each
+gate, inside the same window. The
 macros need 50 ps of hold on every input (55 ps with the 10% derate), and
 their drivers sit beside the macro pins with a clock-to-output of about 28 ps
 at FF. With the 8 ps hold uncertainty an input needs 35 ps of delay when the
@@ -917,7 +919,10 @@ simulation accounts for it.
 
 Every clock gate is the kit's ICG behind the wrapper ``fec_icg``. Clock gates
 drive the write enables of FIFO entries, stage entries, bypass entries, operand
-and result registers and tracker records. Synchronizers sit behind
+and result registers and tracker records, and the macro clocks. A macro draws
+its clock energy on every edge, whether or not its enable is high, so each
+bank's two macros and each record macro of the top take their clock from a
+gate enabled by the macro's own enable. Synchronizers sit behind
 ``fec_sync`` and ``fec_rst_sync``, and the macros behind ``fec_sram_256x128``
 and ``fec_sram_128x64``.
 

@@ -125,11 +125,22 @@ module fec_bank import fec_pkg::*; (
   logic [ADDR_BITS-1:0] sram_addr;
   logic [LANE_BITS-1:0] sram_rdata;
 
+  logic                 sram_clk;
+
   assign sram_ce   = b0_reads || b3_writes;
   assign sram_addr = b3_writes ? b3_addr : b0_addr;
 
+  // The macros draw their clock energy on every edge, enabled or not, so
+  // their clock stops in the cycles that neither read nor write.
+  fec_icg u_sram_icg (
+    .clk     (clk),
+    .en      (sram_ce),
+    .test_en (scan_en),
+    .gclk    (sram_clk)
+  );
+
   fec_sram_256x128 u_sram_low (
-    .clk   (clk),
+    .clk   (sram_clk),
     .ce    (sram_ce),
     .we    (b3_writes),
     .addr  (sram_addr),
@@ -138,7 +149,7 @@ module fec_bank import fec_pkg::*; (
   );
 
   fec_sram_256x128 u_sram_high (
-    .clk   (clk),
+    .clk   (sram_clk),
     .ce    (sram_ce),
     .we    (b3_writes),
     .addr  (sram_addr),

@@ -78,6 +78,8 @@ module fec_out_stage import fec_pkg::*; #(
 
   for (genvar g = 0; g < SELECT_COPIES; g++) begin : gen_head
     logic                  select_q;
+    (* keep *) logic       toggle_select;
+    (* keep *) logic       hold_select;
     logic [COPY_BITS-1:0] even_q;
     logic [COPY_BITS-1:0] odd_q;
     logic [COPY_BITS-1:0] group_next;
@@ -86,12 +88,12 @@ module fec_out_stage import fec_pkg::*; #(
     assign group_next = next_word[g*COPY_BITS +: COPY_BITS];
     assign group_push = push_data[g*COPY_BITS +: COPY_BITS];
 
+    // As in the read pointer, the late ready selects between kept values
+    assign toggle_select = rst_n & (select_q ^ not_empty);
+    assign hold_select   = rst_n & select_q;
+
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        select_q <= 1'b0;
-      end else if (ready) begin
-        select_q <= select_q ^ not_empty;
-      end
+      select_q <= ready ? toggle_select : hold_select;
     end
 
     always_ff @(posedge clk) begin

@@ -18,16 +18,19 @@ module fec_stage_pointer import fec_pkg::*; #(
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] advanced_pointer;
 
-  // Ready arrives late and only selects between two settled values
+  // Ready arrives late and only selects between two settled values. The
+  // reset goes into both values and both are kept, so that synthesis does
+  // not fold the ready into the increment as an enable.
+  (* keep *) logic [POINTER_BITS-1:0] advance_value;
+  (* keep *) logic [POINTER_BITS-1:0] hold_value;
+
   assign not_empty        = write_pointer != read_pointer;
   assign advanced_pointer = not_empty ? read_pointer + 1'b1 : read_pointer;
+  assign advance_value    = rst_n ? advanced_pointer : '0;
+  assign hold_value       = rst_n ? read_pointer : '0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_pointer <= '0;
-    end else if (ready) begin
-      read_pointer <= advanced_pointer;
-    end
+    read_pointer <= ready ? advance_value : hold_value;
   end
 
   assign read_index = read_pointer[INDEX_BITS-1:0];

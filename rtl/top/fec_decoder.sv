@@ -394,8 +394,19 @@ module fec_decoder
     record_wdata_q   <= pending_write_q ? pending_data_q : peel_record_data;
   end
 
+  // The macro draws its clock energy on every edge, so its clock stops in
+  // the cycles without an access.
+  logic record_clk;
+
+  fec_icg u_record_icg (
+    .clk     (clk),
+    .en      (record_ce_q),
+    .test_en (scan_en),
+    .gclk    (record_clk)
+  );
+
   fec_sram_128x64 u_rx_records (
-    .clk   (clk),
+    .clk   (record_clk),
     .ce    (record_ce_q),
     .we    (record_we_q),
     .addr  (record_address_q),

@@ -272,8 +272,19 @@ module fec_encoder
     end
   end
 
+  // The macro draws its clock energy on every edge, so its clock stops in
+  // the cycles without an access.
+  logic sram_clk;
+
+  fec_icg u_sram_icg (
+    .clk     (clk),
+    .en      (sram_ce_q),
+    .test_en (scan_en),
+    .gclk    (sram_clk)
+  );
+
   fec_sram_128x64 u_tx_records (
-    .clk   (clk),
+    .clk   (sram_clk),
     .ce    (sram_ce_q),
     .we    (sram_we_q),
     .addr  (sram_addr_q),
