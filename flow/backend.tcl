@@ -22,6 +22,24 @@ set scenes {slow fast}
 # has 19, so the estimate takes that layer's values.
 set_wire_rc -clock -layer $clock_wire_layer
 
+# Parasitics of sign-off's kind, extracted from a routed DEF (extract.tcl).
+# The kit has one set of extraction rules, so one file serves both corners.
+# It is read for each corner, since a single read left the fast corner's
+# hold a few ps off. open.tcl read the SDC with the slow scene alone and no
+# wires, so its port budgets counted from a register up to 8.6 ps off the
+# mean at FF. Read again on these parasitics, they count from a register
+# within 0.2 ps of each corner's mean, as sign-off's do. The parasitics are
+# then read once more, since the timer keeps the loads it saw before the SDC.
+proc read_level_spef {path} {
+  foreach scene $::scenes {
+    read_spef -corner $scene $path
+  }
+  read_sdc $::env(SDC_FUNC)
+  foreach scene $::scenes {
+    read_spef -corner $scene $path
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Clock sinks
 # ----------------------------------------------------------------------------

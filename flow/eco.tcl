@@ -15,23 +15,14 @@ source flow/backend.tcl
 # one delay cell ahead of each data pin whose hold slack is under its target
 # and whose setup slack can spare the cell (settings eco_hold_*).
 proc hold_delay_cells {} {
-  global block eco_hold_cell eco_hold_target eco_port_hold_target eco_setup_spare
+  global block eco_hold_cell eco_hold_target eco_setup_spare
   unset_dont_use $eco_hold_cell
   set index   0
   set skipped 0
-  set limit [expr {max($eco_hold_target, $eco_port_hold_target)}]
   foreach pin [all_registers -data_pins] {
     set hold [get_property $pin slack_min]
-    if {$hold eq "" || $hold >= $limit} {
+    if {$hold eq "" || $hold >= $eco_hold_target} {
       continue
-    }
-    if {$hold >= $eco_hold_target} {
-      # Between the two targets only pins whose shortest path starts at a
-      # port, a name without an instance, take a cell.
-      set path [find_timing_paths -path_delay min -to $pin]
-      if {[string first / [get_full_name [get_property $path startpoint]]] >= 0} {
-        continue
-      }
     }
     set setup [get_property $pin slack_max]
     if {$setup ne "" && $setup < $eco_setup_spare} {
@@ -62,12 +53,7 @@ proc hold_delay_cells {} {
 set edits [lsort [glob -nocomplain -directory $::env(ECO_DIR) *.tcl]]
 
 if {[llength $edits] || [info exists eco_hold_cell]} {
-  # The edits judge timing on parasitics of sign-off's kind, extracted from
-  # the routed DEF (extract.tcl). The file is read for each corner, since a
-  # single read left the fast corner's hold a few ps off.
-  foreach scene $scenes {
-    read_spef -corner $scene [file rootname $::env(FLOW_IN)].spef
-  }
+  read_level_spef [file rootname $::env(FLOW_IN)].spef
   use_extraction_rules $::env(PLATFORM_DIR)/$extraction_rules
   global_route -start_incremental
   foreach edit $edits {

@@ -5,7 +5,6 @@
 set ::clock_tree_built 1
 
 source flow/open.tcl
-source flow/backend.tcl
 
 set reports $::env(FLOW_REPORTS)
 set stem    [file rootname $::env(FLOW_OUT)]

@@ -132,15 +132,11 @@ set route_hold_margin   0
 # ECO
 # ----------------------------------------------------------------------------
 # One delay cell ahead of each data pin whose hold slack on the extracted
-# routes is under its target and whose setup slack is over the spare. The
-# slice's port paths kept 8.6 ps or more of hold at sign-off apart from the
-# ready and reset inputs, whose setup leaves no room for a cell, and a port
-# target of 10 ps took 410 more cells, which put the hold cells at 7.05% of
-# the cell area, over the 7% of the specification (section 1.1). Ports
-# therefore take the common target here.
+# routes is under the target and whose setup slack is over the spare. The
+# ready and reset inputs' registers, whose setup leaves no room for a cell,
+# are mended by the ready step of the ECO folder instead.
 set eco_hold_cell        HB1xp67_ASAP7_75t_L
 set eco_hold_target      3.0
-set eco_port_hold_target 3.0
 set eco_setup_spare      30.0
 
 # ----------------------------------------------------------------------------

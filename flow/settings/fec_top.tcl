@@ -151,15 +151,13 @@ set route_hold_margin   2
 # ECO
 # ----------------------------------------------------------------------------
 # One delay cell ahead of each data pin whose hold slack on the extracted
-# routes is under its target and whose setup slack is over the spare. A pin
-# whose shortest path starts at an input port takes the port target: the
-# port budgets count from the register nearest the mean clock arrival, and
-# sign-off chose one 8 ps earlier at FF than the layout flow did here, which
-# left tx_out_ready 2.7 ps short of hold at FF. A target of 10 ps left
-# tx_in_record[57] at +2.3 ps; 14 ps covers the 8 ps and keeps several.
+# routes is under the target and whose setup slack is over the spare. Pins
+# fed from a port take the same target, since the ECO stage counts the port
+# budgets from the register that sign-off takes (backend.tcl). Before, the
+# flow's register stood 8.6 ps behind sign-off's at FF, and these pins
+# needed a 14 ps target.
 set eco_hold_cell        HB1xp67_ASAP7_75t_L
 set eco_hold_target      3.0
-set eco_port_hold_target 14.0
 set eco_setup_spare      30.0
 
 # ----------------------------------------------------------------------------
