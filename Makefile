@@ -124,7 +124,7 @@ level_keys = \
 backend_inputs = flow/backend.tcl $(call layout_inputs,$(1))
 
 backend_keys = \
-  $(call stage_key,$(1),8_cts,clock tree,$(BUILD)/$(1)/7_place.key flow/cts.tcl \
+  $(call stage_key,$(1),8_cts,clock tree,$(BUILD)/$(1)/7_place.key flow/cts.tcl flow/restitch.tcl \
          $(call backend_inputs,$(1))) \
   $(call stage_key,$(1),9_grt,routing,$(BUILD)/$(1)/8_cts.key flow/route.tcl \
          $(call backend_inputs,$(1)),global) \

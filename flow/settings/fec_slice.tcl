@@ -105,6 +105,12 @@ set ready_ports         {rx_out_ready tx_out_ready}
 set ready_clock_buffer  BUFx4f_ASAP7_75t_SL
 set ready_clock_lag     15.0
 set ready_clock_buffers 3
+# Chains are stitched again down the clock tree, by arrival at the fast
+# corner. Flops or branches within the window (ps) of the latest left go
+# nearest first. Passes bound the shortening of each leaf's walk.
+set scan_restitch_scene  fast
+set scan_restitch_window 6.0
+set scan_restitch_passes 10
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -126,6 +126,12 @@ set clock_buffers       {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t
 # At 25 ps the tree held back about 47 ps for what routing adds and came out
 # 100 ps longer, with the top's registers at 620 ps, near the 650 ps limit.
 set clock_max_skew      40
+# Chains are stitched again down the clock tree, by arrival at the fast
+# corner. Flops or branches within the window (ps) of the latest left go
+# nearest first. Passes bound the shortening of each leaf's walk.
+set scan_restitch_scene  fast
+set scan_restitch_window 6.0
+set scan_restitch_passes 10
 set cts_setup_margin    10
 
 # ----------------------------------------------------------------------------
