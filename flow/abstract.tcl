@@ -30,3 +30,29 @@ if {$corner eq "slow"} {
 
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $out_dir/${design}_$corner.lib
+
+# ----------------------------------------------------------------------------
+# Register insertion
+# ----------------------------------------------------------------------------
+# The view gives only the earliest and latest insertion. The level above
+# reads the registers' mean from here to set its own registers level with
+# them (clock tree stage).
+set mids {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property $pin lib_pin_name] ne "CLK"} {
+    continue
+  }
+  set early [get_property $pin arrival_min_rise]
+  set late  [get_property $pin arrival_max_rise]
+  if {$early eq "" || $late eq ""} {
+    continue
+  }
+  lappend mids [expr {($early + $late) / 2.0}]
+}
+if {[llength $mids] == 0} {
+  error "abstract: no register clock arrival"
+}
+set handle [open $out_dir/${design}_$corner.clock w]
+puts $handle [format "registers %d" [llength $mids]]
+puts $handle [format "mean_ps %.2f" [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]]
+close $handle

@@ -128,6 +128,37 @@ proc sink_figures {scene} {
   return $figures
 }
 
+# Lead of this level's registers over the hardened blocks' register mean
+# at one scene (ps, positive when this level's come first), or nothing
+# without blocks. A block's mean is its clock pin's arrival plus the mean
+# inside it, which the block's view session of that corner measured.
+proc block_register_lead {scene} {
+  set views [dict get {slow MACRO_LIBS_SLOW fast MACRO_LIBS_FAST} $scene]
+  set sum   0.0
+  set count 0
+  foreach inst [hardened_blocks] {
+    set master [[$inst getMaster] getName]
+    set lib [lsearch -inline -glob $::env($views) */${master}_$scene.lib]
+    set path [file rootname $lib].clock
+    if {$lib eq "" || ![file exists $path]} {
+      error "no register insertion beside the $scene view of [$inst getName]"
+    }
+    set handle [open $path]
+    set found [regexp -line {^mean_ps\s+(\S+)} [read $handle] -> inside]
+    close $handle
+    if {!$found} {
+      error "no mean_ps line in $path"
+    }
+    set pin [rise_arrival $scene [get_pins [$inst getName]/$::block_clock_pin]]
+    set sum [expr {$sum + ([lindex $pin 0] + [lindex $pin 1]) / 2.0 + $inside}]
+    incr count
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [expr {$sum / $count - [lindex [dict get [sink_figures $scene] flop] 1]}]
+}
+
 # Arrival table by sink class and scene, printed and kept in the reports
 proc report_clock_sinks {name} {
   set path $::env(FLOW_REPORTS)/$name.rpt

@@ -54,30 +54,17 @@ detailed_placement
 build_clock_tree $clock_buffers $clock_max_skew
 estimate_parasitics -placement
 
-# A hardened block's view gives its earliest and latest insertion, and the
-# tree balances the level's registers against the latest. The block's mean
-# lies below that, so cells ahead of each block clock pin bring the block's
-# registers level with this level's own.
-foreach inst [hardened_blocks] {
-  set index 0
-  foreach cell $block_clock_cells {
-    incr index
-    set pin [get_pins [$inst getName]/$block_clock_pin]
-    insert_buffer -buffer_cell $cell -load_pins $pin \
-      -buffer_name [$inst getName]_clock_$index -net_name [$inst getName]_clock_$index
-  }
-}
-estimate_parasitics -placement
-
 # ----------------------------------------------------------------------------
-# Top branches behind the slices
+# Top registers level with the slices
 # ----------------------------------------------------------------------------
-# The tree leaves this level's registers ahead of the slices' mean, where
-# section 6.2 of the specification allows 22.5 ps. The buffers of the
-# setting top_branch_cells, in series at the head of each branch that
-# reaches no hardened block, move them behind, and leave the branches to the
-# blocks as they are.
-if {[info exists top_branch_cells]} {
+# The tree balances this level's registers against the blocks' latest
+# insertion, which their views give, so they come out away from the blocks'
+# register mean, where section 6.2 of the specification allows 22.5 ps.
+# Buffers in series at the head of each branch that reaches no hardened block
+# move them later, and buffers ahead of the block clock pins move the blocks
+# later. Their numbers follow from the blocks' register mean, which each
+# block's slow view session measured.
+if {[info exists top_branch_cell]} {
   # Clock buffers and gates carry the tree on; every other cell is a sink.
   proc tree_output {inst} {
     set master [[$inst getMaster] getName]
@@ -140,14 +127,40 @@ if {[info exists top_branch_cells]} {
     }
   }
   set index 0
-  foreach net $heads {
-    foreach cell $top_branch_cells {
+  set added 0
+  set lead [block_register_lead slow]
+  puts [format "cts: top registers %.1f ps ahead of the blocks' mean" $lead]
+  while {$lead > [lindex $top_lead_window 1] && $added < $top_branch_limit} {
+    incr added
+    foreach net $heads {
       incr index
-      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+      insert_buffer -buffer_cell $top_branch_cell -net [get_nets [$net getName]] \
         -buffer_name top_branch_$index -net_name top_branch_$index
     }
+    estimate_parasitics -placement
+    set lead [block_register_lead slow]
+    puts [format "cts: %d buffers on the top branches, %.1f ps ahead" $added $lead]
   }
-  puts "cts: [llength $heads] top branches behind [llength $top_branch_cells] buffers each"
+
+  set block_added 0
+  while {$lead < [lindex $top_lead_window 0] && $block_added < $top_branch_limit} {
+    incr block_added
+    foreach inst $block_insts {
+      set name [$inst getName]
+      insert_buffer -buffer_cell $block_clock_cell -load_pins [get_pins $name/$block_clock_pin] \
+        -buffer_name ${name}_clock_$block_added -net_name ${name}_clock_$block_added
+    }
+    estimate_parasitics -placement
+    set lead [block_register_lead slow]
+    puts [format "cts: %d buffers ahead of the block clock pins, %.1f ps ahead" $block_added $lead]
+  }
+
+  # A buffer moves the lead by more than the window is wide, so the last one
+  # may overshoot; flat clock arrival shows where the routed levels end up.
+  if {$lead < [lindex $top_lead_window 0] || $lead > [lindex $top_lead_window 1]} {
+    puts [format "cts: top registers %.1f ps ahead, outside the window %s" $lead $top_lead_window]
+  }
+  puts "cts: [llength $heads] top branches behind $added buffers, $block_added ahead of each block pin"
   detailed_placement
   estimate_parasitics -placement
 }

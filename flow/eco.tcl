@@ -14,15 +14,34 @@ source flow/backend.tcl
 # routing takes from some endpoints are mended after the level's own edits,
 # one delay cell ahead of each data pin whose hold slack is under its target
 # and whose setup slack can spare the cell (settings eco_hold_*).
+#
+# Flat timing counts the port budgets from the whole block's register mean,
+# which the slices set. Where this level's registers come after it at FF, a
+# pin fed from a port has that much less hold there than here, so such pins
+# take the target plus the lag.
 proc hold_delay_cells {} {
   global block eco_hold_cell eco_hold_target eco_setup_spare
   unset_dont_use $eco_hold_cell
+  set lead [block_register_lead fast]
+  set port_target $eco_hold_target
+  if {$lead ne {} && $lead < 0} {
+    set port_target [expr {$eco_hold_target - $lead}]
+  }
+  puts [format "hold cells: target %.1f ps, %.1f ps on pins fed from a port" \
+    $eco_hold_target $port_target]
   set index   0
   set skipped 0
   foreach pin [all_registers -data_pins] {
     set hold [get_property $pin slack_min]
-    if {$hold eq "" || $hold >= $eco_hold_target} {
+    if {$hold eq "" || $hold >= $port_target} {
       continue
+    }
+    if {$hold >= $eco_hold_target} {
+      # A startpoint without an instance is a port
+      set path [find_timing_paths -path_delay min -to $pin]
+      if {[string first / [get_full_name [get_property $path startpoint]]] >= 0} {
+        continue
+      }
     }
     set setup [get_property $pin slack_max]
     if {$setup ne "" && $setup < $eco_setup_spare} {

@@ -92,7 +92,6 @@ set port_buffer         BUFx4_ASAP7_75t_L
 set block_port_buffer   BUFx4_ASAP7_75t_L
 set sram_masters        {fakeram_256x128}
 set block_clock_pin     core_clk
-set block_clock_cells   {}
 set clock_wire_layer    M5
 set clock_buffers       {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
                          BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL

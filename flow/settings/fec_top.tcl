@@ -108,17 +108,19 @@ set port_buffer         BUFx4_ASAP7_75t_L
 set block_port_buffer   BUFx4_ASAP7_75t_L
 set sram_masters        {fakeram7_128x64}
 set block_clock_pin     core_clk
-# The tree balances the top's registers against the slices' latest
-# insertion, which lies about 40 ps above their mean. It brings the top's
-# registers within about 20 ps of the slices' mean, which section 6.2 of the
-# specification allows, so no cell stands ahead of the slice clock pins.
-set block_clock_cells   {}
 # Buffers in series at the head of each branch that reaches only this
-# level's sinks (clock tree stage). With one, the top's registers came out
-# 17.4 ps ahead of the slices' mean at SS in flat timing once the slice
-# views were written from sign-off's kind of parasitics, and the top's
-# record outputs missed hold at FF by 3.6 ps there.
-set top_branch_cells    {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# level's sinks, or ahead of each slice clock pin, are added in the clock
+# tree stage until the top's registers lie within top_lead_window (ps ahead
+# of the slices' register mean at SS, by the stage's estimate). A top-branch
+# buffer moves the lead by about 14 ps and a buffer at the slice pins by
+# about 18 ps. The estimate and flat timing of the routed levels differed by
+# -5 to +6 ps (run 013): an estimated 10.5 ps came out as 16.5 ps in flat
+# timing, where the top's record outputs missed hold at FF by 0.4 ps, and an
+# estimated 5.3 ps as 3.9 ps, where every flat path met.
+set top_branch_cell     BUFx12f_ASAP7_75t_SL
+set block_clock_cell    BUFx4f_ASAP7_75t_SL
+set top_lead_window     {-4.0 6.0}
+set top_branch_limit    4
 set clock_wire_layer    M5
 set clock_buffers       {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
                          BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
