@@ -4,7 +4,7 @@
 
 include tools/tools.mk
 
-RELEASE      := 1.0
+RELEASE      := 1.1
 BUILD        := build
 SHELL        := /bin/bash
 PYTHON       ?= python3
