@@ -1,5 +1,5 @@
 Run 010: power and delay cells by group, release 1.0
-===================================================
+====================================================
 
 This run rebuilt no layout. It read the release 1.0 build of commit
 ``87045a4`` (run 009) and that run's two whole sign-off runs with the new

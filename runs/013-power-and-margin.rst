@@ -89,3 +89,29 @@ of build E. The top's worst setup in builds E and F is ``rx_out_ready``
 into the slices: the slice view now allows 155 ps after the slice clock pin
 at that pin where release 1.0's allowed 174 ps, because the slice's tree is
 24 ps shallower while the top's long ready wire (about 220 ps) stays.
+
+4 Kept and rejected
+-------------------
+
+Build F is release 1.1's design. Build G (a buffer ahead of each slice pin
+after two top-branch buffers) moved the estimate to +10.2 ps and the top's
+worst setup to +5.9 ps on the command outputs, and was dropped. A last build
+gave the slice's ready registers 25 ps of lag behind the flops' mean in
+place of 15 ps, to move the slice's ready requirement later. The ready
+leaves took two buffers each, and the slice's setup fell to +2.7 ps on the
+paths that the ready registers launch, so it was dropped too.
+
+The top's setup at SS therefore stays 4.8 ps under release 1.0's 11.1 ps,
+where the release keeps every level within 2 ps. The cause is the slice
+tree's 24 ps shorter insertion against the top's fixed ready wire; a top
+offset fine enough to share the loss between the ready inputs and the data
+outputs needs a step of about 7 ps, which neither buffer gives after
+routing. It is listed in the README and the integration notes.
+
+5 Not checked
+-------------
+
+The estimate's error against flat timing was measured on four builds only.
+Builds A, B, D and G were not timed by sign-off. Power was measured for the
+slice alone (builds C and D: 107.5 and 107.8 mW); the block's figure is the
+release run's.
