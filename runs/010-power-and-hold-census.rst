@@ -41,22 +41,21 @@ only scan inputs and in functional mode for the rest:
 Power by group at TT on the bench's sustained workload is listed below. The
 top column leaves out the slices, and the block is four slices and the top.
 
-==================
-
-The census reads the release 1.0 build (commit ``87045a4``) and its sign-off
-outputs with ``make census CENSUS_BUILD=/var/cache/kongur/release/build``.
-Power comes from sign-off's per-instance power at TT on the bench's sustained
-workload. The flop clock-pin share is the clock pin's internal energy in the
-TT Liberty, weighted by the probability of each ``when`` condition from the
-sign-off activity, at a 20 ps clock slew, times the pin's toggle rate. On the
-eleven slice flops whose data and output never toggle, that estimate is 99.8%
-of their whole internal power. The groups match sign-off's own clock
-(tree and gates), sequential and combinational figures to 0.001 mW.
-
-Power by group at the sign-off power corner (TT) on the bench's sustained workload. The top column leaves out the slices, and the block is 4 slices and the top.
-
 ================================  =======  ======  =======
 Group (mW)                        Slice    Top     Block
+================================  =======  ======  =======
+clock tree buffers and inverters  10.581   3.541   45.866
+clock gates                       0.112    0.026   0.473
+flop clock pins                   12.225   6.099   55.001
+registers                         10.561   0.335   42.578
+combinational logic               11.616   4.002   50.466
+delay cells for hold              1.283    0.158   5.290
+SRAM instances                    45.553   7.521   189.732
+macro adder fakeram_256x128       36.000   0.000   144.000
+fill, decap and tap cells         0.000    0.000   0.000
+macro adder fakeram7_128x64       0.000    3.000   3.000
+total                             127.931  24.681  536.406
+sign-off power_mw                 127.931  24.681  536.406
 ================================  =======  ======  =======
 
 The SRAM clock pins take 43.6 mW of the slice's 45.6 mW of SRAM instance
@@ -66,28 +65,34 @@ enable (``ce_in``) is high 53.5% of the time in the slice (41.3% to 77.8% a
 macro) and 2.4% at the top. The fixed 3 mW a 256x128 macro that the
 specification's limits add cannot be recovered. The largest slice register
 groups are all behind clock gates and clocked at 5% to 29% of the clock
-rate. The ten largest top register groups are clocked at the full rate
-without a gate, and together take under 3 mW.
+rate. The ten largest top register groups (the tracker's tags, members and
+lengths lead) are clocked at the full rate without a gate, and together take
+3.2 mW, almost all of it at their clock pins.
 
 Delay cells for hold by the pin that they feed are listed below.
 
-================================  =======  ======  =======
-
-Delay cells for hold by the pin that they feed.
-
 ===============================  ===========  =========  =========  =======  ===========  =========
 Pin kind                         Slice cells  Slice um2  Top cells  Top um2  Block cells  Block um2
+===============================  ===========  =========  =========  =======  ===========  =========
+scan input                       12401        795.9      1536       90.5     51140        3274.1
+data input                       2322         185.1      482        34.2     9770         774.6
+macro input                      1407         103.3      686        45.7     6314         458.9
+output port                      0            0.0        4          0.3      4            0.3
+mixed: data input + output port  0            0.0        2          0.1      2            0.1
 ===============================  ===========  =========  =========  =======  ===========  =========
 
 Delay cells for hold by the cause of the hold need, at FF on the final
 parasitics, are listed below.
 
-===============================  ===========  =========  =========  =======  ===========  =========
-
-Delay cells for hold by the cause of the hold need, at FF on the final parasitics.
-
 =======================  ===========  =========  =========  =======  ===========  =========
 Cause                    Slice cells  Slice um2  Top cells  Top um2  Block cells  Block um2
+=======================  ===========  =========  =========  =======  ===========  =========
+port budget              1311         124.2      885        61.4     6129         558.2
+clock skew               10137        674.9      482        28.9     41030        2728.5
+short data path          549          42.0       222        15.1     2418         183.1
+met without delay cells  4126         242.4      1118       65.2     17622        1034.8
+unconstrained            7            0.6        3          0.2      31           2.6
+share of cell area                    6.91%                 3.17%                 6.62%
 =======================  ===========  =========  =========  =======  ===========  =========
 
 Scan inputs take 73% of the slice's delay-cell area, and 8,929 of the
