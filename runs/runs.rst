@@ -45,6 +45,16 @@ Run    Level      Stage           WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC
 009    fec_slice  whole sign-off  +8.6       0         +1.3 (SS)   1         0      15,686        `009-release-1.0`_
 009    fec_top    whole sign-off  +11.1      0         +5.7 (FF)   2         0      5,379         `009-release-1.0`_
 009    block      flat timing     +7.4       0         +2.6 (FF)   n/a       n/a    n/a           `009-release-1.0`_
+012    fec_slice  global route    -17.9      n/a       -0.0 (FF)   3         n/a    15,436        `012-scan-restitch`_
+012    fec_slice  sign-off slack  +12.8      0         +3.1 (FF)   10        0      14,970        `012-scan-restitch`_
+012    fec_top    sign-off slack  +7.7       0         +9.4 (FF)   n/a       0      n/a           `012-scan-restitch`_
+013    fec_slice  final report    -10.4      -32.3     +2.0 (FF)   n/a       n/a    n/a           `013-power-and-margin`_
+013    fec_slice  sign-off slack  +11.7      0         +2.4 (FF)   n/a       0      15,510        `013-power-and-margin`_
+013    block      flat timing     +7.3       0         +2.4 (FF)   n/a       n/a    n/a           `013-power-and-margin`_
+013    fec_slice  sign-off slack  +9.4       0         +3.1 (FF)   n/a       0      14,962        `013-power-and-margin`_
+013    block      flat timing     -0.3       -0.3      -0.4 (FF)   n/a       n/a    n/a           `013-power-and-margin`_
+013    fec_top    sign-off slack  +6.3       0         +7.7 (FF)   n/a       0      5,308         `013-power-and-margin`_
+013    block      flat timing     +11.7      0         +3.6 (FF)   n/a       n/a    n/a           `013-power-and-margin`_
 =====  =========  ==============  =========  ========  ==========  ========  =====  ============  =====================
 
 .. _001-placement: 001-placement.rst
@@ -55,3 +65,5 @@ Run    Level      Stage           WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC
 .. _007-stages-and-grid: 007-stages-and-grid.rst
 .. _008-parasitics-and-hold: 008-parasitics-and-hold.rst
 .. _009-release-1.0: 009-release-1.0.rst
+.. _012-scan-restitch: 012-scan-restitch.rst
+.. _013-power-and-margin: 013-power-and-margin.rst
