@@ -55,6 +55,10 @@ Run    Level      Stage           WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC
 013    block      flat timing     -0.3       -0.3      -0.4 (FF)   n/a       n/a    n/a           `013-power-and-margin`_
 013    fec_top    sign-off slack  +6.3       0         +7.7 (FF)   n/a       0      5,308         `013-power-and-margin`_
 013    block      flat timing     +11.7      0         +3.6 (FF)   n/a       n/a    n/a           `013-power-and-margin`_
+014    fec_slice  whole sign-off  +9.4       0         +3.1 (FF)   n/a       0      14,962        `014-release-1.1`_
+014    fec_top    whole sign-off  +6.3       0         +7.7 (FF)   n/a       0      5,308         `014-release-1.1`_
+014    block      flat timing     +11.7      0         +3.6 (FF)   n/a       n/a    n/a           `014-release-1.1`_
+015    fec_slice  final report    +11.8      0         +3.1 (FF)   n/a       n/a    n/a           `015-row-end-clock-buffers`_
 =====  =========  ==============  =========  ========  ==========  ========  =====  ============  =====================
 
 .. _001-placement: 001-placement.rst
@@ -67,3 +71,5 @@ Run    Level      Stage           WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC
 .. _009-release-1.0: 009-release-1.0.rst
 .. _012-scan-restitch: 012-scan-restitch.rst
 .. _013-power-and-margin: 013-power-and-margin.rst
+.. _014-release-1.1: 014-release-1.1.rst
+.. _015-row-end-clock-buffers: 015-row-end-clock-buffers.rst

@@ -2,7 +2,7 @@ Clock arrival and flat timing excerpts
 ======================================
 
 The lines below are copied from ``make signoff`` run once from a clean
-checkout of commit ``87045a4``, the release run of release 1.0 (run 009).
+checkout of commit ``e4fcffe``, the release run of release 1.1 (run 014).
 Both levels are timed flat with the parasitics that the flow extracts in
 OpenROAD from their final DEFs, in functional mode.
 
@@ -12,22 +12,22 @@ OpenROAD from their final DEFs, in functional mode.
 From ``make clock-arrival``. Arrivals are in ps after the block's
 ``core_clk`` pin::
 
-       clock SS core_clk  top       flop    7098 sinks  min   509.4  mean   517.6  max   533.7  late   572.4 ps
-       clock SS core_clk  top       sram       2 sinks  min   506.8  mean   506.8  max   506.9  late   541.0 ps
-       clock SS core_clk  u_slice0  flop   28777 sinks  min   507.2  mean   519.8  max   538.3  late   575.7 ps
-       clock SS core_clk  u_slice0  sram      12 sinks  min   521.4  mean   525.0  max   529.4  late   565.8 ps
-       clock SS u_slice0 clock pin   233.9 ps (218.6 to 249.3)
-       clock SS u_slice1 clock pin   244.6 ps (228.5 to 260.8)
-       clock SS u_slice2 clock pin   227.9 ps (213.4 to 242.5)
-       clock SS u_slice3 clock pin   230.0 ps (215.0 to 245.0)
-  PASS clock SS insertion: latest 587.6 ps at core_clk u_slice1 flop (at most 650)
-  PASS clock SS block skew: 46.9 ps, 502.6 to 549.5 (at most 120)
-  PASS clock SS u_slice0 skew: 31.2 ps, 507.2 to 538.3 (at most 60)
-       clock FF core_clk  top       flop    7098 sinks  min   350.9  mean   358.9  max   373.3  late   399.0 ps
-       clock FF core_clk  u_slice0  flop   28777 sinks  min   348.0  mean   361.9  max   374.1  late   399.6 ps
-  PASS clock FF insertion: latest 409.4 ps at core_clk u_slice1 flop (at most 650)
-  PASS clock FF block skew: 43.8 ps, 339.4 to 383.2 (at most 120)
-  PASS clock FF u_slice0 skew: 26.1 ps, 348.0 to 374.1 (at most 60)
+       clock SS core_clk  top       flop    7098 sinks  min   496.9  mean   505.1  max   517.7  late   553.8 ps
+       clock SS core_clk  top       sram       2 sinks  min   488.5  mean   490.7  max   492.9  late   526.4 ps
+       clock SS core_clk  u_slice0  flop   28777 sinks  min   493.3  mean   505.7  max   528.5  late   565.2 ps
+       clock SS core_clk  u_slice0  sram      12 sinks  min   494.0  mean   501.6  max   508.8  late   543.0 ps
+       clock SS u_slice0 clock pin   244.4 ps (228.5 to 260.3)
+       clock SS u_slice1 clock pin   232.1 ps (217.0 to 247.2)
+       clock SS u_slice2 clock pin   239.3 ps (224.2 to 254.5)
+       clock SS u_slice3 clock pin   236.9 ps (221.5 to 252.4)
+  PASS clock SS insertion: latest 565.2 ps at core_clk u_slice0 flop (at most 650)
+  PASS clock SS block skew: 47.6 ps, 480.9 to 528.5 (at most 120)
+  PASS clock SS u_slice0 skew: 35.2 ps, 493.3 to 528.5 (at most 60)
+       clock FF core_clk  top       flop    7098 sinks  min   337.6  mean   347.3  max   356.7  late   380.0 ps
+       clock FF core_clk  u_slice0  flop   28777 sinks  min   336.5  mean   349.4  max   371.2  late   396.1 ps
+  PASS clock FF insertion: latest 396.1 ps at core_clk u_slice0 flop (at most 650)
+  PASS clock FF block skew: 46.5 ps, 324.7 to 371.2 (at most 120)
+  PASS clock FF u_slice0 skew: 34.7 ps, 336.5 to 371.2 (at most 60)
   PASS clock arrival: insertion and skew met at SS, TT, FF
 
 2 Flat timing
@@ -37,22 +37,22 @@ From ``make flat-timing``. The slice inputs and outputs lines give the worst
 slack of the paths that cross between the top and each slice, and the
 command bus lines those of the lockstep command bus into each slice::
 
-  PASS flat func_SS setup: worst 7.44 ps, TNS 0.00 ps, 0 failing endpoints
-  PASS flat func_SS hold: worst 7.57 ps, TNS 0.00 ps, 0 failing endpoints
-  PASS flat func_SS command bus setup: worst u_slice0 38.36, u_slice1 193.32, u_slice2 123.76, u_slice3 13.60 ps, spread 179.72 ps
-  PASS flat func_SS command bus hold: worst u_slice0 355.60, u_slice1 156.32, u_slice2 194.42, u_slice3 298.01 ps, spread 199.28 ps
-       flat func_SS slice inputs setup: u_slice0 26.04, u_slice1 80.49, u_slice2 69.18, u_slice3 7.44 ps
-       flat func_SS slice inputs hold: u_slice0 56.34, u_slice1 44.38, u_slice2 52.62, u_slice3 59.56 ps
-       flat func_SS slice outputs setup: u_slice0 52.40, u_slice1 23.23, u_slice2 25.79, u_slice3 25.73 ps
-       flat func_SS slice outputs hold: u_slice0 86.09, u_slice1 79.47, u_slice2 60.21, u_slice3 59.99 ps
-  PASS flat func_FF setup: worst 125.60 ps, TNS 0.00 ps, 0 failing endpoints
-  PASS flat func_FF hold: worst 2.63 ps, TNS 0.00 ps, 0 failing endpoints
-  PASS flat func_FF command bus setup: worst u_slice0 302.52, u_slice1 407.17, u_slice2 369.46, u_slice3 278.33 ps, spread 128.84 ps
-  PASS flat func_FF command bus hold: worst u_slice0 210.12, u_slice1 76.29, u_slice2 98.93, u_slice3 168.03 ps, spread 133.83 ps
-       flat func_FF slice inputs setup: u_slice0 140.65, u_slice1 207.20, u_slice2 199.46, u_slice3 125.60 ps
-       flat func_FF slice inputs hold: u_slice0 17.38, u_slice1 8.90, u_slice2 25.40, u_slice3 22.08 ps
-       flat func_FF slice outputs setup: u_slice0 164.90, u_slice1 154.54, u_slice2 182.09, u_slice3 186.93 ps
-       flat func_FF slice outputs hold: u_slice0 16.28, u_slice1 24.74, u_slice2 20.42, u_slice3 37.10 ps
+  PASS flat func_SS setup: worst 11.66 ps, TNS 0.00 ps, 0 failing endpoints
+  PASS flat func_SS hold: worst 22.76 ps, TNS 0.00 ps, 0 failing endpoints
+  PASS flat func_SS command bus setup: worst u_slice0 42.94, u_slice1 162.70, u_slice2 187.05, u_slice3 38.42 ps, spread 148.63 ps
+  PASS flat func_SS command bus hold: worst u_slice0 321.14, u_slice1 182.66, u_slice2 179.51, u_slice3 330.22 ps, spread 150.71 ps
+       flat func_SS slice inputs setup: u_slice0 38.80, u_slice1 58.22, u_slice2 46.90, u_slice3 11.66 ps
+       flat func_SS slice inputs hold: u_slice0 59.08, u_slice1 52.55, u_slice2 66.40, u_slice3 75.19 ps
+       flat func_SS slice outputs setup: u_slice0 44.71, u_slice1 22.95, u_slice2 13.81, u_slice3 13.80 ps
+       flat func_SS slice outputs hold: u_slice0 98.63, u_slice1 72.42, u_slice2 66.76, u_slice3 64.00 ps
+  PASS flat func_FF setup: worst 134.28 ps, TNS 0.00 ps, 0 failing endpoints
+  PASS flat func_FF hold: worst 3.61 ps, TNS 0.00 ps, 0 failing endpoints
+  PASS flat func_FF command bus setup: worst u_slice0 297.12, u_slice1 386.36, u_slice2 385.35, u_slice3 284.37 ps, spread 101.99 ps
+  PASS flat func_FF command bus hold: worst u_slice0 179.52, u_slice1 94.10, u_slice2 93.14, u_slice3 187.42 ps, spread 94.28 ps
+       flat func_FF slice inputs setup: u_slice0 154.00, u_slice1 204.54, u_slice2 193.13, u_slice3 134.28 ps
+       flat func_FF slice inputs hold: u_slice0 15.86, u_slice1 19.94, u_slice2 29.31, u_slice3 26.50 ps
+       flat func_FF slice outputs setup: u_slice0 164.19, u_slice1 171.51, u_slice2 192.47, u_slice3 177.09 ps
+       flat func_FF slice outputs hold: u_slice0 28.90, u_slice1 17.94, u_slice2 37.20, u_slice3 29.54 ps
   PASS flat timing: setup and hold met in func_SS, func_FF, shift_SS, shift_FF
 
 3 Worst paths
@@ -64,18 +64,19 @@ reports of the same run (``build/flat/timing_func_SS_paths.rpt`` and
 in ps::
 
   setup at SS
-        7.4  port   -> u_slice3  rx_out_ready -> u_slice3/u_rx_out_stage.gen_head[0].select_q$_SDFFE_PP0P_
-       10.0  port   -> u_slice3  rx_out_ready -> u_slice3/u_rx_out_stage.u_read_pointer.read_pointer[2]$_SDFFE_PP0P_
-       11.2  port   -> u_slice3  rx_out_ready -> u_slice3/u_rx_out_stage.u_read_pointer.read_pointer[3]$_SDFFE_PP0P_
-       11.4  port   -> u_slice3  rx_out_ready -> u_slice3/u_rx_out_stage.u_read_pointer.read_pointer[1]$_SDFFE_PP0P_
-       11.5  port   -> u_slice3  rx_out_ready -> u_slice3/u_rx_out_stage.u_read_pointer.read_pointer[0]$_SDFFE_PP0P_
+       11.7  port -> u_slice3  rx_out_ready -> u_slice3/u_rx_out_stage.u_read_pointer.read_pointer[0]$_DFF_P_
+       11.9  port -> u_slice3  rx_out_ready -> u_slice3/u_rx_out_stage.gen_head[0].select_q$_DFF_P_
+       13.8  u_slice2 -> port  u_slice2/u_rx_out_stage.gen_head[0].select_q$_DFF_P_ -> rx_out_data[537]
+       13.8  u_slice3 -> port  u_slice3/u_rx_out_stage.gen_head[0].select_q$_DFF_P_ -> rx_out_data[776]
+       14.5  u_slice2 -> port  u_slice2/u_rx_out_stage.gen_head[0].select_q$_DFF_P_ -> rx_out_data[619]
   hold at FF
-        2.6  u_slice0 -> u_slice0  u_slice0/gen_bank[1].u_bank.b0_operand[76]$_DFF_P_ -> u_slice0/gen_bank[1].u_bank.b1_operand[76]$_DFF_P_
-        2.6  u_slice1 -> u_slice1  u_slice1/gen_bank[1].u_bank.b0_operand[76]$_DFF_P_ -> u_slice1/gen_bank[1].u_bank.b1_operand[76]$_DFF_P_
-        2.6  u_slice2 -> u_slice2  u_slice2/gen_bank[1].u_bank.b0_operand[76]$_DFF_P_ -> u_slice2/gen_bank[1].u_bank.b1_operand[76]$_DFF_P_
-        2.6  u_slice3 -> u_slice3  u_slice3/gen_bank[1].u_bank.b0_operand[76]$_DFF_P_ -> u_slice3/gen_bank[1].u_bank.b1_operand[76]$_DFF_P_
-        2.7  u_slice0 -> u_slice0  u_slice0/gen_bank[1].u_bank.b1_operand[152]$_DFF_P_ -> u_slice0/gen_bank[1].u_bank.b2_operand[152]$_DFF_P_
+        3.6  u_slice0 -> u_slice0  u_slice0/gen_bank[4].u_bank.u_bypass.gen_entry[1].data[56]$_DFF_P_ -> u_slice0/gen_bank[4].u_bank.u_bypass.gen_entry[2].data[56]$_DFF_P_
+        3.6  u_slice0 -> u_slice0  u_slice0/gen_bank[5].u_bank.b2_operand[161]$_DFF_P_ -> u_slice0/gen_bank[5].u_bank.result[161]$_DFF_P_
+        3.6  u_slice1 -> u_slice1  u_slice1/gen_bank[5].u_bank.b2_operand[161]$_DFF_P_ -> u_slice1/gen_bank[5].u_bank.result[161]$_DFF_P_
+        3.6  u_slice2 -> u_slice2  u_slice2/gen_bank[5].u_bank.b2_operand[161]$_DFF_P_ -> u_slice2/gen_bank[5].u_bank.result[161]$_DFF_P_
+        3.6  u_slice3 -> u_slice3  u_slice3/gen_bank[5].u_bank.b2_operand[161]$_DFF_P_ -> u_slice3/gen_bank[5].u_bank.result[161]$_DFF_P_
 
 The setup paths run from the block's ``rx_out_ready`` input across the top
-into the ready registers of slice 3, the slice furthest from the pin. The
-hold paths are short register-to-register hops inside each slice's banks.
+into the ready registers of slice 3, and from the output selects of slices 2
+and 3 to ``rx_out_data``. The hold paths are short register-to-register hops
+inside each slice's banks.
