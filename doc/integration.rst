@@ -20,7 +20,8 @@ internals and budgets in the Kongur-FEC Block Specification. These notes give
 what the chip around the block must provide.
 
 The main figures of the block are listed below, from the build of commit
-87045a4 (the release build, run 009) unless another source is named.
+e4fcffe (the release build of release 1.1, run 014) unless another source is
+named.
 
 =====================  =====================================================
 Item                   Value
@@ -33,7 +34,7 @@ Routing                M1 to M7 for signals, M8 and M9 for supply, all
                        closed to the chip over the whole outline
 Clocks                 ``core_clk`` at 741 ps, ``apb_clk`` at 10 ns,
                        asynchronous to each other
-Power                  536.4 mW at the typical corner (section 5.2)
+Power                  448.4 mW at the typical corner (section 5.2)
 =====================  =====================================================
 
 The regions of the outline are listed below, in um from the west edge. The
@@ -76,7 +77,7 @@ do ``tx_out_data[n]`` and ``tx_in_data[n]``, so the receive and transmit lanes
 run straight through the block.
 
 The x of the lowest and highest bit of every quarter is listed below, in um,
-in the release build of commit 87045a4.
+in the release build of commit e4fcffe.
 
 ============  =====  ===================  ===================  ===================  ===================
 Port          Edge   Quarter 0            Quarter 1            Quarter 2            Quarter 3
@@ -101,7 +102,7 @@ ready) and ``core_clk`` are on the north edge, in a span of 80 um centred on
 its middle at x = 543.672 um. The transport engine's 260 pins (the tx_in and
 rx_out sideband and ready), with the APB, scan and reset pins, are on the
 south edge, in a span of 100 um centred on its middle. Their groups are listed
-below, in the release build of commit 87045a4.
+below, in the release build of commit e4fcffe.
 
 =================================  =====  =====  ====================
 Group                              Edge   Pins   x range (um)
@@ -153,9 +154,10 @@ block.
 
 The top's clock tree runs from the pin down the centre region to the south
 channel, and east and west to a clock pin in the middle of each slice's south
-edge. Two clock buffers stand in series at the head of the only branch that
-reaches no slice, so that the top's own registers come level with the
-slices' registers.
+edge. Buffers in series at the head of the only branch that reaches no
+slice bring the top's own registers near the slices' registers. The clock
+tree stage derives their number from the slices' register mean, which each
+slice view session measures; this release has two.
 The block's port budgets count from the mean clock arrival at the block's
 registers. The chip's clock tree must therefore reach the MAC's and the
 transport engine's interface registers that much later than it reaches the
@@ -164,9 +166,9 @@ against the budgets of section 8. The timing views carry the block's own
 latency.
 
 The arrivals and the latency budget are given in section 7. In the release
-run of commit 87045a4, timed flat, the slices' flops are reached 520.9 ps
-after the pin at SS and 361.6 ps at FF on average, and the top's own
-registers at 517.6 ps and 358.9 ps.
+run of commit e4fcffe, timed flat, the slices' flops are reached 498.9 ps
+after the pin at SS and 342.1 ps at FF on average, and the top's own
+registers at 505.1 ps and 347.3 ps.
 
 3.2 Resets
 ----------
@@ -254,7 +256,7 @@ epoch went back (the Kongur-FEC Interface Specification, section 5).
 
 The block has one supply pair, VDD and VSS. Its pins are the M9 straps of the
 top's grid, 51 for each net, listed below from the release build of commit
-87045a4.
+e4fcffe.
 
 =====  ===================  ======  =======  ==============================
 Net    Westmost strap (um)  Width   Pitch    Length
@@ -282,21 +284,24 @@ middle of its M6 pins (the Kongur-FEC Block Specification, section 8.5).
 The power of each level at the typical corner (TT, 0.7 V, 25 C) is listed
 below, from the testbench's workload run on the final netlists with their
 parasitics, in the two whole sign-off runs of the release run of commit
-87045a4 (run 009). The top's run counts each slice at the slice run's
-figure.
+e4fcffe (run 014), beside those of release 1.0 (commit 87045a4, run 009).
+The top's run counts each slice at the slice run's figure.
 
-=========================  =========  ================
-Part                       Power      Current at 0.7 V
-=========================  =========  ================
-One slice                  127.9 mW   183 mA
-Four slices                511.7 mW   731 mA
-Top logic and records      24.7 mW    35 mA
-Block                      536.4 mW   766 mA
-=========================  =========  ================
+=========================  ===========  ===========  ================
+Part                       Release 1.0  Release 1.1  Current at 0.7 V
+=========================  ===========  ===========  ================
+One slice                  127.9 mW     107.8 mW     154 mA
+Four slices                511.7 mW     431.1 mW     616 mA
+Top logic and records      24.7 mW      17.3 mW      25 mA
+Block                      536.4 mW     448.4 mW     641 mA
+=========================  ===========  ===========  ================
 
 The macros count 3 mW for each 256x128 and 1.5 mW for each 128x64, which is
-147 mW of the total. The SRAM figures rest on typical-only views and are
-estimates.
+147 mW of the total. Release 1.1 stops each SRAM's clock in the cycles in
+which it is not enabled, since the macro views charge their clock energy on
+every edge; that is most of the difference. The SRAM figures rest on
+typical-only views and are estimates. ``make census`` gives the power of
+each level by group (build/census/).
 
 5.3 IR drop
 -----------
@@ -316,11 +321,10 @@ The figures are listed below.
 =====  ======  ==========================  =========================================
 Level  Share   Worst drop                  Source
 =====  ======  ==========================  =========================================
-Slice  1%      0.85% on VDD, 0.83% on VSS  slice's whole sign-off run, release run
-                                           of commit 87045a4 (run 009)
-Top    2%      1.01% on VDD, 1.02% on VSS  top's whole sign-off run of the same
-                                           release run, worst in slice 0 near
-                                           (133.3, 119.0) um
+Slice  1%      1.02% on VDD, 1.04% on VSS  slice's whole sign-off run, release run
+                                           of commit e4fcffe (run 014)
+Top    2%      0.85% on VDD, 0.86% on VSS  top's whole sign-off run of the same
+                                           release run
 =====  ======  ==========================  =========================================
 
 Both figures are static drops at the typical corner, from the sign-off
@@ -415,26 +419,26 @@ slack of every session must lie within 0.5 ps of sign-off's figures for the
 same layout, and sign-off's run must have read the files that are built
 now. The typical corner is not timed by this check.
 
-The figures are listed below, in ps. They were timed on the netlists,
-parasitics and timing views of the release build of commit 87045a4
-(run 009), with the constraints resolved one corner a session, and are
-compared with that run's two whole sign-off runs.
+The figures are listed below, in ps, from ``make handoff-timing`` in the
+release run of commit e4fcffe (run 014), compared with that run's two whole
+sign-off runs.
 
 =========  =====  ======  ===============  ===============  ==============  ==============
 Level      Mode   Corner  Setup, hand-off  Setup, sign-off  Hold, hand-off  Hold, sign-off
 =========  =====  ======  ===============  ===============  ==============  ==============
-fec_slice  func   SS      8.62             8.62             1.27            1.27
-fec_slice  func   FF      58.08            58.08            2.59            2.59
-fec_slice  shift  SS      4624.08          4624.08          1.27            1.27
-fec_slice  shift  FF      4758.30          4758.30          2.59            2.59
-fec_top    func   SS      11.06            11.06            18.49           18.49
-fec_top    func   FF      128.97           128.97           5.71            5.71
-fec_top    shift  SS      4276.41          4276.41          19.65           19.65
-fec_top    shift  FF      4579.05          4579.05          5.71            5.71
+fec_slice  func   SS      9.363            9.363            10.090          10.090
+fec_slice  func   FF      56.028           56.028           3.093           3.093
+fec_slice  shift  SS      4529.056         4529.056         10.090          10.090
+fec_slice  shift  FF      4702.696         4702.696         3.628           3.628
+fec_top    func   SS      6.270            6.270            28.017          28.017
+fec_top    func   FF      130.053          130.053          7.655           7.655
+fec_top    shift  SS      4220.429         4220.428         28.017          28.017
+fec_top    shift  FF      4490.347         4490.347         7.655           7.655
 =========  =====  ======  ===============  ===============  ==============  ==============
 
-Every figure lies within 0.001 ps of sign-off's. The same sessions at TT
-also gave sign-off's figures to within 0.001 ps.
+Every figure lies within 0.001 ps of sign-off's. On release 1.0's files
+the same sessions at TT also gave sign-off's figures to within 0.001 ps
+(run 011); TT is not timed by the check.
 
 The hand-off of release 1.0 carried one constraints file a mode, resolved
 with all three corners loaded, whose reference register was the one nearest
@@ -472,7 +476,7 @@ and the slice's setup in shift mode 11.7 ps.
 
 The latency budget of the Kongur-FEC Block Specification, section 6.2, is
 listed below beside the arrivals that ``make clock-arrival`` measured in the
-release run of commit 87045a4 (run 009), with both levels timed flat on
+release run of commit e4fcffe (run 014), with both levels timed flat on
 their extracted parasitics. All figures are in ps and count from the block's
 ``core_clk`` pin, except the slice segments, which count from the slice clock
 pin. The target and its window hold at SS. Each measured figure is a range of
@@ -482,35 +486,39 @@ slice clock pins are given by the range of their four means.
 ==============================  ==========  ==================  ===================  ===================  ===================
 Segment                         Target      Window or limit     SS                   TT                   FF
 ==============================  ==========  ==================  ===================  ===================  ===================
-Block pin to slice clock pin    280         272.5 to 287.5,     227.9 to 244.6       182.1 to 200.2       158.1 to 177.0
+Block pin to slice clock pin    280         272.5 to 287.5,     232.1 to 244.4       188.5 to 200.4       165.7 to 177.4
                                             all four within 15
-Slice pin to slice flops        260         230 to 290          (285.9 in slice 0)   (225.8 in slice 0)   (194.2 in slice 0)
-Slice pin to SRAM clock pins    230 to 260  up to 30 ahead of   (291.1 in slice 0)   (228.8 in slice 0)   (195.5 in slice 0)
+Slice pin to slice flops        260         230 to 290          (261.3 in slice 0)   (203.0 in slice 0)   (172.0 in slice 0)
+Slice pin to SRAM clock pins    230 to 260  up to 30 ahead of   (257.3 in slice 0)   (197.8 in slice 0)   (165.5 in slice 0)
                                             nearby flops
-Block pin to any slice sink     540         502.5 to 577.5      502.6 to 549.5       397.5 to 438.7       339.4 to 383.2
-                                                                (520.9)              (416.4)              (361.6)
-Block pin to top registers      540         within 22.5 of the  509.4 to 533.7       406.0 to 428.4       350.9 to 373.3
-                                            slices' mean        (517.6)              (413.8)              (358.9)
-Latest late arrival, any sink               650                 587.6                468.6                409.4
-Skew across the block                       120                 46.9                 41.1                 43.8
-Skew within each slice                      60                  31.2                 24.2                 26.1
+Block pin to any slice sink     540         502.5 to 577.5      480.9 to 528.5       379.0 to 425.5       324.7 to 371.2
+                                                                (498.9)              (396.2)              (342.1)
+Block pin to top registers      540         within 22.5 of the  496.9 to 517.7       394.4 to 411.5       337.6 to 356.7
+                                            slices' mean        (505.1)              (402.0)              (347.3)
+Latest late arrival, any sink               650                 565.2                454.5                396.1
+Skew across the block                       120                 47.6                 46.5                 46.5
+Skew within each slice                      60                  35.2                 34.5                 34.8
 ==============================  ==========  ==================  ===================  ===================  ===================
 
 The limits of the requirements are met at every corner. The top's registers
-lie 3.3 ps ahead of the slices' mean at SS, well inside the 22.5 ps of the
-plan. The clock tree stage puts two buffers in series at the head of the only
-branch that reaches no slice for this; with one, the top's registers came out
-about 17 ps ahead and the record outputs missed hold in flat timing (run 008).
+lie 6.2 ps behind the slices' mean at SS and 5.2 ps at FF, inside the
+22.5 ps of the plan. The clock tree stage sets the number of buffers at the
+head of the only branch that reaches no slice from the slices' register
+mean and its own estimate after the tree; that estimate put the top 2.9 ps
+behind, and one buffer fewer would have put it about 16 ps ahead after
+routing, where the record outputs missed hold in flat timing (run 013). The
+top's ECO stage gives pins fed from a port the top's lag at FF as extra hold
+target, since flat timing counts the port budgets from the slices' mean.
 
 Some windows of the plan are not met, and none of them breaks a limit. The
-top tree reaches the slice clock pins 28 to 45 ps earlier than its window at
-SS, and the four pins' means spread over 16.7 ps against 15 ps (slice 1 is
-the latest). The slices' tree is correspondingly longer, so the slices' sinks
-still arrive inside the window for any slice sink. The SRAM clock pins of a
-slice follow the slice's flops by about 5 ps on average at SS instead of
-leading them. The clock slew limit of 60 ps at the typical corner is judged
-by each level's sign-off run.
-
+top tree reaches the slice clock pins 28 to 40 ps earlier than its window at
+SS, and the slices' tree is 24 ps shorter than in release 1.0, so the slices'
+sinks arrive up to 22 ps before the window for any slice sink, while the
+latest stays 85 ps under the limit. The four slice pins' means spread over
+12.3 ps, inside 15 ps. The SRAM clock pins of a slice, now behind their clock
+gates, lead the slice's flops by about 4 ps on average at SS. The clock slew
+limit of 60 ps at the typical corner is judged by each level's sign-off
+run.
 
 8 Port budgets
 ==============
@@ -522,26 +530,26 @@ parasitics. Setup is timed at SS and hold at FF, both with 5% OCV and the
 uncertainties of the requirements. Each budget is read from the external delay
 of the worst path of its group, so it shows the constraint that was applied.
 All figures are in ps, from ``make budgets`` in the release run of commit
-87045a4 (run 009).
+e4fcffe (run 014).
 
 ========================  ===  ==============  ==========  =========
 Ports                     Dir  Budget min,     Setup at    Hold at
                                max             SS          FF
 ========================  ===  ==============  ==========  =========
-rx_in_data                in   0, 260          119.7       8.9
-rx_in sideband            in   0, 260          138.2       8.1
-rx_in_ready               out  0, 260          125.1       84.0
-tx_out_data               out  0, 260          27.5        16.3
-tx_out sideband           out  0, 260          238.2       6.3
-tx_out_ready              in   0, 260          54.3        8.5
-tx_in_data                in   0, 330          69.2        10.3
-tx_in sideband            in   0, 330          31.2        8.3
-tx_in_ready               out  0, 330          163.3       8.9
-rx_out_data               out  0, 330          23.2        34.9
-rx_out sideband           out  0, 330          107.0       3.5
-rx_out_ready              in   0, 330          7.4         17.1
-APB inputs                in   0, 5000         4276.1      17.6
-APB outputs               out  0, 5000         4629.0      51.2
+rx_in_data                in   0, 260          140.2       17.4
+rx_in sideband            in   0, 260          102.4       7.4
+rx_in_ready               out  0, 260          119.6       80.5
+tx_out_data               out  0, 260          29.1        17.9
+tx_out sideband           out  0, 260          230.2       15.5
+tx_out_ready              in   0, 260          29.9        15.7
+tx_in_data                in   0, 330          28.6        15.9
+tx_in sideband            in   0, 330          37.9        5.2
+tx_in_ready               out  0, 330          145.4       35.2
+rx_out_data               out  0, 330          13.8        33.6
+rx_out sideband           out  0, 330          110.7       14.2
+rx_out_ready              in   0, 330          11.7        4.6
+APB inputs                in   0, 5000         4271.2      10.9
+APB outputs               out  0, 5000         4615.9      48.2
 ========================  ===  ==============  ==========  =========
 
 Every group of the block meets its budget. The chip may therefore use the
@@ -555,13 +563,13 @@ listed below in the same way, from the slice timed alone on its parasitics.
 Ports                     Dir  Budget min,     Setup at    Hold at
                                max             SS          FF
 ========================  ===  ==============  ==========  =========
-cmd_*, core_rst_n         in   -15, 450        14.2        5.1
-rx_in_data                in   -15, 300        172.0       9.5
-tx_out_data               out  -15, 300        32.8        9.2
-tx_in_data                in   -15, 375        93.5        10.7
-rx_out_data               out  -15, 375        24.4        27.1
-rx_out_ready              in   30, 585         8.4         7.1
-tx_out_ready              in   30, 515         28.6        25.4
+cmd_*, core_rst_n         in   -15, 450        19.4        3.2
+rx_in_data                in   -15, 300        168.2       8.5
+tx_out_data               out  -15, 300        32.7        12.3
+tx_in_data                in   -15, 375        79.7        4.2
+rx_out_data               out  -15, 375        20.0        33.4
+rx_out_ready              in   30, 585         10.2        12.2
+tx_out_ready              in   30, 515         36.6        32.2
 ========================  ===  ==============  ==========  =========
 
 The scan ports are not in the table, because ``scan_en`` holds them constant
@@ -574,8 +582,8 @@ the shift mode was not timed by this target. Hold at SS is not in the table.
 
 The block has six scan chains of muxed scan flops. Each chain stays inside one
 level and one clock domain and has its own bit of ``scan_in`` and
-``scan_out``. The chains are listed below, with the lengths that the scan
-stage of each level reported in the release run of commit 87045a4.
+``scan_out``. The chains are listed below, with the lengths that the clock
+tree stage of each level reported in the release run of commit e4fcffe.
 
 =====  ==============  ========  ================
 Bit    Chain           Clock     Flops
@@ -588,11 +596,18 @@ Bit    Chain           Clock     Flops
 5      top APB         apb_clk   471
 =====  ==============  ========  ================
 
-Shift runs at 10 ns (100 MHz) on both clocks, so one load of the slice
-chains takes 28,777 cycles, about 288 us. The shift constraints give every
-input, ``scan_in`` among them, and every output half of the period outside
-the block, counted from the mean clock arrival. The scan shift simulation was
-not run on this build for these notes.
+Shift runs at 10 ns (100 MHz) on both clocks. The slice chains are the
+longest, so one load of every chain takes 28,777 shift cycles, 287.77 us, and
+unloading the previous pattern overlaps the next load. The shift constraints
+give every input, ``scan_in`` among them, and every output half of the
+period outside the block, counted from the mean clock arrival. The scan shift
+simulation through every chain passed in the release run.
+
+The scan stage stitches each chain over a rough placement, and the clock
+tree stage stitches it again down the built tree, so that each hop stays
+under one leaf of the tree or runs from a later leaf to an earlier one. The
+chain order therefore follows the tree and not the floorplan, and a test
+program must take it from the netlist (run 012).
 
 There is no separate test-mode pin. ``scan_en`` = 1 shifts the chains and is
 also the test enable of every clock gate, so every gated clock runs during
@@ -609,9 +624,12 @@ a chain inverts from one flop to the next, and patterns must account for that.
 10.1 Open items
 ---------------
 
-The block is signed off: the release run of commit 87045a4 gave SIGNOFF PASS
-at both levels. The items below concern the chip around it, each with its
-figure and what the chip must allow for.
+The release run of commit e4fcffe passed every sign-off check of the top
+but ``levels``, and every check of the slice but ``ir``: the slice's static
+drop is 1.02% on VDD and 1.04% on VSS against its 1% share (section 5.3),
+and ``levels`` fails on the slice's verdict. Release 1.0 (commit 87045a4)
+was signed off at both levels. The items below concern the chip around the
+block, each with its figure and what the chip must allow for.
 
 ==========================  ========================================  ==========================================
 Item                        Figure and run                            Effect on the chip
@@ -654,9 +672,17 @@ Bypass entries 2 to 5 unreachable    with the three-cycle loop only entries 0 an
 Seven unread beat_bad flags in       every packet has 32 beats, so its last beat always takes
 ``fec_rx_header``                    entry 7 of the eight and only that flag is read
 Narrow window on the slice's         the ready budgets (Kongur-FEC Block Specification, section
-``rx_out_ready``                     9.1) leave the read pointer about 12 ps: +1.3 ps of hold
-                                     and +10.6 ps of setup at SS in the release run
-Port budget reference                the flow and sign-off may count the port budgets from
-                                     registers up to 8 ps apart at FF; the top's delay-cell
-                                     step gives port-fed pins a 14 ps hold target for it
+``rx_out_ready``                     9.1) leave the read pointer a window of about 20 ps: +10.2 ps
+                                     of setup at SS and +12.2 ps of hold at FF in the release
+                                     run, and a shorter slice tree moves it
+Top's setup at the slices' ready     the top alone reads +6.3 ps at SS on ``rx_out_ready`` into
+inputs                               the slices, 4.8 ps under release 1.0, because the slices'
+                                     tree is 24 ps shorter and the top's ready wire the same.
+                                     Flat timing reads +11.7 ps on the same ports, since the
+                                     top's own registers, against which the top alone counts
+                                     the budget, lie 6.2 ps behind the slices
+Top clock offset granularity         one buffer at the head of the top-only branch moved the
+                                     top's registers by 14 ps before routing and by up to 23 ps
+                                     after it, so the top lands 6.2 ps behind the slices and
+                                     cannot be set finer with buffers
 ===================================  ==========================================================
