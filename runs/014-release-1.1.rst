@@ -28,7 +28,7 @@ FAIL fec_top: 28 passed; failed: levels``. ``lock`` passed at both. The
 slice's static drop is 1.02% on VDD and 1.04% on VSS against its 1% share,
 at a BUFx24 clock leaf buffer at the west end of a row beside an SRAM
 (run 015); the top's ``levels`` check fails on the slice's verdict alone.
-The item stands in ``tb/pending``. The excerpts are in
+Both items stand in ``tb/pending``. The excerpts are in
 ``runs/excerpts/signoff.rst`` and ``runs/excerpts/timing.rst``.
 
 2 Own checks

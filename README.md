@@ -91,8 +91,8 @@ in steps of one buffer, which moved the top's registers by 14 to 23 ps
 failed. Flat timing, which counts the budgets from the slices' mean, reads
 +11.7 ps on the same ports, better than release 1.0's +7.4 ps.
 
-`tb/pending` holds one row, the slice's `ir`. Known weaknesses and open
-items:
+`tb/pending` holds two rows: the slice's `ir`, and the top's `levels`,
+which fails on the slice's verdict alone. Known weaknesses and open items:
 
 - The slice's static drop is 1.02% and 1.04% against its 1% share, at a
   BUFx24 clock leaf buffer at the west end of a row beside an SRAM, whose
