@@ -229,6 +229,80 @@ if {[info exists ready_ports]} {
   estimate_parasitics -placement
 }
 
+# ----------------------------------------------------------------------------
+# Clock buffers off unfed row ends
+# ----------------------------------------------------------------------------
+# A row's rails take their current from the M5 straps that cross them. Where
+# a row ends at a macro's halo, the nearest strap can stand several um inside
+# the row end, and the rails beyond it are fed from one side only; a large
+# clock buffer there set the slice's worst static drop. Where that unfed end
+# is longer than the reach, clock buffers on it move to the fed side of the
+# first strap, and the placement is legalized again.
+if {[info exists clock_rail_feed_reach]} {
+  set reach [dbu $clock_rail_feed_reach]
+  set feeds {}
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $rail_feed_layer} {
+        continue
+      }
+      lappend feeds [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+    }
+  }
+  set ends {}
+  set long_ends 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set xs {}
+    foreach feed $feeds {
+      lassign $feed x y0 y1
+      if {$y0 <= [$box yMax] && $y1 >= [$box yMin] && $x >= [$box xMin] && $x <= [$box xMax]} {
+        lappend xs $x
+      }
+    }
+    if {$xs eq {}} {
+      error "cts: row [$row getName] crosses no $rail_feed_layer strap"
+    }
+    set xs [lsort -integer $xs]
+    set first [lindex $xs 0]
+    set last  [lindex $xs end]
+    if {$first - [$box xMin] > $reach} {
+      lappend ends [list [$box yMin] [$box xMin] $first west]
+      incr long_ends
+    }
+    if {[$box xMax] - $last > $reach} {
+      lappend ends [list [$box yMin] $last [$box xMax] east]
+      incr long_ends
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_buffers} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach end $ends {
+      lassign $end y x0 x1 side
+      if {[$box yMin] != $y || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+        continue
+      }
+      set width [expr {[$box xMax] - [$box xMin]}]
+      lassign [$inst getLocation] x ly
+      if {$side eq "west"} {
+        $inst setLocation [expr {$x + $x1 - [$box xMin]}] $ly
+      } else {
+        $inst setLocation [expr {$x + $x0 - $width - [$box xMin]}] $ly
+      }
+      incr moved
+      break
+    }
+  }
+  puts [format "cts: %d row ends fed farther than %.2f um from their end, %d clock buffers moved off them" \
+    $long_ends $clock_rail_feed_reach $moved]
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 source flow/restitch.tcl
 
 # ----------------------------------------------------------------------------

@@ -98,6 +98,10 @@ set clock_buffers       {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t
                          BUFx24_ASAP7_75t_SL}
 set clock_max_skew      25
 set cts_setup_margin    10
+# Clock buffers stay off a row's unfed end where it reaches farther than
+# this (um, half the M5 strap pitch) beyond the first strap on that layer.
+set clock_rail_feed_reach 2.7
+set rail_feed_layer     M5
 # Registers fed by a ready input are clocked at least this far behind the
 # flops' mean.
 set ready_ports         {rx_out_ready tx_out_ready}
