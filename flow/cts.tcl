@@ -130,33 +130,39 @@ if {[info exists top_branch_cell]} {
   set added 0
   set lead [block_register_lead slow]
   puts [format "cts: top registers %.1f ps ahead of the blocks' mean" $lead]
-  while {$lead > [lindex $top_lead_window 1] && $added < $top_branch_limit} {
-    incr added
-    foreach net $heads {
-      incr index
-      insert_buffer -buffer_cell $top_branch_cell -net [get_nets [$net getName]] \
-        -buffer_name top_branch_$index -net_name top_branch_$index
-    }
-    estimate_parasitics -placement
-    set lead [block_register_lead slow]
-    puts [format "cts: %d buffers on the top branches, %.1f ps ahead" $added $lead]
-  }
-
+  # A top-branch buffer moves the lead down by about 14 ps and a block-pin
+  # buffer up by about 16 ps, each more than the window is wide. Buffers go
+  # on the side that brings the lead towards the window, one at a time, so
+  # that a pair of them can make the 2 ps difference between the two steps.
   set block_added 0
-  while {$lead < [lindex $top_lead_window 0] && $block_added < $top_branch_limit} {
-    incr block_added
-    foreach inst $block_insts {
-      set name [$inst getName]
-      insert_buffer -buffer_cell $block_clock_cell -load_pins [get_pins $name/$block_clock_pin] \
-        -buffer_name ${name}_clock_$block_added -net_name ${name}_clock_$block_added
+  while {$added < $top_branch_limit && $block_added < $top_branch_limit} {
+    if {$lead > [lindex $top_lead_window 1]} {
+      incr added
+      foreach net $heads {
+        incr index
+        insert_buffer -buffer_cell $top_branch_cell -net [get_nets [$net getName]] \
+          -buffer_name top_branch_$index -net_name top_branch_$index
+      }
+      estimate_parasitics -placement
+      set lead [block_register_lead slow]
+      puts [format "cts: %d buffers on the top branches, %.1f ps ahead" $added $lead]
+    } elseif {$lead < [lindex $top_lead_window 0]} {
+      incr block_added
+      foreach inst $block_insts {
+        set name [$inst getName]
+        insert_buffer -buffer_cell $block_clock_cell -load_pins [get_pins $name/$block_clock_pin] \
+          -buffer_name ${name}_clock_$block_added -net_name ${name}_clock_$block_added
+      }
+      estimate_parasitics -placement
+      set lead [block_register_lead slow]
+      puts [format "cts: %d buffers ahead of the block clock pins, %.1f ps ahead" $block_added $lead]
+    } else {
+      break
     }
-    estimate_parasitics -placement
-    set lead [block_register_lead slow]
-    puts [format "cts: %d buffers ahead of the block clock pins, %.1f ps ahead" $block_added $lead]
   }
 
-  # A buffer moves the lead by more than the window is wide, so the last one
-  # may overshoot; flat clock arrival shows where the routed levels end up.
+  # The limits can stop the search outside the window; flat clock arrival
+  # shows where the routed levels end up.
   if {$lead < [lindex $top_lead_window 0] || $lead > [lindex $top_lead_window 1]} {
     puts [format "cts: top registers %.1f ps ahead, outside the window %s" $lead $top_lead_window]
   }

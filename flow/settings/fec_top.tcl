@@ -113,7 +113,9 @@ set block_clock_pin     core_clk
 # tree stage until the top's registers lie within top_lead_window (ps ahead
 # of the slices' register mean at SS, by the stage's estimate). A top-branch
 # buffer moves the lead by about 14 ps and a buffer at the slice pins by
-# about 18 ps. The estimate and flat timing of the routed levels differed by
+# about 16 ps the other way; the stage adds one at a time on the side that
+# brings the lead towards the window, so that a pair can make up the 2 ps
+# between the two steps. The estimate and flat timing of the routed levels differed by
 # -5 to +6 ps (run 013): an estimated 10.5 ps came out as 16.5 ps in flat
 # timing, where the top's record outputs missed hold at FF by 0.4 ps, and an
 # estimated 5.3 ps as 3.9 ps, where every flat path met.
