@@ -59,6 +59,9 @@ Run    Level      Stage           WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC
 014    fec_top    whole sign-off  +6.3       0         +7.7 (FF)   n/a       0      5,308         `014-release-1.1`_
 014    block      flat timing     +11.7      0         +3.6 (FF)   n/a       n/a    n/a           `014-release-1.1`_
 015    fec_slice  final report    +11.8      0         +3.1 (FF)   n/a       n/a    n/a           `015-row-end-clock-buffers`_
+016    fec_slice  sign-off slack  +10.2      0         +2.0 (FF)   n/a       0      14,977        `016-rail-feeds-and-clock-offset`_
+016    fec_top    sign-off slack  +13.2      0         +9.0 (FF)   n/a       0      5,311         `016-rail-feeds-and-clock-offset`_
+016    block      flat timing     +5.3       0         +3.5 (FF)   n/a       n/a    n/a           `016-rail-feeds-and-clock-offset`_
 =====  =========  ==============  =========  ========  ==========  ========  =====  ============  =====================
 
 .. _001-placement: 001-placement.rst
@@ -73,3 +76,4 @@ Run    Level      Stage           WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC
 .. _013-power-and-margin: 013-power-and-margin.rst
 .. _014-release-1.1: 014-release-1.1.rst
 .. _015-row-end-clock-buffers: 015-row-end-clock-buffers.rst
+.. _016-rail-feeds-and-clock-offset: 016-rail-feeds-and-clock-offset.rst
