@@ -43,12 +43,21 @@ def is_hold(master, instance):
 # ----------------------------------------------------------------------------
 # Pins fed
 # ----------------------------------------------------------------------------
-def output_pin(netlist, cells, instance):
+def output_pins(netlist, cells, instance):
+    """Connected outputs of one cell; logic such as a full adder has two."""
     cell = cells.get(netlist.instances[instance])
     if cell is None:
         raise ValueError(f"no view for {netlist.instances[instance]} ({instance})")
     outputs = [pin for pin, kind in cell.directions.items()
                if kind == "output" and (instance, pin) in netlist.pins]
+    if not outputs:
+        raise ValueError(f"{instance} has no connected output")
+    return outputs
+
+
+def output_pin(netlist, cells, instance):
+    """The one connected output of a delay cell."""
+    outputs = output_pins(netlist, cells, instance)
     if len(outputs) != 1:
         raise ValueError(f"{instance} has {len(outputs)} connected outputs")
     return outputs[0]
@@ -78,8 +87,10 @@ def pins_fed(netlist, cells, start):
     front, seen = [start], {start}
     while front:
         instance = front.pop()
-        net = netlist.pins[(instance, output_pin(netlist, cells, instance))]
-        for load, pin in netlist.nets.get(net, []):
+        loads = []
+        for out in output_pins(netlist, cells, instance):
+            loads += netlist.nets.get(netlist.pins[(instance, out)], [])
+        for load, pin in loads:
             if load == instance or (load and cells.get(netlist.instances[load]) is not None
                                     and cells[netlist.instances[load]].direction(pin) != "input"):
                 continue
