@@ -20,7 +20,7 @@ internals and budgets in the Kongur-FEC Block Specification. These notes give
 what the chip around the block must provide.
 
 The main figures of the block are listed below, from the build of commit
-e4fcffe (the release build of release 1.1, run 014) unless another source is
+2d6cb9d (the release build of release 1.1, run 017) unless another source is
 named.
 
 =====================  =====================================================
@@ -34,7 +34,7 @@ Routing                M1 to M7 for signals, M8 and M9 for supply, all
                        closed to the chip over the whole outline
 Clocks                 ``core_clk`` at 741 ps, ``apb_clk`` at 10 ns,
                        asynchronous to each other
-Power                  448.4 mW at the typical corner (section 5.2)
+Power                  449.0 mW at the typical corner (section 5.2)
 =====================  =====================================================
 
 The regions of the outline are listed below, in um from the west edge. The
@@ -77,7 +77,7 @@ do ``tx_out_data[n]`` and ``tx_in_data[n]``, so the receive and transmit lanes
 run straight through the block.
 
 The x of the lowest and highest bit of every quarter is listed below, in um,
-in the release build of commit e4fcffe.
+in the release build of commit 2d6cb9d.
 
 ============  =====  ===================  ===================  ===================  ===================
 Port          Edge   Quarter 0            Quarter 1            Quarter 2            Quarter 3
@@ -102,7 +102,7 @@ ready) and ``core_clk`` are on the north edge, in a span of 80 um centred on
 its middle at x = 543.672 um. The transport engine's 260 pins (the tx_in and
 rx_out sideband and ready), with the APB, scan and reset pins, are on the
 south edge, in a span of 100 um centred on its middle. Their groups are listed
-below, in the release build of commit e4fcffe.
+below, in the release build of commit 2d6cb9d.
 
 =================================  =====  =====  ====================
 Group                              Edge   Pins   x range (um)
@@ -157,7 +157,9 @@ channel, and east and west to a clock pin in the middle of each slice's south
 edge. Buffers in series at the head of the only branch that reaches no
 slice bring the top's own registers near the slices' registers. The clock
 tree stage derives their number from the slices' register mean, which each
-slice view session measures; this release has two.
+slice view session measures, and adds a buffer ahead of each slice clock
+pin where the top would otherwise lag; this release has three at the head
+of that branch and one ahead of each slice pin.
 The block's port budgets count from the mean clock arrival at the block's
 registers. The chip's clock tree must therefore reach the MAC's and the
 transport engine's interface registers that much later than it reaches the
@@ -166,9 +168,9 @@ against the budgets of section 8. The timing views carry the block's own
 latency.
 
 The arrivals and the latency budget are given in section 7. In the release
-run of commit e4fcffe, timed flat, the slices' flops are reached 498.9 ps
-after the pin at SS and 342.1 ps at FF on average, and the top's own
-registers at 505.1 ps and 347.3 ps.
+run of commit 2d6cb9d, timed flat, the slices' flops are reached 517.3 ps
+after the pin at SS and 352.8 ps at FF on average, and the top's own
+registers at 512.2 ps and 350.5 ps.
 
 3.2 Resets
 ----------
@@ -256,7 +258,7 @@ epoch went back (the Kongur-FEC Interface Specification, section 5).
 
 The block has one supply pair, VDD and VSS. Its pins are the M9 straps of the
 top's grid, 51 for each net, listed below from the release build of commit
-e4fcffe.
+2d6cb9d.
 
 =====  ===================  ======  =======  ==============================
 Net    Westmost strap (um)  Width   Pitch    Length
@@ -284,16 +286,16 @@ middle of its M6 pins (the Kongur-FEC Block Specification, section 8.5).
 The power of each level at the typical corner (TT, 0.7 V, 25 C) is listed
 below, from the testbench's workload run on the final netlists with their
 parasitics, in the two whole sign-off runs of the release run of commit
-e4fcffe (run 014), beside those of release 1.0 (commit 87045a4, run 009).
+2d6cb9d (run 017), beside those of release 1.0 (commit 87045a4, run 009).
 The top's run counts each slice at the slice run's figure.
 
 =========================  ===========  ===========  ================
 Part                       Release 1.0  Release 1.1  Current at 0.7 V
 =========================  ===========  ===========  ================
-One slice                  127.9 mW     107.8 mW     154 mA
-Four slices                511.7 mW     431.1 mW     616 mA
+One slice                  127.9 mW     107.9 mW     154 mA
+Four slices                511.7 mW     431.7 mW     617 mA
 Top logic and records      24.7 mW      17.3 mW      25 mA
-Block                      536.4 mW     448.4 mW     641 mA
+Block                      536.4 mW     449.0 mW     641 mA
 =========================  ===========  ===========  ================
 
 The macros count 3 mW for each 256x128 and 1.5 mW for each 128x64, which is
@@ -321,15 +323,24 @@ The figures are listed below.
 =====  ======  ==========================  =========================================
 Level  Share   Worst drop                  Source
 =====  ======  ==========================  =========================================
-Slice  1%      1.02% on VDD, 1.04% on VSS  slice's whole sign-off run, release run
-                                           of commit e4fcffe (run 014)
-Top    2%      0.85% on VDD, 0.86% on VSS  top's whole sign-off run of the same
+Slice  1%      0.46% on VDD, 0.39% on VSS  slice's whole sign-off run, release run
+                                           of commit 2d6cb9d (run 017)
+Top    2%      0.86% on VDD, 0.86% on VSS  top's whole sign-off run of the same
                                            release run
 =====  ======  ==========================  =========================================
 
 Both figures are static drops at the typical corner, from the sign-off
 command, which feeds each level over its own supply pins and draws each
 slice's current at the middle of its M6 pins in the top's analysis.
+
+Inside the slice, a row that ends at an SRAM's halo takes its rail current
+from the first M5 strap that crosses it, which can stand up to 5.2 um inside
+the row end, since the strap nearer the SRAM falls between the grid's halo
+and the rows' halo. Release 1.1's first build had a large clock buffer on
+such an unfed end and read 1.02% and 1.04% (run 014). The clock tree stage
+now moves clock buffers off any row end that reaches more than 2.7 um
+beyond its first strap (run 016); the worst point is now a clock buffer just
+past such a strap.
 
 
 6 Hand-off views
@@ -420,23 +431,23 @@ same layout, and sign-off's run must have read the files that are built
 now. The typical corner is not timed by this check.
 
 The figures are listed below, in ps, from ``make handoff-timing`` in the
-release run of commit e4fcffe (run 014), compared with that run's two whole
+release run of commit 2d6cb9d (run 017), compared with that run's two whole
 sign-off runs.
 
 =========  =====  ======  ===============  ===============  ==============  ==============
 Level      Mode   Corner  Setup, hand-off  Setup, sign-off  Hold, hand-off  Hold, sign-off
 =========  =====  ======  ===============  ===============  ==============  ==============
-fec_slice  func   SS      9.363            9.363            10.090          10.090
-fec_slice  func   FF      56.028           56.028           3.093           3.093
-fec_slice  shift  SS      4529.056         4529.056         10.090          10.090
-fec_slice  shift  FF      4702.696         4702.696         3.628           3.628
-fec_top    func   SS      6.270            6.270            28.017          28.017
-fec_top    func   FF      130.053          130.053          7.655           7.655
-fec_top    shift  SS      4220.429         4220.428         28.017          28.017
-fec_top    shift  FF      4490.347         4490.347         7.655           7.655
+fec_slice  func   SS      10.150           10.150           10.142          10.142
+fec_slice  func   FF      57.264           57.264           1.985           1.985
+fec_slice  shift  SS      4523.370         4523.370         10.142          10.142
+fec_slice  shift  FF      4699.241         4699.241         3.524           3.524
+fec_top    func   SS      13.209           13.209           28.322          28.322
+fec_top    func   FF      127.262          127.262          8.971           8.971
+fec_top    shift  SS      4204.387         4204.387         28.322          28.322
+fec_top    shift  FF      4498.920         4498.920         8.971           8.971
 =========  =====  ======  ===============  ===============  ==============  ==============
 
-Every figure lies within 0.001 ps of sign-off's. On release 1.0's files
+Every figure equals sign-off's to 0.001 ps. On release 1.0's files
 the same sessions at TT also gave sign-off's figures to within 0.001 ps
 (run 011); TT is not timed by the check.
 
@@ -476,7 +487,7 @@ and the slice's setup in shift mode 11.7 ps.
 
 The latency budget of the Kongur-FEC Block Specification, section 6.2, is
 listed below beside the arrivals that ``make clock-arrival`` measured in the
-release run of commit e4fcffe (run 014), with both levels timed flat on
+release run of commit 2d6cb9d (run 017), with both levels timed flat on
 their extracted parasitics. All figures are in ps and count from the block's
 ``core_clk`` pin, except the slice segments, which count from the slice clock
 pin. The target and its window hold at SS. Each measured figure is a range of
@@ -486,39 +497,46 @@ slice clock pins are given by the range of their four means.
 ==============================  ==========  ==================  ===================  ===================  ===================
 Segment                         Target      Window or limit     SS                   TT                   FF
 ==============================  ==========  ==================  ===================  ===================  ===================
-Block pin to slice clock pin    280         272.5 to 287.5,     232.1 to 244.4       188.5 to 200.4       165.7 to 177.4
+Block pin to slice clock pin    280         272.5 to 287.5,     248.4 to 258.1       200.0 to 210.8       174.8 to 186.3
                                             all four within 15
-Slice pin to slice flops        260         230 to 290          (261.3 in slice 0)   (203.0 in slice 0)   (172.0 in slice 0)
-Slice pin to SRAM clock pins    230 to 260  up to 30 ahead of   (257.3 in slice 0)   (197.8 in slice 0)   (165.5 in slice 0)
+Slice pin to slice flops        260         230 to 290          (263.4 in slice 0)   (204.2 in slice 0)   (172.8 in slice 0)
+Slice pin to SRAM clock pins    230 to 260  up to 30 ahead of   (261.7 in slice 0)   (200.6 in slice 0)   (167.6 in slice 0)
                                             nearby flops
-Block pin to any slice sink     540         502.5 to 577.5      480.9 to 528.5       379.0 to 425.5       324.7 to 371.2
-                                                                (498.9)              (396.2)              (342.1)
-Block pin to top registers      540         within 22.5 of the  496.9 to 517.7       394.4 to 411.5       337.6 to 356.7
-                                            slices' mean        (505.1)              (402.0)              (347.3)
-Latest late arrival, any sink               650                 565.2                454.5                396.1
-Skew across the block                       120                 47.6                 46.5                 46.5
-Skew within each slice                      60                  35.2                 34.5                 34.8
+Block pin to any slice sink     540         502.5 to 577.5      496.0 to 559.9       391.3 to 449.3       335.8 to 391.7
+                                                                (517.3)              (409.5)              (352.8)
+Block pin to top registers      540         within 22.5 of the  504.8 to 526.0       398.1 to 417.5       341.4 to 360.5
+                                            slices' mean        (512.2)              (406.2)              (350.5)
+Latest late arrival, any sink               650                 598.7                479.9                418.0
+Skew across the block                       120                 63.9                 58.0                 55.9
+Skew within each slice                      60                  54.2                 47.2                 44.4
 ==============================  ==========  ==================  ===================  ===================  ===================
 
 The limits of the requirements are met at every corner. The top's registers
-lie 6.2 ps behind the slices' mean at SS and 5.2 ps at FF, inside the
+lie 5.1 ps ahead of the slices' mean at SS and 2.3 ps at FF, inside the
 22.5 ps of the plan. The clock tree stage sets the number of buffers at the
-head of the only branch that reaches no slice from the slices' register
-mean and its own estimate after the tree; that estimate put the top 2.9 ps
-behind, and one buffer fewer would have put it about 16 ps ahead after
-routing, where the record outputs missed hold in flat timing (run 013). The
-top's ECO stage gives pins fed from a port the top's lag at FF as extra hold
-target, since flat timing counts the port budgets from the slices' mean.
+head of the only branch that reaches no slice, and ahead of each slice clock
+pin, from the slices' register mean and its own estimate after the tree,
+one buffer at a time on the side that brings the top towards a window of
+-4 to +6 ps; a buffer on each side together moves it about 2 ps. Its
+estimate put the top 2.4 ps behind, and flat timing of the routed levels
+puts it 5.1 ps ahead (run 016). The top's ECO stage gives pins fed from a
+port the top's lag at FF as extra hold target, since flat timing counts the
+port budgets from the slices' mean; in this release the top does not lag.
 
 Some windows of the plan are not met, and none of them breaks a limit. The
-top tree reaches the slice clock pins 28 to 40 ps earlier than its window at
-SS, and the slices' tree is 24 ps shorter than in release 1.0, so the slices'
-sinks arrive up to 22 ps before the window for any slice sink, while the
-latest stays 85 ps under the limit. The four slice pins' means spread over
-12.3 ps, inside 15 ps. The SRAM clock pins of a slice, now behind their clock
-gates, lead the slice's flops by about 4 ps on average at SS. The clock slew
-limit of 60 ps at the typical corner is judged by each level's sign-off
-run.
+top tree reaches the slice clock pins 14 to 24 ps earlier than its window at
+SS, and the earliest slice flops arrive 6.5 ps before the window for any
+slice sink, while the latest stays 51 ps under the limit. The four slice
+pins' means spread over 9.7 ps, inside 15 ps. The SRAM clock pins of a
+slice, behind their clock gates, lead the slice's flops by about 2 ps on
+average at SS. The skew within a slice, 54.2 ps at SS against 60 ps, grew
+from the 35.2 ps of release 1.1's first build (run 014) when the clock tree
+stage began to move clock buffers off the rows' unfed ends (section 5.3):
+the moved buffers stand up to 5 um from where the tree placed them, and the
+latest registers, under a bank's result clock gate, come 18 ps later. The
+clock slew limit of 60 ps at the typical corner is judged by each level's
+sign-off run.
+
 
 8 Port budgets
 ==============
@@ -530,26 +548,26 @@ parasitics. Setup is timed at SS and hold at FF, both with 5% OCV and the
 uncertainties of the requirements. Each budget is read from the external delay
 of the worst path of its group, so it shows the constraint that was applied.
 All figures are in ps, from ``make budgets`` in the release run of commit
-e4fcffe (run 014).
+2d6cb9d (run 017).
 
 ========================  ===  ==============  ==========  =========
 Ports                     Dir  Budget min,     Setup at    Hold at
                                max             SS          FF
 ========================  ===  ==============  ==========  =========
-rx_in_data                in   0, 260          140.2       17.4
-rx_in sideband            in   0, 260          102.4       7.4
-rx_in_ready               out  0, 260          119.6       80.5
-tx_out_data               out  0, 260          29.1        17.9
-tx_out sideband           out  0, 260          230.2       15.5
-tx_out_ready              in   0, 260          29.9        15.7
-tx_in_data                in   0, 330          28.6        15.9
-tx_in sideband            in   0, 330          37.9        5.2
-tx_in_ready               out  0, 330          145.4       35.2
-rx_out_data               out  0, 330          13.8        33.6
-rx_out sideband           out  0, 330          110.7       14.2
-rx_out_ready              in   0, 330          11.7        4.6
-APB inputs                in   0, 5000         4271.2      10.9
-APB outputs               out  0, 5000         4615.9      48.2
+rx_in_data                in   0, 260          118.1       20.8
+rx_in sideband            in   0, 260          129.0       15.3
+rx_in_ready               out  0, 260          100.2       74.7
+tx_out_data               out  0, 260          6.4         19.2
+tx_out sideband           out  0, 260          235.2       19.7
+tx_out_ready              in   0, 260          23.4        20.8
+tx_in_data                in   0, 330          17.8        20.3
+tx_in sideband            in   0, 330          16.5        14.7
+tx_in_ready               out  0, 330          156.5       25.6
+rx_out_data               out  0, 330          5.9         33.0
+rx_out sideband           out  0, 330          104.6       19.8
+rx_out_ready              in   0, 330          5.2         18.6
+APB inputs                in   0, 5000         4263.8      12.5
+APB outputs               out  0, 5000         4547.0      46.7
 ========================  ===  ==============  ==========  =========
 
 Every group of the block meets its budget. The chip may therefore use the
@@ -563,13 +581,13 @@ listed below in the same way, from the slice timed alone on its parasitics.
 Ports                     Dir  Budget min,     Setup at    Hold at
                                max             SS          FF
 ========================  ===  ==============  ==========  =========
-cmd_*, core_rst_n         in   -15, 450        19.4        3.2
-rx_in_data                in   -15, 300        168.2       8.5
-tx_out_data               out  -15, 300        32.7        12.3
-tx_in_data                in   -15, 375        79.7        4.2
-rx_out_data               out  -15, 375        20.0        33.4
-rx_out_ready              in   30, 585         10.2        12.2
-tx_out_ready              in   30, 515         36.6        32.2
+cmd_*, core_rst_n         in   -15, 450        20.5        1.6
+rx_in_data                in   -15, 300        192.8       4.7
+tx_out_data               out  -15, 300        29.2        12.3
+tx_in_data                in   -15, 375        112.3       3.9
+rx_out_data               out  -15, 375        12.7        31.0
+rx_out_ready              in   30, 585         9.9         12.7
+tx_out_ready              in   30, 515         28.6        33.5
 ========================  ===  ==============  ==========  =========
 
 The scan ports are not in the table, because ``scan_en`` holds them constant
@@ -583,7 +601,7 @@ the shift mode was not timed by this target. Hold at SS is not in the table.
 The block has six scan chains of muxed scan flops. Each chain stays inside one
 level and one clock domain and has its own bit of ``scan_in`` and
 ``scan_out``. The chains are listed below, with the lengths that the clock
-tree stage of each level reported in the release run of commit e4fcffe.
+tree stage of each level reported in the release run of commit 2d6cb9d.
 
 =====  ==============  ========  ================
 Bit    Chain           Clock     Flops
@@ -624,12 +642,13 @@ a chain inverts from one flop to the next, and patterns must account for that.
 10.1 Open items
 ---------------
 
-The release run of commit e4fcffe passed every sign-off check of the top
-but ``levels``, and every check of the slice but ``ir``: the slice's static
-drop is 1.02% on VDD and 1.04% on VSS against its 1% share (section 5.3),
-and ``levels`` fails on the slice's verdict. Release 1.0 (commit 87045a4)
-was signed off at both levels. The items below concern the chip around the
-block, each with its figure and what the chip must allow for.
+The release run of commit 2d6cb9d (run 017) signed off both levels, as the
+release run of release 1.0 (commit 87045a4) did. The first build of release
+1.1 (commit e4fcffe, run 014) had failed the slice's ``ir`` check (1.02% on
+VDD and 1.04% on VSS against its 1% share); the clock tree stage now keeps
+clock buffers off the rows' unfed ends (section 5.3). The items below
+concern the chip around the block, each with its figure and what the chip
+must allow for.
 
 ==========================  ========================================  ==========================================
 Item                        Figure and run                            Effect on the chip
@@ -672,17 +691,20 @@ Bypass entries 2 to 5 unreachable    with the three-cycle loop only entries 0 an
 Seven unread beat_bad flags in       every packet has 32 beats, so its last beat always takes
 ``fec_rx_header``                    entry 7 of the eight and only that flag is read
 Narrow window on the slice's         the ready budgets (Kongur-FEC Block Specification, section
-``rx_out_ready``                     9.1) leave the read pointer a window of about 20 ps: +10.2 ps
-                                     of setup at SS and +12.2 ps of hold at FF in the release
+``rx_out_ready``                     9.1) leave the read pointer a window of about 20 ps: +9.9 ps
+                                     of setup at SS and +12.7 ps of hold at FF in the release
                                      run, and a shorter slice tree moves it
-Top's setup at the slices' ready     the top alone reads +6.3 ps at SS on ``rx_out_ready`` into
-inputs                               the slices, 4.8 ps under release 1.0, because the slices'
-                                     tree is 24 ps shorter and the top's ready wire the same.
-                                     Flat timing reads +11.7 ps on the same ports, since the
-                                     top's own registers, against which the top alone counts
-                                     the budget, lie 6.2 ps behind the slices
-Top clock offset granularity         one buffer at the head of the top-only branch moved the
-                                     top's registers by 14 ps before routing and by up to 23 ps
-                                     after it, so the top lands 6.2 ps behind the slices and
-                                     cannot be set finer with buffers
+Flat setup on the slices' ready      flat timing reads +5.25 ps at SS on ``rx_out_ready`` into
+inputs                               slice 3, 2.19 ps under release 1.0's +7.44 ps. The top's
+                                     repeaters on that net take 10.6 ps longer than in release
+                                     1.1's first build, one span being 94 um where the others
+                                     are about 65 um. The top alone counts the budget from its
+                                     own registers, 5.1 ps ahead of the slices, reads +13.2 ps
+                                     there and leaves the net as it is (run 016)
+Top clock offset estimate            the clock tree stage's estimate of the top's offset against
+                                     the slices differed from flat timing of the routed levels
+                                     by -5 to +7.5 ps over five builds, so the top lands where
+                                     flat clock arrival shows and not where the stage aimed
+Skew within a slice                  54.2 ps at SS against 60 ps, since moving clock buffers off
+                                     the rows' unfed ends lengthens some leaf wires (section 7)
 ===================================  ==========================================================

@@ -62,6 +62,9 @@ Run    Level      Stage           WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC
 016    fec_slice  sign-off slack  +10.2      0         +2.0 (FF)   n/a       0      14,977        `016-rail-feeds-and-clock-offset`_
 016    fec_top    sign-off slack  +13.2      0         +9.0 (FF)   n/a       0      5,311         `016-rail-feeds-and-clock-offset`_
 016    block      flat timing     +5.3       0         +3.5 (FF)   n/a       n/a    n/a           `016-rail-feeds-and-clock-offset`_
+017    fec_slice  whole sign-off  +10.2      0         +2.0 (FF)   n/a       0      14,977        `017-release-1.1`_
+017    fec_top    whole sign-off  +13.2      0         +9.0 (FF)   n/a       0      5,311         `017-release-1.1`_
+017    block      flat timing     +5.3       0         +3.5 (FF)   n/a       n/a    n/a           `017-release-1.1`_
 =====  =========  ==============  =========  ========  ==========  ========  =====  ============  =====================
 
 .. _001-placement: 001-placement.rst
@@ -77,3 +80,4 @@ Run    Level      Stage           WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC
 .. _014-release-1.1: 014-release-1.1.rst
 .. _015-row-end-clock-buffers: 015-row-end-clock-buffers.rst
 .. _016-rail-feeds-and-clock-offset: 016-rail-feeds-and-clock-offset.rst
+.. _017-release-1.1: 017-release-1.1.rst

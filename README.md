@@ -13,38 +13,42 @@ the slices in lockstep.
 ![Routed block: four slices in a row, top logic and its two SRAMs in the centre](doc/images/fec_top_routed.png)
 
 This is release 1.1 of the block (`RELEASE` in the Makefile), built from
-commit `e4fcffe`. Release 1.0 stays buildable from commit `87045a4`
+commit `2d6cb9d`. Release 1.0 stays buildable from commit `87045a4`
 (`git checkout 87045a4`, then `make signoff`). Release 1.1 recovers power
 and area at the same targets: the SRAM clocks stop in the cycles in which
 the macros are not enabled, the scan chains are stitched again down the
 built clock tree, so that scan hops need almost no delay cells, the layout
-flow counts port budgets from the register that sign-off takes, and the
-top's clock offset against the slices is derived from the slices' views.
-The runs behind each change are runs 010 to 013 in
+flow counts port budgets from the register that sign-off takes, the top's
+clock offset against the slices is derived from the slices' views, and the
+clock tree stage keeps clock buffers off the rows' unfed ends beside the
+SRAMs. The runs behind each change are runs 010 to 016 in
 [runs/runs.rst](runs/runs.rst).
 
-Release 1.1 is **not yet signed off at the slice**. One `make signoff` from
-a clean checkout of commit `e4fcffe`, placed beside the project so that the
-sign-off command's `lock` check applies (run 014), synthesized, placed,
-clock-balanced, routed and streamed both levels to GDS at full size. The
-slice's whole run passed 27 checks, `lock` included, and failed `ir`: a
-static drop of 1.02% on VDD and 1.04% on VSS against the slice's 1% share,
-at a large clock buffer at the end of a row beside an SRAM. The top's run
-passed 28 checks and failed only `levels`, which requires the slice's run to
-pass. Every project check that it runs passed: flat timing at SS and FF,
-clock arrival, cell mix, port budgets, hand-off timing (every figure equal
-to sign-off's), the power and delay-cell census, the layout check, scan
-shift through every chain and four-state simulation of the RTL and the
-final netlists. The item stands in `tb/pending`. A trial that keeps clock
-buffers off those row ends brought the slice's drop to 0.45% (run 015) and
-is the next step; it is not in the flow. Excerpts of both whole runs are in
+Release 1.1 is **signed off at both levels**. `make signoff` from a clean
+checkout of commit `2d6cb9d`, placed beside the project so that the
+sign-off command's `lock` check applies, synthesized, placed,
+clock-balanced, routed and streamed both levels to GDS at full size and
+gave SIGNOFF PASS fec_slice (28 checks, `lock` included) and SIGNOFF PASS
+fec_top (29 checks), and every project check that it runs passed:
+flat timing at SS and FF, clock arrival, cell mix, port budgets, hand-off
+timing, the layout check, scan shift through every chain and four-state
+simulation of the RTL and the final netlists (run 017). The delay-cell
+census stopped on a full adder in the top's netlist; the census script was
+mended in commit `e90f73b`, which changes no design, constraint or layout
+file, and `make census` then passed on the same build and whole runs. Its first invocation built everything from an empty
+build folder and passed the slice's whole run, and the top's whole run
+then stopped when the machine's disk filled; after space was freed,
+`make signoff` ran again in the same checkout, found every stage up to date
+and ran both whole sign-off runs and the project's checks from the start.
+The first build of release 1.1 (commit `e4fcffe`, run 014) had failed the
+slice's IR drop. Excerpts of both whole runs are in
 [runs/excerpts/signoff.rst](runs/excerpts/signoff.rst).
 
 ## Targets and results
 
 The figures of release 1.0 come from its release run of commit `87045a4`
-(run 009), and those of release 1.1 from the release run of commit `e4fcffe`
-(run 014), whose whole sign-off runs are excerpted in
+(run 009), and those of release 1.1 from the release run of commit `2d6cb9d`
+(run 017), whose whole sign-off runs are excerpted in
 [runs/excerpts/signoff.rst](runs/excerpts/signoff.rst) and recorded in
 [runs/signoff.csv](runs/signoff.csv), and whose flat timing and clock
 arrival are excerpted in [runs/excerpts/timing.rst](runs/excerpts/timing.rst).
@@ -55,59 +59,57 @@ parasitics. The planned cell counts are the synthesized sizes measured at
 `DEC_BANKS` = 4 (60,000 and 25,000), which replace the first estimates of
 72,000 and 30,000; sign-off accepts up to 1.5 times them.
 
-| Target (from the requirements) | Release 1.0 (run 009, `87045a4`) | Release 1.1 (run 014, `e4fcffe`) | Status |
+| Target (from the requirements) | Release 1.0 (run 009, `87045a4`) | Release 1.1 (run 017, `2d6cb9d`) | Status |
 |---|---|---|---|
-| Core clock 741 ps at SS, hold at SS and FF, slice | +8.6 ps setup; hold +1.3 ps at SS, +2.6 ps at FF | +9.4 ps setup; hold +10.1 ps at SS, +3.1 ps at FF | met |
-| Core clock 741 ps at SS, hold at SS and FF, top | +11.1 ps setup, +5.7 ps hold at FF (slices by their views) | +6.3 ps setup, +7.7 ps hold at FF | met; setup 4.8 ps under 1.0 (see below) |
-| Flat setup and hold across both levels | +7.4 ps setup at SS, +2.6 ps hold at FF | +11.7 ps setup at SS, +3.6 ps hold at FF (`make flat-timing`) | met |
+| Core clock 741 ps at SS, hold at SS and FF, slice | +8.6 ps setup; hold +1.3 ps at SS, +2.6 ps at FF | +10.2 ps setup; hold +10.1 ps at SS, +2.0 ps at FF | met |
+| Core clock 741 ps at SS, hold at SS and FF, top | +11.1 ps setup, +5.7 ps hold at FF (slices by their views) | +13.2 ps setup, +9.0 ps hold at FF | met |
+| Flat setup and hold across both levels | +7.4 ps setup at SS, +2.6 ps hold at FF | +5.25 ps setup at SS, +3.49 ps hold at FF (`make flat-timing`) | met; setup 2.19 ps under 1.0 (see below) |
 | Receive rate, at most 2.0 cycles per 1024-bit beat | 1.998 (bench workload run) | 1.998, the bench unchanged | met in RTL simulation |
-| Slice 60,000 cells planned (at most 90,000) | 62,844 synthesized, 86,888 routed | 62,367 synthesized, 75,798 routed | met |
-| Top 25,000 cells planned (at most 37,500) | 24,824 synthesized, 34,216 routed | 24,637 synthesized, 33,194 routed | met |
+| Slice 60,000 cells planned (at most 90,000) | 62,844 synthesized, 86,888 routed | 62,367 synthesized, 76,095 routed | met |
+| Top 25,000 cells planned (at most 37,500) | 24,824 synthesized, 34,216 routed | 24,637 synthesized, 33,361 routed | met |
 | Slice outline at most 50,000 um2, utilization 63% | 49,502 um2, 63.0% at placement | the same outline and placement density | met |
 | Block outline at most 245,000 um2, about 5:1 | 1087.344 x 220.86 um, 240,151 um2 (4.92:1) | the same | met |
 | Channels between slices at most 12 um | 5.616 um | the same | met |
-| Insertion at most 650 ps to every flop and SRAM pin | 587.6 ps at SS (flat, `make clock-arrival`) | 565.2 ps at SS | met |
-| Skew at most 120 ps across the block, 60 ps in a slice | 46.9 ps and 31.2 ps at SS | 47.6 ps and 35.2 ps at SS | met |
-| Hold buffers under 7% of cell area | slice 6.91%, top 3.17%, block 6.62% (`make cell-mix`) | slice 2.44%, top 2.90%, block 2.48% | met |
-| Release 1.1 aim: delay cells at most 5% in the slice and the block | n/a | 2.44% and 2.48% | met |
-| SLVT at most 35% of cells | slice 8.65%, top 13.74%, block 9.11% | slice 10.24%, top 13.02%, block 10.51% | met |
-| Release 1.1 aim: block power at least 5% under 536.4 mW | 536.4 mW (slice 127.9 mW) | 448.4 mW (slice 107.8 mW), 16.4% under | met |
-| Static IR drop (1% slice, 2% top of the 3% per rail) | slice 0.85%; top 1.01% on VDD and 1.02% on VSS | slice 1.02% on VDD and 1.04% on VSS; top 0.85% and 0.86% | **missed at the slice** (run 015 has a fix to take in) |
+| Insertion at most 650 ps to every flop and SRAM pin | 587.6 ps at SS (flat, `make clock-arrival`) | 598.7 ps at SS | met |
+| Skew at most 120 ps across the block, 60 ps in a slice | 46.9 ps and 31.2 ps at SS | 63.9 ps and 54.2 ps at SS | met |
+| Hold buffers under 7% of cell area | slice 6.91%, top 3.17%, block 6.62% (`make cell-mix`) | slice 2.55%, top 3.52%, block 2.63% | met |
+| Release 1.1 aim: delay cells at most 5% in the slice and the block | n/a | 2.55% and 2.63% | met |
+| SLVT at most 35% of cells | slice 8.65%, top 13.74%, block 9.11% | slice 10.66%, top 12.53%, block 10.84% | met |
+| Release 1.1 aim: block power at least 5% under 536.4 mW | 536.4 mW (slice 127.9 mW) | 449.0 mW (slice 107.9 mW), 16.3% under | met |
+| Static IR drop (1% slice, 2% top of the 3% per rail) | slice 0.85%; top 1.01% on VDD and 1.02% on VSS | slice 0.46% on VDD and 0.39% on VSS; top 0.86% and 0.86% | met |
 | Layers: slices M1-M6, top to M7, M8-M9 power | held by `scripts/check_layout.py` and the sign-off routing check | the same | met |
 | Port budgets of each partition | every port group met at both levels (`make budgets`) | every port group met | met |
 | Mutants 26 of 30 and 14 of 20, coverage 90% | top 28 of 30 and 20 of 20, slice 26 of 30 and 17 of 20 | top 29 of 30 and 20 of 20, slice 26 of 30 and 17 of 20; coverage 99.8% and 99.4% at the top, 100% at the slice | met |
-| Sign-off at both levels | SIGNOFF PASS (27 and 28 checks, `lock` not applicable) | SIGNOFF FAIL: slice 27 passed, `ir` failed; top 28 passed, `levels` failed on the slice's verdict; `lock` passed at both | **not met** |
+| Sign-off at both levels | SIGNOFF PASS (27 and 28 checks, `lock` not applicable) | SIGNOFF PASS (28 and 29 checks, `lock` passed at both) | met |
 
-Release 1.1 keeps every target of release 1.0 but the slice's share of the
-IR drop (above), and every level and flat timing within 2 ps of release
-1.0's slack but one: the top's own setup at SS
-is +6.3 ps against +11.1 ps. Its worst path is `rx_out_ready` into the
-slices. The gated SRAM clocks shortened the slices' tree by 24 ps, so the
-slices' view now wants that input 19 ps earlier after the slice clock pin,
-while the top's ready wire (about 220 ps) is unchanged. The top's clock
-offset can share the loss between the ready inputs and the data outputs only
-in steps of one buffer, which moved the top's registers by 14 to 23 ps
-(run 013): with one buffer fewer the data outputs kept 2.2 ps and flat hold
-failed. Flat timing, which counts the budgets from the slices' mean, reads
-+11.7 ps on the same ports, better than release 1.0's +7.4 ps.
+Release 1.1 keeps every target of release 1.0, and every level's slack
+within 2 ps of release 1.0's or better, but one figure: flat setup at SS is
++5.25 ps against +7.44 ps, 0.19 ps beyond the 2 ps that the release allows
+itself. Its worst path is `rx_out_ready` into slice 3. The top's repeaters
+on that net take 10.6 ps longer than in the first build of release 1.1, one
+span being 94 um where the others are about 65 um; the top alone counts the
+budget from its own registers, which flat clock arrival puts 5.1 ps ahead of
+the slices, reads +13.2 ps there, and its repair leaves the net as it is
+(run 016). The first build had the opposite balance: the top's own setup
+was +6.3 ps and flat +11.7 ps (run 014).
 
-`tb/pending` holds two rows: the slice's `ir`, and the top's `levels`,
-which fails on the slice's verdict alone. Known weaknesses and open items:
+`tb/pending` is empty. Known weaknesses and open items:
 
-- The slice's static drop is 1.02% and 1.04% against its 1% share, at a
-  BUFx24 clock leaf buffer at the west end of a row beside an SRAM, whose
-  rails are fed from one side only (release 1.0's worst point, 0.85%, was at
-  such a row end too). Run 015 moved the clock buffers off those row ends
-  and read 0.45%, but was not taken through the top or a whole sign-off.
-- The top's setup at SS sits 4.8 ps under release 1.0's, as described
-  above; its offset against the slices is set in buffer steps of 14 to
-  23 ps, and it lands 6.2 ps behind the slices at SS in flat clock arrival.
-- The tree stage's estimate of that offset differed from flat timing of the
-  routed levels by -5 to +6 ps over four builds, so a change of the slice
-  views can move the top by a buffer step; flat timing and clock arrival
-  show it.
+- Flat setup sits 2.19 ps under release 1.0's, as described above.
+- The slice's skew is 54.2 ps at SS against 60 ps (35.2 ps in the first
+  build): the clock buffers moved off the rows' unfed ends stand up to 5 um
+  from where the tree put them, and the latest registers, under a bank's
+  result clock gate, come 18 ps later. Feeding those row ends from the grid
+  in place of moving the buffers would keep the tree as built; it is not
+  done.
+- The tree stage's estimate of the top's offset against the slices differed
+  from flat timing of the routed levels by -5 to +7.5 ps over five builds
+  (-2.4 ps estimated, +5.1 ps in flat in this release), so the top lands
+  where flat clock arrival shows. The stage now adds top-branch and
+  slice-pin buffers one at a time, so that a pair moves the top by about
+  2 ps.
 - The slice's ready input leaves the read pointer a window of about 20 ps
-  (+10.2 ps setup, +12.2 ps hold in the port budgets), which the slice's
+  (+9.9 ps setup, +12.7 ps hold in the port budgets), which the slice's
   clock tree depth moves.
 - After a core reset in mid-packet the data ports show a stale word until the
   first push (valid low, as the interface allows), and the select register's
