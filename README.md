@@ -35,11 +35,12 @@ timing, the layout check, scan shift through every chain and four-state
 simulation of the RTL and the final netlists (run 017). The delay-cell
 census stopped on a full adder in the top's netlist; the census script was
 mended in commit `e90f73b`, which changes no design, constraint or layout
-file, and `make census` then passed on the same build and whole runs. Its first invocation built everything from an empty
-build folder and passed the slice's whole run, and the top's whole run
-then stopped when the machine's disk filled; after space was freed,
-`make signoff` ran again in the same checkout, found every stage up to date
-and ran both whole sign-off runs and the project's checks from the start.
+file, and `make census` then passed on the same build and whole runs.
+That was the second invocation of `make signoff` in the checkout: the first
+built everything from an empty build folder and passed the slice's whole
+run, and the top's whole run then stopped when the machine's disk filled.
+After space was freed, the second found every stage up to date and ran both
+whole sign-off runs and the project's checks from the start.
 The first build of release 1.1 (commit `e4fcffe`, run 014) had failed the
 slice's IR drop. Excerpts of both whole runs are in
 [runs/excerpts/signoff.rst](runs/excerpts/signoff.rst).
