@@ -159,6 +159,61 @@ proc block_register_lead {scene} {
   return [expr {$sum / $count - [lindex [dict get [sink_figures $scene] flop] 1]}]
 }
 
+# ----------------------------------------------------------------------------
+# Port budgets as flat timing counts them
+# ----------------------------------------------------------------------------
+# Flat timing counts the core clock's port budgets from the register at the
+# whole block's mean, which the slices set, and times the top's clock tree
+# under its derates, which neither level alone does.
+# - The top alone counts its budgets from its own register mean. At SS the
+#   flat one falls later, so an input reads less setup in flat timing than
+#   at the top (run 017: 6.4 ps on rx_out_ready into slice 3, 4.9 ps of it
+#   from the two reference registers' late arrivals and 1.5 ps from the
+#   slice's view).
+# - A slice alone starts its outputs at its clock pin. Flat timing adds the
+#   top's tree to that pin at the late derate, against a reference register
+#   at the early one, and the slice's own lag behind the block's mean (run
+#   018: rx_out_data[22] of slice 3 read 25.0 ps alone and 1.7 ps flat).
+# Setup repair therefore takes each input's and each output's budget of the
+# core clock longer by the level's allowances (settings port_setup_allowance
+# and port_output_allowance), and the stage's own reports count them too.
+# Sign-off and the later stages read the constraints as written. The
+# written constraints are read back, so that each budget keeps its
+# reference register.
+proc lengthen_port_budgets {input_allowance output_allowance} {
+  if {$input_allowance == 0 && $output_allowance == 0} {
+    return
+  }
+  set clock [get_name [lindex [all_clocks] 0]]
+  set path $::env(FLOW_REPORTS)/constraints_written.sdc
+  write_sdc $path
+  set handle [open $path]
+  set lines [split [read $handle] \n]
+  close $handle
+  set counts {set_input_delay 0 set_output_delay 0}
+  set allowances [list set_input_delay $input_allowance set_output_delay $output_allowance]
+  foreach line $lines {
+    if {![regexp {^(set_input_delay|set_output_delay) (\S+) (-clock \[get_clocks \{(\S+)\}\] .*)$} \
+          $line -> command value rest name]} {
+      continue
+    }
+    set allowance [dict get $allowances $command]
+    if {$allowance == 0 || $name ne $clock || [string first " -max " $rest] < 0} {
+      continue
+    }
+    uplevel #0 "$command [expr {$value + $allowance}] $rest"
+    dict incr counts $command
+  }
+  dict for {command allowance} $allowances {
+    if {$allowance != 0 && [dict get $counts $command] == 0} {
+      error "no $command budget of $clock to lengthen"
+    }
+  }
+  puts [format "port budgets of %s for setup repair: %d inputs %.1f ps longer, %d outputs %.1f ps longer" \
+    $clock [dict get $counts set_input_delay] $input_allowance \
+    [dict get $counts set_output_delay] $output_allowance]
+}
+
 # Arrival table by sink class and scene, printed and kept in the reports
 proc report_clock_sinks {name} {
   set path $::env(FLOW_REPORTS)/$name.rpt

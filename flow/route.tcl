@@ -48,6 +48,7 @@ if {$step eq "global"} {
   # Repair on the routes
   # --------------------------------------------------------------------------
   global_route -start_incremental
+  lengthen_port_budgets $port_setup_allowance $port_output_allowance
 
   set before [cell_names]
   repair_design
@@ -106,6 +107,7 @@ if {$step eq "global"} {
   # --------------------------------------------------------------------------
   # Repair on extracted wires
   # --------------------------------------------------------------------------
+  lengthen_port_budgets $port_setup_allowance $port_output_allowance
   set before [cell_names]
   unset_dont_use $hold_cells
   repair_on_routes $route_repair_rounds $route_hold_repair \

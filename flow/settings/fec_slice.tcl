@@ -131,6 +131,13 @@ set hold_buffer_percent 25
 set droute_end_iter     64
 set route_repair_rounds 3
 set route_setup_margin  0
+# Flat timing counts the slice's ports through the top. The top allows for
+# the inputs (fec_top.tcl). The outputs read up to 23 ps worse in flat
+# timing than here (backend.tcl, lengthen_port_budgets), where the worst had
+# 25 ps, so the route stages' setup repair takes the outputs' budgets this
+# much longer, which brings every output under 35 ps to the margin.
+set port_setup_allowance  0.0
+set port_output_allowance 35.0
 # Hold is not repaired on the detailed routes: that repair took about 3,800
 # delay cells for 430 endpoints that missed by under 4 ps. The ECO stage
 # gives each such endpoint one delay cell instead (see ECO below).

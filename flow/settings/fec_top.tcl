@@ -156,6 +156,12 @@ set route_repair_rounds 3
 set route_setup_margin  10
 set route_hold_repair   1
 set route_hold_margin   2
+# Flat timing reads the inputs into the slices up to 6.4 ps worse than this
+# level does (backend.tcl, lengthen_port_budgets), so the route stages'
+# setup repair takes the inputs' budgets this much longer. Flat timing reads
+# the top's outputs better than the top does.
+set port_setup_allowance  8.0
+set port_output_allowance 0.0
 
 # ----------------------------------------------------------------------------
 # ECO
