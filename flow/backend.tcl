@@ -40,6 +40,21 @@ proc read_level_spef {path} {
   }
 }
 
+# The same for the routing stages: open.tcl read the SDC before there were
+# wires, so the port budgets counted from a register that sign-off does not
+# take (run 018: the top's route stage read rx_out_ready into slice 3 about
+# 17 ps better than sign-off). They are counted again on the stage's wires,
+# and the timer reads the wires again after them.
+# A level whose recount_port_budgets setting is 0 keeps open.tcl's count.
+proc count_port_budgets_on_wires {parasitics} {
+  if {!$::recount_port_budgets} {
+    return
+  }
+  {*}$parasitics
+  read_sdc $::env(SDC_FUNC)
+  {*}$parasitics
+}
+
 # ----------------------------------------------------------------------------
 # Clock sinks
 # ----------------------------------------------------------------------------

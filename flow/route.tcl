@@ -42,6 +42,7 @@ if {$step eq "global"} {
   # --------------------------------------------------------------------------
   global_route -congestion_report_file $reports/congestion.rpt -verbose
   estimate_parasitics -global_routing
+  count_port_budgets_on_wires {estimate_parasitics -global_routing}
   report_scenes grt_routed
 
   # --------------------------------------------------------------------------
@@ -103,6 +104,7 @@ if {$step eq "global"} {
   detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $droute_end_iter \
     -verbose 1
   write_db [file rootname $::env(FLOW_OUT)]_unrepaired.odb
+  count_port_budgets_on_wires extract_routed
 
   # --------------------------------------------------------------------------
   # Repair on extracted wires

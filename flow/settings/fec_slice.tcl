@@ -138,6 +138,11 @@ set route_setup_margin  0
 # much longer, which brings every output under 35 ps to the margin.
 set port_setup_allowance  0.0
 set port_output_allowance 35.0
+# The route stages keep the port budgets that were counted before there
+# were wires. Counted again on the wires, the slice's repairs came out
+# otherwise and flat timing read the ready inputs of slice 0 at +1.2 ps,
+# against +8.4 ps with this count (run 018).
+set recount_port_budgets  0
 # Hold is not repaired on the detailed routes: that repair took about 3,800
 # delay cells for 430 endpoints that missed by under 4 ps. The ECO stage
 # gives each such endpoint one delay cell instead (see ECO below).

@@ -120,7 +120,12 @@ set block_clock_pin     core_clk
 # timing, where the top's record outputs missed hold at FF by 0.4 ps, and an
 # estimated 5.3 ps as 3.9 ps, where every flat path met.
 set top_branch_cell     BUFx12f_ASAP7_75t_SL
-set block_clock_cell    BUFx4f_ASAP7_75t_SL
+# The slice-pin buffer is the LVT one, about 4 ps slower than its SLVT twin
+# (run 018): with the SLVT one, two top-branch buffers and one at each pin
+# left the top's registers 4.6 ps behind the slices at SS after routing,
+# where the top read its ready paths into slice 3 at +8.9 ps and flat timing
+# read +10.8 ps.
+set block_clock_cell    BUFx4f_ASAP7_75t_L
 set top_lead_window     {-4.0 6.0}
 set top_branch_limit    4
 set clock_wire_layer    M5
@@ -162,6 +167,9 @@ set route_hold_margin   2
 # the top's outputs better than the top does.
 set port_setup_allowance  8.0
 set port_output_allowance 0.0
+# The route stages count the port budgets again on their wires, from the
+# register that sign-off takes (backend.tcl, count_port_budgets_on_wires).
+set recount_port_budgets  1
 
 # ----------------------------------------------------------------------------
 # ECO
