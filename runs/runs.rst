@@ -65,6 +65,16 @@ Run    Level      Stage           WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC
 017    fec_slice  whole sign-off  +10.2      0         +2.0 (FF)   n/a       0      14,977        `017-release-1.1`_
 017    fec_top    whole sign-off  +13.2      0         +9.0 (FF)   n/a       0      5,311         `017-release-1.1`_
 017    block      flat timing     +5.3       0         +3.5 (FF)   n/a       n/a    n/a           `017-release-1.1`_
+018    block      flat timing     +1.7       0         +3.5 (FF)   n/a       n/a    n/a           `018-flat-port-budgets`_
+018    fec_top    sign-off slack  +7.4       0         +8.8 (FF)   n/a       n/a    n/a           `018-flat-port-budgets`_
+018    block      flat timing     +8.4       0         +3.4 (FF)   n/a       n/a    n/a           `018-flat-port-budgets`_
+018    block      flat timing     +1.2       0         -3.9 (FF)   n/a       n/a    n/a           `018-flat-port-budgets`_
+018    fec_top    sign-off slack  +8.9       0         +9.7 (FF)   n/a       n/a    n/a           `018-flat-port-budgets`_
+018    block      flat timing     +10.8      0         +3.4 (FF)   n/a       n/a    n/a           `018-flat-port-budgets`_
+018    block      flat timing     +0.5       0         +3.8 (FF)   n/a       n/a    n/a           `018-flat-port-budgets`_
+018    fec_slice  sign-off slack  +10.9      0         +1.9 (FF)   n/a       0      n/a           `018-flat-port-budgets`_
+018    fec_top    sign-off slack  +21.8      0         +9.5 (FF)   n/a       0      n/a           `018-flat-port-budgets`_
+018    block      flat timing     +15.2      0         +3.4 (FF)   n/a       n/a    n/a           `018-flat-port-budgets`_
 =====  =========  ==============  =========  ========  ==========  ========  =====  ============  =====================
 
 .. _001-placement: 001-placement.rst
@@ -81,3 +91,4 @@ Run    Level      Stage           WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC
 .. _015-row-end-clock-buffers: 015-row-end-clock-buffers.rst
 .. _016-rail-feeds-and-clock-offset: 016-rail-feeds-and-clock-offset.rst
 .. _017-release-1.1: 017-release-1.1.rst
+.. _018-flat-port-budgets: 018-flat-port-budgets.rst
