@@ -20,7 +20,7 @@ internals and budgets in the Kongur-FEC Block Specification. These notes give
 what the chip around the block must provide.
 
 The main figures of the block are listed below, from the build of commit
-2d6cb9d (the release build of release 1.1, run 017) unless another source is
+f932aec (the release build of release 1.1, run 019) unless another source is
 named.
 
 =====================  =====================================================
@@ -34,7 +34,7 @@ Routing                M1 to M7 for signals, M8 and M9 for supply, all
                        closed to the chip over the whole outline
 Clocks                 ``core_clk`` at 741 ps, ``apb_clk`` at 10 ns,
                        asynchronous to each other
-Power                  449.0 mW at the typical corner (section 5.2)
+Power                  449.5 mW at the typical corner (section 5.2)
 =====================  =====================================================
 
 The regions of the outline are listed below, in um from the west edge. The
@@ -77,7 +77,7 @@ do ``tx_out_data[n]`` and ``tx_in_data[n]``, so the receive and transmit lanes
 run straight through the block.
 
 The x of the lowest and highest bit of every quarter is listed below, in um,
-in the release build of commit 2d6cb9d.
+in the release build of commit f932aec.
 
 ============  =====  ===================  ===================  ===================  ===================
 Port          Edge   Quarter 0            Quarter 1            Quarter 2            Quarter 3
@@ -102,24 +102,24 @@ ready) and ``core_clk`` are on the north edge, in a span of 80 um centred on
 its middle at x = 543.672 um. The transport engine's 260 pins (the tx_in and
 rx_out sideband and ready), with the APB, scan and reset pins, are on the
 south edge, in a span of 100 um centred on its middle. Their groups are listed
-below, in the release build of commit 2d6cb9d.
+below, in the release build of commit f932aec.
 
 =================================  =====  =====  ====================
 Group                              Edge   Pins   x range (um)
 =================================  =====  =====  ====================
-rx_in sideband and rx_in_ready     north  103    521.820 to 543.516
-tx_out sideband                    north  102    520.284 to 545.052
+rx_in sideband and rx_in_ready     north  103    528.080 to 547.164
+tx_out sideband                    north  102    523.932 to 542.172
 tx_out_ready                       north  1      583.644
 core_clk                           north  1      543.660
-tx_in sideband and tx_in_ready     south  68     520.144 to 541.020
-rx_out sideband and rx_out_ready   south  95     510.928 to 533.532
-APB, apb_clk and apb_rst_n         south  83     494.032 to 553.168
-core_rst_n                         south  1      519.888
+tx_in sideband and tx_in_ready     south  68     521.244 to 545.052
+rx_out sideband and rx_out_ready   south  95     524.752 to 563.676
+APB, apb_clk and apb_rst_n         south  83     494.032 to 558.108
+core_rst_n                         south  1      528.336
 scan_en, scan_in, scan_out         south  13     493.776 to 593.628
 =================================  =====  =====  ====================
 
-On the north edge 121 of these pins are on M5 and 85 on M7, besides the
-clock on M5. On the south edge 146 are on M5 and 114 on M7. An M5 pin is
+On the north edge 119 of these pins are on M5 and 87 on M7, besides the
+clock on M5. On the south edge 144 are on M5 and 116 on M7. An M5 pin is
 0.024 um by 0.084 um and an M7 pin 0.032 um by 0.069 um.
 
 The order of these pins was left to the pin placement step and is not by
@@ -128,13 +128,13 @@ bit. Of the buses, only ``rx_in_kind``, ``rx_in_path``, ``rx_in_slot``,
 also interleave, so the LEF of the block is the only reference for the
 position of each pin. Most of them lie in the gap between
 the data quarters of slices 1 and 2 (x = 516.684 um to 570.108 um). The
-following 29 lie among data pins, those on M5 between the data pins and those
+following 26 lie among data pins, those on M5 between the data pins and those
 on M7 over them:
 
 * ``tx_out_ready`` on M5 among the ``rx_in_data`` pins of quarter 2,
-* 26 south pins (12 on M5, 14 on M7) from x = 493.776 um to 516.304 um among
-  the ``tx_in_data`` pins of quarter 1, among them ``rx_out_sop``,
-  ``rx_out_valid``, four bits of ``scan_in`` and 20 bits of ``apb_pwdata``,
+* 23 south pins (12 on M5, 11 on M7) from x = 493.776 um to 516.636 um among
+  the ``tx_in_data`` pins of quarter 1: four bits of ``scan_in`` and 19 bits
+  of ``apb_pwdata``,
 * ``scan_in[2]`` and ``scan_in[3]`` at x = 593.6 um among the ``rx_out_data``
   pins of quarter 2.
 
@@ -148,7 +148,7 @@ The neighbours' pin plans must leave room for these pins.
 ---------------
 
 ``core_clk`` enters on M5 at x = 543.660 um in the middle of the north edge.
-``apb_clk`` enters on M7 at x = 546.768 um on the south edge. The two clocks
+``apb_clk`` enters on M5 at x = 524.700 um on the south edge. The two clocks
 are asynchronous to each other, and every crossing between them is inside the
 block.
 
@@ -158,8 +158,9 @@ edge. Buffers in series at the head of the only branch that reaches no
 slice bring the top's own registers near the slices' registers. The clock
 tree stage derives their number from the slices' register mean, which each
 slice view session measures, and adds a buffer ahead of each slice clock
-pin where the top would otherwise lag; this release has three at the head
-of that branch and one ahead of each slice pin.
+pin where the top would otherwise lag; this release has two at the head
+of that branch and one ahead of each slice pin, the latter in LVT, which is
+about 4 ps slower than the SLVT twin of the other clock buffers (run 018).
 The block's port budgets count from the mean clock arrival at the block's
 registers. The chip's clock tree must therefore reach the MAC's and the
 transport engine's interface registers that much later than it reaches the
@@ -168,9 +169,9 @@ against the budgets of section 8. The timing views carry the block's own
 latency.
 
 The arrivals and the latency budget are given in section 7. In the release
-run of commit 2d6cb9d, timed flat, the slices' flops are reached 517.3 ps
-after the pin at SS and 352.8 ps at FF on average, and the top's own
-registers at 512.2 ps and 350.5 ps.
+run of commit f932aec, timed flat, the slices' flops are reached 523.2 ps
+after the pin at SS and 353.7 ps at FF on average, and the top's own
+registers at 521.9 ps and 365.0 ps.
 
 3.2 Resets
 ----------
@@ -258,7 +259,7 @@ epoch went back (the Kongur-FEC Interface Specification, section 5).
 
 The block has one supply pair, VDD and VSS. Its pins are the M9 straps of the
 top's grid, 51 for each net, listed below from the release build of commit
-2d6cb9d.
+f932aec.
 
 =====  ===================  ======  =======  ==============================
 Net    Westmost strap (um)  Width   Pitch    Length
@@ -286,16 +287,16 @@ middle of its M6 pins (the Kongur-FEC Block Specification, section 8.5).
 The power of each level at the typical corner (TT, 0.7 V, 25 C) is listed
 below, from the testbench's workload run on the final netlists with their
 parasitics, in the two whole sign-off runs of the release run of commit
-2d6cb9d (run 017), beside those of release 1.0 (commit 87045a4, run 009).
+f932aec (run 019), beside those of release 1.0 (commit 87045a4, run 009).
 The top's run counts each slice at the slice run's figure.
 
 =========================  ===========  ===========  ================
 Part                       Release 1.0  Release 1.1  Current at 0.7 V
 =========================  ===========  ===========  ================
-One slice                  127.9 mW     107.9 mW     154 mA
-Four slices                511.7 mW     431.7 mW     617 mA
+One slice                  127.9 mW     108.1 mW     154 mA
+Four slices                511.7 mW     432.2 mW     617 mA
 Top logic and records      24.7 mW      17.3 mW      25 mA
-Block                      536.4 mW     449.0 mW     641 mA
+Block                      536.4 mW     449.5 mW     642 mA
 =========================  ===========  ===========  ================
 
 The macros count 3 mW for each 256x128 and 1.5 mW for each 128x64, which is
@@ -323,8 +324,8 @@ The figures are listed below.
 =====  ======  ==========================  =========================================
 Level  Share   Worst drop                  Source
 =====  ======  ==========================  =========================================
-Slice  1%      0.46% on VDD, 0.39% on VSS  slice's whole sign-off run, release run
-                                           of commit 2d6cb9d (run 017)
+Slice  1%      0.44% on VDD, 0.39% on VSS  slice's whole sign-off run, release run
+                                           of commit f932aec (run 019)
 Top    2%      0.86% on VDD, 0.86% on VSS  top's whole sign-off run of the same
                                            release run
 =====  ======  ==========================  =========================================
@@ -403,9 +404,9 @@ level. Each constraints file names the register nearest that mean at its
 own corner as the reference pin of every port delay. It is resolved in a
 session with that corner alone, as sign-off resolves it, and holds the same
 constraints as sign-off's session of that mode and corner. The register
-differs from corner to corner (at the top,
-``u_decoder.u_tracker.g_entry[6].record_q[18]`` at SS and
-``u_decoder.u_rx_header.g_header[1].stored_q[72]`` at FF), so a chip
+differs from corner to corner (at the top's core clock in release 1.1,
+``u_decoder.u_tracker.g_entry[22].record_q[27]`` at SS and
+``u_decoder.u_tracker.g_entry[27].record_q[8]`` at FF), so a chip
 session must read the file of the corner that it times.
 
 The kit's clock gate views (ICG) put a condition on one arc from CLK to
@@ -431,20 +432,20 @@ same layout, and sign-off's run must have read the files that are built
 now. The typical corner is not timed by this check.
 
 The figures are listed below, in ps, from ``make handoff-timing`` in the
-release run of commit 2d6cb9d (run 017), compared with that run's two whole
+release run of commit f932aec (run 019), compared with that run's two whole
 sign-off runs.
 
 =========  =====  ======  ===============  ===============  ==============  ==============
 Level      Mode   Corner  Setup, hand-off  Setup, sign-off  Hold, hand-off  Hold, sign-off
 =========  =====  ======  ===============  ===============  ==============  ==============
-fec_slice  func   SS      10.150           10.150           10.142          10.142
-fec_slice  func   FF      57.264           57.264           1.985           1.985
-fec_slice  shift  SS      4523.370         4523.370         10.142          10.142
-fec_slice  shift  FF      4699.241         4699.241         3.524           3.524
-fec_top    func   SS      13.209           13.209           28.322          28.322
-fec_top    func   FF      127.262          127.262          8.971           8.971
-fec_top    shift  SS      4204.387         4204.387         28.322          28.322
-fec_top    shift  FF      4498.920         4498.920         8.971           8.971
+fec_slice  func   SS      10.900           10.900           5.791           5.791
+fec_slice  func   FF      56.854           56.854           1.897           1.897
+fec_slice  shift  SS      4531.866         4531.866         5.791           5.791
+fec_slice  shift  FF      4704.244         4704.244         3.406           3.406
+fec_top    func   SS      21.768           21.768           30.572          30.572
+fec_top    func   FF      124.186          124.186          9.546           9.546
+fec_top    shift  SS      4258.145         4258.145         30.572          30.572
+fec_top    shift  FF      4543.667         4543.668         9.546           9.546
 =========  =====  ======  ===============  ===============  ==============  ==============
 
 Every figure equals sign-off's to 0.001 ps. On release 1.0's files
@@ -487,7 +488,7 @@ and the slice's setup in shift mode 11.7 ps.
 
 The latency budget of the Kongur-FEC Block Specification, section 6.2, is
 listed below beside the arrivals that ``make clock-arrival`` measured in the
-release run of commit 2d6cb9d (run 017), with both levels timed flat on
+release run of commit f932aec (run 019), with both levels timed flat on
 their extracted parasitics. All figures are in ps and count from the block's
 ``core_clk`` pin, except the slice segments, which count from the slice clock
 pin. The target and its window hold at SS. Each measured figure is a range of
@@ -497,43 +498,44 @@ slice clock pins are given by the range of their four means.
 ==============================  ==========  ==================  ===================  ===================  ===================
 Segment                         Target      Window or limit     SS                   TT                   FF
 ==============================  ==========  ==================  ===================  ===================  ===================
-Block pin to slice clock pin    280         272.5 to 287.5,     248.4 to 258.1       200.0 to 210.8       174.8 to 186.3
+Block pin to slice clock pin    280         272.5 to 287.5,     250.7 to 264.9       197.8 to 213.4       170.1 to 186.5
                                             all four within 15
-Slice pin to slice flops        260         230 to 290          (263.4 in slice 0)   (204.2 in slice 0)   (172.8 in slice 0)
-Slice pin to SRAM clock pins    230 to 260  up to 30 ahead of   (261.7 in slice 0)   (200.6 in slice 0)   (167.6 in slice 0)
+Slice pin to slice flops        260         230 to 290          (265.4 in slice 0)   (205.7 in slice 0)   (174.2 in slice 0)
+Slice pin to SRAM clock pins    230 to 260  up to 30 ahead of   (263.7 in slice 0)   (202.1 in slice 0)   (168.9 in slice 0)
                                             nearby flops
-Block pin to any slice sink     540         502.5 to 577.5      496.0 to 559.9       391.3 to 449.3       335.8 to 391.7
-                                                                (517.3)              (409.5)              (352.8)
-Block pin to top registers      540         within 22.5 of the  504.8 to 526.0       398.1 to 417.5       341.4 to 360.5
-                                            slices' mean        (512.2)              (406.2)              (350.5)
-Latest late arrival, any sink               650                 598.7                479.9                418.0
-Skew across the block                       120                 63.9                 58.0                 55.9
-Skew within each slice                      60                  54.2                 47.2                 44.4
+Block pin to any slice sink     540         502.5 to 577.5      500.4 to 565.7       390.8 to 450.8       332.7 to 390.6
+                                                                (523.2)              (412.1)              (353.7)
+Block pin to top registers      540         within 22.5 of the  514.9 to 538.5       410.9 to 432.1       354.3 to 376.4
+                                            slices' mean        (521.9)              (418.9)              (365.0)
+Latest late arrival, any sink               650                 604.7                481.3                416.7
+Skew across the block                       120                 65.3                 60.0                 57.8
+Skew within each slice                      60                  51.2                 44.6                 41.6
 ==============================  ==========  ==================  ===================  ===================  ===================
 
 The limits of the requirements are met at every corner. The top's registers
-lie 5.1 ps ahead of the slices' mean at SS and 2.3 ps at FF, inside the
+lie 1.2 ps ahead of the slices' mean at SS and 11.3 ps behind at FF, inside the
 22.5 ps of the plan. The clock tree stage sets the number of buffers at the
 head of the only branch that reaches no slice, and ahead of each slice clock
 pin, from the slices' register mean and its own estimate after the tree,
 one buffer at a time on the side that brings the top towards a window of
 -4 to +6 ps; a buffer on each side together moves it about 2 ps. Its
-estimate put the top 2.4 ps behind, and flat timing of the routed levels
-puts it 5.1 ps ahead (run 016). The top's ECO stage gives pins fed from a
+estimate put the top 1.7 ps ahead, and flat timing of the routed levels
+puts it 1.2 ps ahead (run 018). The top's ECO stage gives pins fed from a
 port the top's lag at FF as extra hold target, since flat timing counts the
-port budgets from the slices' mean; in this release the top does not lag.
+port budgets from the slices' mean: 14.2 ps in place of 3 ps in this
+release.
 
 Some windows of the plan are not met, and none of them breaks a limit. The
-top tree reaches the slice clock pins 14 to 24 ps earlier than its window at
-SS, and the earliest slice flops arrive 6.5 ps before the window for any
-slice sink, while the latest stays 51 ps under the limit. The four slice
-pins' means spread over 9.7 ps, inside 15 ps. The SRAM clock pins of a
+top tree reaches the slice clock pins 8 to 22 ps earlier than its window at
+SS, and the earliest slice flops arrive 2.1 ps before the window for any
+slice sink, while the latest stays 45 ps under the limit. The four slice
+pins' means spread over 14.2 ps, inside 15 ps. The SRAM clock pins of a
 slice, behind their clock gates, lead the slice's flops by about 2 ps on
-average at SS. The skew within a slice, 54.2 ps at SS against 60 ps, grew
+average at SS. The skew within a slice, 51.2 ps at SS against 60 ps, grew
 from the 35.2 ps of release 1.1's first build (run 014) when the clock tree
 stage began to move clock buffers off the rows' unfed ends (section 5.3):
 the moved buffers stand up to 5 um from where the tree placed them, and the
-latest registers, under a bank's result clock gate, come 18 ps later. The
+latest registers, under a bank's result clock gate, come later. The
 clock slew limit of 60 ps at the typical corner is judged by each level's
 sign-off run.
 
@@ -548,26 +550,26 @@ parasitics. Setup is timed at SS and hold at FF, both with 5% OCV and the
 uncertainties of the requirements. Each budget is read from the external delay
 of the worst path of its group, so it shows the constraint that was applied.
 All figures are in ps, from ``make budgets`` in the release run of commit
-2d6cb9d (run 017).
+f932aec (run 019).
 
 ========================  ===  ==============  ==========  =========
 Ports                     Dir  Budget min,     Setup at    Hold at
                                max             SS          FF
 ========================  ===  ==============  ==========  =========
-rx_in_data                in   0, 260          118.1       20.8
-rx_in sideband            in   0, 260          129.0       15.3
-rx_in_ready               out  0, 260          100.2       74.7
-tx_out_data               out  0, 260          6.4         19.2
-tx_out sideband           out  0, 260          235.2       19.7
-tx_out_ready              in   0, 260          23.4        20.8
-tx_in_data                in   0, 330          17.8        20.3
-tx_in sideband            in   0, 330          16.5        14.7
-tx_in_ready               out  0, 330          156.5       25.6
-rx_out_data               out  0, 330          5.9         33.0
-rx_out sideband           out  0, 330          104.6       19.8
-rx_out_ready              in   0, 330          5.2         18.6
-APB inputs                in   0, 5000         4263.8      12.5
-APB outputs               out  0, 5000         4547.0      46.7
+rx_in_data                in   0, 260          143.1       10.4
+rx_in sideband            in   0, 260          128.2       7.1
+rx_in_ready               out  0, 260          110.8       109.5
+tx_out_data               out  0, 260          15.2        28.2
+tx_out sideband           out  0, 260          235.1       29.4
+tx_out_ready              in   0, 260          36.7        7.0
+tx_in_data                in   0, 330          55.7        10.3
+tx_in sideband            in   0, 330          25.1        5.5
+tx_in_ready               out  0, 330          161.7       44.5
+rx_out_data               out  0, 330          16.7        26.9
+rx_out sideband           out  0, 330          100.9       31.1
+rx_out_ready              in   0, 330          17.1        9.5
+APB inputs                in   0, 5000         4257.2      15.0
+APB outputs               out  0, 5000         4638.3      41.2
 ========================  ===  ==============  ==========  =========
 
 Every group of the block meets its budget. The chip may therefore use the
@@ -581,13 +583,13 @@ listed below in the same way, from the slice timed alone on its parasitics.
 Ports                     Dir  Budget min,     Setup at    Hold at
                                max             SS          FF
 ========================  ===  ==============  ==========  =========
-cmd_*, core_rst_n         in   -15, 450        20.5        1.6
-rx_in_data                in   -15, 300        192.8       4.7
-tx_out_data               out  -15, 300        29.2        12.3
-tx_in_data                in   -15, 375        112.3       3.9
-rx_out_data               out  -15, 375        12.7        31.0
-rx_out_ready              in   30, 585         9.9         12.7
-tx_out_ready              in   30, 515         28.6        33.5
+cmd_*, core_rst_n         in   -15, 450        22.7        2.1
+rx_in_data                in   -15, 300        192.7       4.7
+tx_out_data               out  -15, 300        58.1        9.2
+tx_in_data                in   -15, 375        74.2        4.0
+rx_out_data               out  -15, 375        44.1        21.6
+rx_out_ready              in   30, 585         9.7         13.1
+tx_out_ready              in   30, 515         30.4        34.0
 ========================  ===  ==============  ==========  =========
 
 The scan ports are not in the table, because ``scan_en`` holds them constant
@@ -601,7 +603,7 @@ the shift mode was not timed by this target. Hold at SS is not in the table.
 The block has six scan chains of muxed scan flops. Each chain stays inside one
 level and one clock domain and has its own bit of ``scan_in`` and
 ``scan_out``. The chains are listed below, with the lengths that the clock
-tree stage of each level reported in the release run of commit 2d6cb9d.
+tree stage of each level reported in the release run of commit f932aec.
 
 =====  ==============  ========  ================
 Bit    Chain           Clock     Flops
@@ -642,8 +644,10 @@ a chain inverts from one flop to the next, and patterns must account for that.
 10.1 Open items
 ---------------
 
-The release run of commit 2d6cb9d (run 017) signed off both levels, as the
-release run of release 1.0 (commit 87045a4) did. The first build of release
+The release run of commit f932aec (run 019) signed off both levels, as the
+release run of release 1.0 (commit 87045a4) and release 1.1's first release
+run (commit 2d6cb9d, run 017) did; the latter left flat setup 2.19 ps under
+release 1.0's, which run 018 mended. The first build of release
 1.1 (commit e4fcffe, run 014) had failed the slice's ``ir`` check (1.02% on
 VDD and 1.04% on VSS against its 1% share); the clock tree stage now keeps
 clock buffers off the rows' unfed ends (section 5.3). The items below
@@ -691,20 +695,33 @@ Bypass entries 2 to 5 unreachable    with the three-cycle loop only entries 0 an
 Seven unread beat_bad flags in       every packet has 32 beats, so its last beat always takes
 ``fec_rx_header``                    entry 7 of the eight and only that flag is read
 Narrow window on the slice's         the ready budgets (Kongur-FEC Block Specification, section
-``rx_out_ready``                     9.1) leave the read pointer a window of about 20 ps: +9.9 ps
-                                     of setup at SS and +12.7 ps of hold at FF in the release
+``rx_out_ready``                     9.1) leave the read pointer a window of about 20 ps: +9.7 ps
+                                     of setup at SS and +13.1 ps of hold at FF in the release
                                      run, and a shorter slice tree moves it
-Flat setup on the slices' ready      flat timing reads +5.25 ps at SS on ``rx_out_ready`` into
-inputs                               slice 3, 2.19 ps under release 1.0's +7.44 ps. The top's
-                                     repeaters on that net take 10.6 ps longer than in release
-                                     1.1's first build, one span being 94 um where the others
-                                     are about 65 um. The top alone counts the budget from its
-                                     own registers, 5.1 ps ahead of the slices, reads +13.2 ps
-                                     there and leaves the net as it is (run 016)
+Port paths between the levels        each level alone reads its ports otherwise than flat
+                                     timing: the top counts the budgets from its own registers'
+                                     mean, and a slice leaves out the top's clock tree and its
+                                     derates. The route stages take the top's input budgets
+                                     8 ps and the slices' output budgets 35 ps longer for setup
+                                     repair, so that both readings are met (run 018); the
+                                     allowances are settings, measured on one build, not derived
+Route-stage parasitics               the router's own extraction gives the vias no resistance,
+                                     and setting the cut layers' resistance does not change it:
+                                     the top's route stage read the ready path into slice 3
+                                     6.7 ps better than the sign-off kind of parasitics. The
+                                     ECO stage and every report read the sign-off kind. The
+                                     slice's route stages also count their port budgets from a
+                                     register chosen before there were wires, since counting
+                                     again changed the slice's repairs for the worse (run 018)
 Top clock offset estimate            the clock tree stage's estimate of the top's offset against
                                      the slices differed from flat timing of the routed levels
-                                     by -5 to +7.5 ps over five builds, so the top lands where
-                                     flat clock arrival shows and not where the stage aimed
-Skew within a slice                  54.2 ps at SS against 60 ps, since moving clock buffers off
+                                     by -5 to +7.5 ps over five builds up to release 1.1's first
+                                     release run (+1.7 ps estimated and +1.2 ps in flat timing in
+                                     this release), so the top lands where flat clock arrival
+                                     shows and not where the stage aimed. The top's own setup and
+                                     flat setup trade against it: with the flow's final reading
+                                     of the top 4.6 ps behind they were +8.9 and +10.8 ps, 1.6 ps
+                                     behind +21.8 and +15.2 ps (run 018)
+Skew within a slice                  51.2 ps at SS against 60 ps, since moving clock buffers off
                                      the rows' unfed ends lengthens some leaf wires (section 7)
 ===================================  ==========================================================

@@ -75,6 +75,9 @@ Run    Level      Stage           WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC
 018    fec_slice  sign-off slack  +10.9      0         +1.9 (FF)   n/a       0      n/a           `018-flat-port-budgets`_
 018    fec_top    sign-off slack  +21.8      0         +9.5 (FF)   n/a       0      n/a           `018-flat-port-budgets`_
 018    block      flat timing     +15.2      0         +3.4 (FF)   n/a       n/a    n/a           `018-flat-port-budgets`_
+019    fec_slice  whole sign-off  +10.9      0         +1.9 (FF)   n/a       0      15,004        `019-release-1.1`_
+019    fec_top    whole sign-off  +21.8      0         +9.5 (FF)   n/a       0      5,323         `019-release-1.1`_
+019    block      flat timing     +15.2      0         +3.4 (FF)   n/a       n/a    n/a           `019-release-1.1`_
 =====  =========  ==============  =========  ========  ==========  ========  =====  ============  =====================
 
 .. _001-placement: 001-placement.rst
@@ -92,3 +95,4 @@ Run    Level      Stage           WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC
 .. _016-rail-feeds-and-clock-offset: 016-rail-feeds-and-clock-offset.rst
 .. _017-release-1.1: 017-release-1.1.rst
 .. _018-flat-port-budgets: 018-flat-port-budgets.rst
+.. _019-release-1.1: 019-release-1.1.rst
