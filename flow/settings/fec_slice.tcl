@@ -139,9 +139,9 @@ set route_setup_margin  0
 set port_setup_allowance  0.0
 set port_output_allowance 35.0
 # The route stages keep the port budgets that were counted before there
-# were wires. Counted again on the wires, the slice's repairs came out
-# otherwise and flat timing read the ready inputs of slice 0 at +1.2 ps,
-# against +8.4 ps with this count (run 018).
+# were wires. Counted again on the wires at both levels, the slice's repairs
+# came out otherwise and flat setup fell from +8.4 ps to +1.2 ps, on the
+# ready inputs of slice 0 (run 018, builds 2 and 3).
 set recount_port_budgets  0
 # Hold is not repaired on the detailed routes: that repair took about 3,800
 # delay cells for 430 endpoints that missed by under 4 ps. The ECO stage
