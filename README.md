@@ -96,7 +96,7 @@ wires and repair setup with the top's inputs 8 ps and the slices' outputs
 - The slice's skew is 51.2 ps at SS against 60 ps (35.2 ps in the first
   build): the clock buffers moved off the rows' unfed ends stand up to 5 um
   from where the tree put them, and the latest registers, under a bank's
-  result clock gate, come 18 ps later. Feeding those row ends from the grid
+  result clock gate, came 18 ps later in run 016 (not measured again). Feeding those row ends from the grid
   in place of moving the buffers would keep the tree as built; it is not
   done.
 - The tree stage's estimate of the top's offset against the slices differed
