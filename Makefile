@@ -236,3 +236,4 @@ include model/murphi/model.mk
 include tools/fourstate.mk
 include mk/flat.mk
 include mk/census.mk
+include mk/eco.mk

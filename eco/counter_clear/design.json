@@ -1,0 +1,104 @@
+{
+  "top": "fec_top",
+  "files": [
+    "build/fec_top_eco/src/rtl/common/fec_pkg.sv",
+    "build/fec_top_eco/src/rtl/common/fec_icg.sv",
+    "build/fec_top_eco/src/rtl/common/fec_rst_sync.sv",
+    "build/fec_top_eco/src/rtl/common/fec_sram_128x64.sv",
+    "build/fec_top_eco/src/rtl/common/fec_sram_256x128.sv",
+    "build/fec_top_eco/src/rtl/common/fec_sync.sv",
+    "build/fec_top_eco/src/rtl/slice/fec_bank.sv",
+    "build/fec_top_eco/src/rtl/slice/fec_bypass.sv",
+    "build/fec_top_eco/src/rtl/slice/fec_lane_fifo.sv",
+    "build/fec_top_eco/src/rtl/slice/fec_lane_store.sv",
+    "build/fec_top_eco/src/rtl/slice/fec_out_stage.sv",
+    "build/fec_top_eco/src/rtl/slice/fec_slice.sv",
+    "build/fec_top_eco/src/rtl/slice/fec_slice_crossbar.sv",
+    "build/fec_top_eco/src/rtl/slice/fec_stage_pointer.sv",
+    "build/fec_top_eco/src/rtl/top/fec_dec_pkg.sv",
+    "build/fec_top_eco/src/rtl/top/fec_apb_regs.sv",
+    "build/fec_top_eco/src/rtl/top/fec_cfg_cdc.sv",
+    "build/fec_top_eco/src/rtl/top/fec_counters.sv",
+    "build/fec_top_eco/src/rtl/top/fec_dec_arbiter.sv",
+    "build/fec_top_eco/src/rtl/top/fec_dec_claim.sv",
+    "build/fec_top_eco/src/rtl/top/fec_dec_decide.sv",
+    "build/fec_top_eco/src/rtl/top/fec_dec_timeout.sv",
+    "build/fec_top_eco/src/rtl/top/fec_decoder.sv",
+    "build/fec_top_eco/src/rtl/top/fec_encoder.sv",
+    "build/fec_top_eco/src/rtl/top/fec_peel.sv",
+    "build/fec_top_eco/src/rtl/top/fec_rx_header.sv",
+    "build/fec_top_eco/src/rtl/top/fec_rx_out.sv",
+    "build/fec_top_eco/src/rtl/top/fec_top.sv",
+    "build/fec_top_eco/src/rtl/top/fec_tracker.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.741,
+      "target_ns": 0.741
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "fec_tb",
+    "files": [
+      "build/fec_top_eco/src/tb/fec_tb_pkg.sv",
+      "build/fec_top_eco/src/tb/fec_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/fec_top_eco/src/tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=loopback +seed=2",
+      "+test=short +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=resets +seed=5",
+      "+test=review +seed=6",
+      "+test=vectors +seed=7",
+      "+test=apb +seed=8"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/fec_top_eco/src/model/fec_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_128x64",
+    "fec_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/fec_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rx_cycles_per_beat",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
