@@ -17,7 +17,11 @@ a second review of the amended plan. Cases R3-1 to R3-3 are later changes to
 the decoder rules, each given with the case that the earlier rule fails. Case
 R4-1 is a later change of the slice's output stages, given with the flat
 timing miss of the structure before it. R5-1 and R5-2 are changes of release
-1.1, the first for power and the second for the ready window it disturbed. Every fix below is part of the
+1.1, the first for power and the second for the ready window it disturbed.
+R6-1 to R6-11 cover release 1.2, the counter clear made as an ECO on the
+routed top. R6-1 to R6-6 come from a review of the change's plan of the
+register map and the configuration loop, and R6-7 to R6-11 are faults of the
+first plan of the change and of its first layouts. Every fix below is part of the
 Kongur-FEC Block Specification. A finding is rated high when it loses or
 corrupts data or breaks a limit, and medium when it costs rate or margin only.
 
@@ -171,6 +175,66 @@ R5-2   rx_out_ready and tx_out_ready arrive      medium    The ready selects bet
        deep, and the slice missed setup by
        10.4 ps once the gated macro clocks had
        moved its tree
+R6-1   The ECO moves the counters' reset input   high      Only the upper half and the bits      Equivalence of the ECO's netlist
+       onto a net that also clears at the clear            above bit 0 of the lower half take    against the patched RTL (make
+       edge. Bit 0 of the lower half then takes            reset or clear. Bit 0 loads its       eco-equiv), sign-off's equiv
+       0 where the RTL loads the event of that             counter's event register at the       and rtl checks of the ECO,
+       edge, and with the event register on the            clear edge, and the event registers   bench run clear (event on the
+       same net a second event is lost, up to              keep the core reset alone             clear edge)
+       two events a counter at every clear
+R6-2   CLEAR read back as 1 while in flight. A   high      CTRL bit 2 reads 0 as FLUSH does.     bench run clear (CLEAR written
+       read-modify-write of CTRL (to set FLUSH,            CLEAR_BUSY is STATUS bit 5. A CLEAR   while busy, read-and-clear
+       say) writes it again, a second clear                written while CLEAR_BUSY is 1 joins   sums against the bench's own
+       follows one loop later, and the first               the clear in flight                   counts)
+       clear's snapshot is replaced while
+       frozen before software can read it, so
+       its counts are lost
+R6-3   A CLEAR pending when core_rst_n falls at  medium    Both outcomes are specified. No       bench run clear_resets (core
+       the APB sample may be sent with the                 event can fall in the window, since   reset at every offset with a
+       snapshot from before the reset and only             the ready outputs are low until the   CLEAR pending, either outcome
+       recorded by the first capture after it,             core is configured again              accepted)
+       so no clear follows the reset. The APB-
+       side flops sample snap_hold_valid apart,
+       so CLEAR_BUSY can fall while the
+       registers still hold the old snapshot
+R6-4   The plan gave an APB reset two outcomes   low       A clear already sent always           bench run clear_resets (APB
+       for a clear already sent. ack stays high            completes, and one not yet sent is    reset at every offset)
+       for at least 10 ns and the core captures            dropped
+       within three core_clk edges, so only one
+       can happen
+R6-5   The plan bounded the clear by three       low       The clear edge comes within the loop  bench run clear (time from
+       loops. It takes effect within the loop              that sends it, and CLEAR_BUSY falls   write to CLEAR_BUSY = 0 at
+       that sends it, and CLEAR_BUSY falls two             at most two loops and one apb_clk     every offset)
+       loops and one apb_clk cycle after the               cycle after the write
+       write at most
+R6-6   The copy enable's APB reset term read as  low       The copies clear to 0 at an APB       bench run clear (counters read
+       loading the snapshot during the reset               reset. The term only opens their      0 after an APB reset with the
+                                                           clock gate                            core held)
+R6-7   A clear at an arbitrary core edge, not    high      The clear takes effect at the edge    bench run clear_workload
+       tied to a snapshot, loses every event               that reloads the snapshot which       (repeated read-and-clear under
+       between the snapshot read and the clear,            carries it back, so that snapshot     the sustained load, sums
+       about 5 RX_DATA counts a read-and-clear             holds every event before the clear    against the bench's counts)
+       at the full rate
+R6-8   A layout script of the change in the      high      The change's scripts and patches      the release run (release 1.1
+       top's ECO folder is sourced by release              live in a folder that the 1.1 flow    final DEFs byte-identical to
+       1.1's own ECO stage and keyed by it, so             never reads, and make applies the     run 019's), the frozen check
+       1.1's database would take the clear and             patches to a copy                     of the ECO
+       the frozen check would compare the
+       change with itself
+R6-9   The router reroutes untouched neighbours  high      Every net whose pins do not change    the frozen check (clock_tree,
+       and clock trunks beside the changed                 is held as fixed metal while the      nets_rerouted), clock arrival
+       nets. A moved trunk shifts arrival at               changed nets are routed, new wires    of every sink before and after
+       the slices' boundary, where flat hold               keep a track clear of clock wires     (make eco-sink-arrival), flat
+       had 3.44 ps. In the first layout one new            from M3 up, and new cells stand       timing
+       194 um wire ran 44 um beside a core_clk             beside what they drive
+       trunk and moved the launch clock of the
+       top's worst path by 3.6 ps
+R6-10  A CLEAR pending at a reset has two        medium    Both outcomes are specified in the    bench run clear_resets
+       outcomes by phase of the loop                       Interface Specification, section 7.3
+R6-11  A new scan flop stitched apart from its   medium    Each new flop sits on its twin's      scan shift simulation of the
+       clock leaf makes a shift hop between two            clock leaf and is stitched next to    ECO's netlist (make eco-scan),
+       leaves, which needs delay cells for hold            the twin, between two flops of that   hold in shift mode in the
+                                                           leaf                                  ECO's sign-off
 =====  ========================================  ========  ====================================  ==============================
 
 The tracker model checks DR-1, DR-4, R2-4 and R2-5 at its smallest size, and

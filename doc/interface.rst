@@ -339,10 +339,11 @@ read from the latest snapshot (section 6.4).
 =======  ==============  ======  ==========  =================================
 Offset   Name            Access  Reset       Content
 =======  ==============  ======  ==========  =================================
-0x000    CTRL            RW      0x00000000  FLUSH and FREEZE
+0x000    CTRL            RW      0x00000000  FLUSH, FREEZE and CLEAR
 0x004    ENC_TIMEOUT     RW      0x00001000  encoder idle timeout
 0x008    DEC_TIMEOUT     RW      0x00010000  decoder timeout
-0x00C    STATUS          RO      0x00000000  epochs and configuration state
+0x00C    STATUS          RO      0x00000000  epochs, configuration and clear
+                                             state
 0x010    RX_DATA         RO      0x00000000  data packets taken on rx_in
 0x014    RX_PARITY       RO      0x00000000  parity packets taken on rx_in
 0x018    RX_RECOVERED    RO      0x00000000  packets rebuilt and delivered
@@ -357,7 +358,8 @@ Offset   Name            Access  Reset       Content
 0x034    TX_FRAME_ERR    RO      0x00000000  framing errors on tx_in
 =======  ==============  ======  ==========  =================================
 
-The counters are 32 bits wide and wrap. A core reset clears them.
+The counters are 32 bits wide and wrap. A core reset clears them, and so does
+CLEAR (section 6.4).
 
 6.3 Fields
 ----------
@@ -371,6 +373,8 @@ CTRL           0      W1      0      FLUSH. Writing 1 requests that the open
                                      encoder group be closed. Reads 0
 CTRL           1      RW      0      FREEZE. While 1 the counter registers
                                      hold their values
+CTRL           2      W1      0      CLEAR. Writing 1 requests that the ten
+                                     counters be cleared in the core. Reads 0
 ENC_TIMEOUT    23:0   RW      4096   core cycles after the last data
                                      packet's sop before the open group is
                                      closed, 0 off
@@ -378,9 +382,19 @@ DEC_TIMEOUT    23:0   RW      65536  core cycles of the decoder timeout, 0 off
 STATUS         3:0    RO      0      encoder epoch (the APB side's copy)
 STATUS         4      RO      0      core configured (cfg_valid in the latest
                                      snapshot)
+STATUS         5      RO      0      CLEAR_BUSY. 1 from the next access
+                                     after a CLEAR write until the snapshot
+                                     taken at the clear edge has loaded the
+                                     counter registers
 STATUS         11:8   RO      0      decoder epoch E
 STATUS         12     RO      0      E_valid
 =============  =====  ======  =====  =========================================
+
+Every CTRL write sets FREEZE from bit 1, and one write may set FLUSH, FREEZE
+and CLEAR together. Because FLUSH and CLEAR read 0, a read-modify-write of
+CTRL never requests a flush or a clear. CLEAR and CLEAR_BUSY are new in
+release 1.2. In release 1.1 CTRL bit 2 ignores writes and STATUS bit 5 reads
+0.
 
 The rule for setting ``DEC_TIMEOUT`` against the peer's ``ENC_TIMEOUT`` is
 given in the Kongur-FEC Integration Notes, section 4.
@@ -390,9 +404,24 @@ given in the Kongur-FEC Integration Notes, section 4.
 
 A new snapshot of the core's counters and status reaches the APB side once
 every handshake loop, at most 8 apb_clk and 8 core_clk cycles (about 86 ns).
-STATUS always shows the latest snapshot. The counter registers show it too,
-except while FREEZE is 1, which holds only the ten counters. A write to
-ENC_TIMEOUT, DEC_TIMEOUT or FLUSH reaches the core within two loops.
+STATUS, apart from CLEAR_BUSY, always shows the latest snapshot. The counter
+registers show it too, except while FREEZE is 1, which holds only the ten
+counters. A write to ENC_TIMEOUT, DEC_TIMEOUT, FLUSH or CLEAR reaches the core
+within two loops.
+
+A CLEAR is sent with the configuration that the APB side forms at the next
+valid snapshot after the write. The core clears the counters at the core_clk
+edge at which it next reloads its snapshot (the Kongur-FEC Block
+Specification, section 6.4). That clear edge comes within the loop in which
+the clear was sent, six core_clk and three apb_clk edges after the send (about
+35 ns). The snapshot taken at the clear edge holds every event counted before
+it. It loads the counter registers at the next sample, even while FREEZE is 1,
+and CLEAR_BUSY falls at the same sample. The counters count on from the clear
+edge.
+
+Outside resets, CLEAR_BUSY falls at most two loops plus one apb_clk cycle
+after the write, about 180 ns with the nominal clocks. If CLEAR_BUSY is 1 when
+``core_rst_n`` is released, it falls at most three loops after the release.
 
 
 7 Where requests meet
@@ -501,10 +530,105 @@ the same edge                           of either snapshot, all ten from the
 Two writes of a timeout within one      Only the last value reaches the core
 loop
 Two FLUSH requests within one loop      One flush
+Event whose count falls on the clear    Counted after the clear and not in the
+edge                                    clear's snapshot. With no later event
+                                        its counter reads 1 in the next
+                                        snapshot
+CLEAR while FREEZE is 1                 The counter registers load the clear's
+                                        snapshot once and hold it while FREEZE
+                                        stays 1. The first snapshot after
+                                        FREEZE returns to 0 shows the counts
+                                        since the clear
+CLEAR while FREEZE is 0, or FREEZE      The clear's snapshot stays in the
+written 0 before CLEAR_BUSY falls       counter registers for one loop only,
+                                        until the next valid snapshot
+                                        replaces it
+CLEAR and FLUSH in one write            Order free. Both travel in one
+                                        configuration. The flush takes place
+                                        at the capture and the clear at the
+                                        reload after it. Each parity packet
+                                        that the flush sends is counted in
+                                        TX_PARITY exactly once, either in the
+                                        clear's snapshot or after the clear
+CLEAR written while CLEAR_BUSY is 1     One clear. A CLEAR joins the clear in
+                                        flight when CLEAR_BUSY is 1 in the
+                                        apb_clk cycle after its access phase,
+                                        and requests no clear of its own. The
+                                        clear edge may then come before the
+                                        joining write, and events between the
+                                        two are counted after the clear. A
+                                        CLEAR written after CLEAR_BUSY has
+                                        fallen starts a new clear
+CLEAR written and not yet sent when     The core reset clears the counters.
+core_rst_n is asserted                  The reset clears snap_hold_valid at
+                                        once, and the sample that meets it can
+                                        see either value, so there are two
+                                        outcomes by phase. Either the CLEAR is
+                                        sent at that sample with the snapshot
+                                        from before the reset, the first
+                                        capture after the reset only records
+                                        it, no clear follows the reset, and
+                                        CLEAR_BUSY falls at the first valid
+                                        snapshot after the reset. Or the CLEAR
+                                        stays pending, is sent with the first
+                                        valid snapshot after the reset and
+                                        clears the counters again at the
+                                        reload that follows
+CLEAR sent and its clear edge not yet   Order free. The clear is either taken
+reached when core_rst_n is asserted     before the reset and lost with the
+                                        counters, or only recorded by the
+                                        first capture after the reset.
+                                        CLEAR_BUSY falls at the first valid
+                                        snapshot after the reset, which loads
+                                        the counter registers, and the
+                                        counters count from 0 after the reset
+core_rst_n asserted after the clear     The clear's snapshot is dropped. The
+edge and before the next valid sample   counter registers load the first
+                                        snapshot after the reset, which holds
+                                        no event, and CLEAR_BUSY falls there.
+                                        The counts since the previous clear
+                                        are lost, as with any core reset
+CLEAR_BUSY is 1 when apb_rst_n is       A clear already sent always completes,
+asserted                                because ack stays high for at least
+                                        one apb_clk period (10 ns) after the
+                                        send and the core captures within
+                                        three core_clk edges. A clear not yet
+                                        sent is dropped. CLEAR_BUSY reads 0
+                                        from the reset on. FREEZE is 0 after
+                                        the reset, so the snapshot of a
+                                        completed clear stays in the counter
+                                        registers for one loop only
+CLEAR write in the first apb_clk cycle  The write gets wait states until the
+after apb_rst_n rises                   synchronized reset ends, and is then
+                                        taken
+CLEAR write in the first apb_clk cycle  Sent with the first valid snapshot
+after core_rst_n rises                  after the reset, and takes effect at
+                                        the reload that follows
+CLEAR and STATUS, ENC_TIMEOUT and       A clear leaves them unchanged, apart
+DEC_TIMEOUT                             from CLEAR_BUSY, and STATUS follows
+                                        every valid snapshot. The encoder
+                                        epoch, the decoder window and the
+                                        streams are not affected
 ======================================  ======================================
 
+Capture, reload and ack belong to the configuration loop, which the
+Kongur-FEC Block Specification, section 6.4, describes. At the sample that
+meets a core reset, clear_pending, clear_wait and the counter copy enable each
+sample snap_hold_valid on their own. In the three cases of core_rst_n above,
+CLEAR_BUSY can therefore fall while the counter registers still show the
+snapshot from before the reset, and with FREEZE = 1 they keep it. No event is
+lost or counted twice by this. The ready outputs stay low until the core's
+first configuration after the reset, so the first snapshot after the reset,
+which the registers then miss, holds no event.
+
 To read a consistent set of counters, software writes FREEZE = 1, reads the
-counters and writes FREEZE = 0.
+counters and writes FREEZE = 0. To read and clear them, software writes CTRL
+with CLEAR = 1 and FREEZE = 1, polls STATUS until CLEAR_BUSY reads 0, reads
+the ten counters and writes FREEZE = 0. The counter registers then hold the
+snapshot taken at the clear edge. With FREEZE = 0 in the first write, the
+next snapshot replaces it one loop later. Between resets, the sums of the
+values read over repeated read-and-clear sequences count every event exactly
+once.
 
 
 8 Resets
@@ -531,14 +655,22 @@ core_rst_n       ``rx_in_ready`` and ``tx_in_ready`` fall as soon as the pin
                  decoder's window empties, E_valid clears, and the counters
                  clear. The encoder restarts at group 0 with its epoch advanced
                  by one. The APB side keeps working, and its registers keep
-                 their values
+                 their values. A clear in flight has the outcomes of section
+                 7.3. Except at the sample that meets the reset, CLEAR_BUSY
+                 does not fall while the reset is held, so a clear in flight
+                 keeps it at 1 for as long as the reset lasts
 apb_rst_n        ``apb_pready`` is low while the APB domain is in reset, so an
                  access completes only after it. The APB registers return to
                  their reset values. The core keeps running on its current
                  configuration until the first loop after the reset, which
                  brings it ENC_TIMEOUT and DEC_TIMEOUT at their reset values
                  and restores the APB copy of the encoder epoch. The streams
-                 are not interrupted, and no flush results
+                 are not interrupted, and the reset itself causes no flush
+                 and no counter clear. The counter registers are cleared to
+                 0 and read 0 until the next valid snapshot loads them, while
+                 the core's counters keep counting. CLEAR_BUSY reads 0 from
+                 the reset on, and a clear in flight has the outcome of
+                 section 7.3
 both             The core waits for the APB side. The first configuration
                  that the core takes with an epoch gives the encoder epoch 1
 ===============  =============================================================
@@ -550,6 +682,11 @@ counters counting from 0.
 Software that needs other timeouts than the reset values writes them while
 ``core_rst_n`` is still asserted. The first loop after the core reset then
 carries them together with the new epoch.
+
+Scan shift leaves both domains in an undefined state, so both resets must be
+asserted for at least their minimum lengths (section 8.2) before functional
+operation, because shifted values in the clear logic could otherwise clear
+the counters or send a clear that was never written.
 
 8.2 Minimum lengths
 -------------------

@@ -843,10 +843,11 @@ APB, req seen 0 and ack 1              drops ack
 =====================================  =======================================
 
 The snapshot holds the ten counters, the encoder epoch, the decoder's E and
-E_valid, cfg_valid, restart_pending and the 2-bit number of the last flush the
-core took. The configuration holds ``ENC_TIMEOUT``, ``DEC_TIMEOUT``, a 2-bit
-flush number, the epoch and a flag fresh. Both registers have no reset and
-change only in the steps above, so a reset of one side never changes a
+E_valid, cfg_valid, restart_pending, the 2-bit number of the last flush the
+core took and the 1-bit number of the last clear it took (clear_seen). The
+configuration holds ``ENC_TIMEOUT``, ``DEC_TIMEOUT``, a 2-bit flush number, a
+1-bit clear number, the epoch and a flag fresh. Both registers have no reset
+and change only in the steps above, so a reset of one side never changes a
 register that the other side may be sampling. The one exception is
 snap_hold_valid, which a core reset clears at once. The APB side reads it with
 the snapshot, and either value it sees is safe.
@@ -874,9 +875,61 @@ cfg_valid to 0. At every capture the core takes both timeouts. It performs a
 flush when the flush number differs from the last one it took, except at the
 first capture after a core reset, which only records the number.
 
-FREEZE holds only the ten counter copies seen by APB. The epoch, the decoder
-epoch, E_valid and the configured flag of STATUS are taken from every valid
-snapshot.
+CLEAR (bit 2 of CTRL) clears the ten counters in the core and travels the
+same way as a flush. A CTRL write with bit 2 set raises clear_request for one
+apb_clk cycle. The request sets clear_pending only when neither clear_pending
+nor clear_wait is set. Otherwise it is dropped, so a CLEAR written while a
+clear is in flight joins that clear. With snap_hold_valid set, the clear number
+sent is clear_seen from the snapshot XOR clear_pending. Without it the number
+is 0, as the flush number is, and clear_pending and clear_wait keep their
+values. The clear's registers act as listed below, at the handshake steps of
+the first table.
+
+=====================================  =======================================
+Side and condition                     Action
+=====================================  =======================================
+APB, clear_request, clear_pending 0    sets clear_pending
+and clear_wait 0
+APB, req seen 1, ack 0 and             sends the clear number, loads
+snap_hold_valid                        clear_wait with clear_pending and clears
+                                       clear_pending
+Core, req 1 and ack seen 1             sets clear_armed when the clear number
+                                       differs from clear_seen, except at the
+                                       first capture after a core reset, and
+                                       loads clear_seen with the number
+Core, req 0 and ack seen 0             reloads the snapshot with the counters
+                                       and clear_seen, and when clear_armed is
+                                       set clears every counter and
+                                       clear_armed at the same edge
+=====================================  =======================================
+
+The clear therefore takes effect at the reload that closes the loop in which
+it is sent, three steps after the send, and the snapshot taken at that edge
+holds every event counted before it. Each counter registers its event pulse
+(event_q) and adds it one cycle later. At the clear edge the lower 16-bit half
+loads event_q instead of 0, so an event whose increment falls on that edge is
+counted once, after the clear. The upper half clears, and its precomputed next
+value returns to 1, as at reset. A core reset has priority over a clear and
+sets clear_seen and clear_armed to 0. An APB reset sets clear_pending and
+clear_wait to 0. After an APB reset the number sent is the core's own, so the
+reset itself never causes a clear.
+
+CLEAR_BUSY (bit 5 of STATUS) reads clear_pending OR clear_wait, and CTRL bit 2
+always reads 0. FREEZE holds only the ten counter copies seen by APB. The
+copies are loaded at a sample with snap_hold_valid set when FREEZE is 0 or
+clear_wait is set. An APB reset clears them to 0, and the reset term of their
+enable only opens the clock gate for that. The snapshot that returns after a
+clear was sent therefore loads the counter registers once even while FREEZE is
+1, and they hold it while FREEZE stays 1. At that sample clear_wait takes
+clear_pending, which outside a core reset is 0 because no request is taken
+while clear_wait is set, so CLEAR_BUSY falls. The epoch, the decoder epoch,
+E_valid and the configured flag of STATUS are taken from every valid snapshot.
+
+The flops clear_pending and clear_wait and the copy enable each sample
+snap_hold_valid on their own, so at the sample that meets a core reset they
+can see different values. The outcomes that software sees, and why they lose
+or double no event, are given in the Kongur-FEC Interface Specification,
+section 7.3.
 
 ``rx_in_ready`` and ``tx_in_ready`` stay low until cfg_valid is set (R2-6).
 After a reset of either domain alone, both sides agree again within one loop
@@ -886,11 +939,13 @@ Each side acts on the third edge of its own clock after the other side's
 signal changes, two for the synchronizer and one to act. A loop has two such
 steps on each side and takes at most 4 apb_clk and 4 core_clk edges in each
 half, 8 of each in all, which is about 86 ns with the nominal clocks. A write
-reaches the core within two loops, about 0.2 us. The first configuration
-after a core reset also needs up to two loops, because the first capture can
-come before the core has reloaded its snapshot and then carries no epoch. At
-power-up, with both resets released together, cfg_valid is set about 117
-core_clk cycles after the release.
+reaches the core within two loops, about 0.2 us. The bounds for a clear
+follow from the same steps and are given in the Kongur-FEC Interface
+Specification, section 6.4. The first configuration after a core reset also
+needs up to two loops, because the first capture can come before the core has
+reloaded its snapshot and then carries no epoch. At power-up, with both
+resets released together, cfg_valid is set about 117 core_clk cycles after the
+release.
 
 
 7 Scan and clock gating
