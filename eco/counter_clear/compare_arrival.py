@@ -34,8 +34,9 @@ def read_arrivals(path):
 
 def read_leaf_sinks(path):
     """Return the set of sink pins that share a leaf with a new register."""
+    # The layout stage writes database names, with brackets escaped
     with open(path, encoding="utf-8") as handle:
-        return {line.strip() for line in handle if line.strip()}
+        return {line.strip().replace("\\", "") for line in handle if line.strip()}
 
 
 def compare(before, after, leaf_sinks, tolerance, leaf_tolerance):
