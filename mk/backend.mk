@@ -144,6 +144,13 @@ HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_THREADS ?= 4
 
+# The build each level is handed off from. Release 1.2's top is release
+# 1.1's routed top after the counter clear ECO (mk/eco.mk), and its slices
+# are release 1.1's.
+HANDOFF_BUILD_fec_slice := $(BUILD)/fec_slice
+HANDOFF_BUILD_fec_top   := $(BUILD)/fec_top_eco
+HANDOFF_BASE_COMMIT     := f932aec
+
 VIEW_CORNER_SS  := slow
 VIEW_CORNER_TT  := typ
 VIEW_CORNER_FF  := fast
@@ -172,47 +179,50 @@ $(HANDOFF_LIBS): $(HANDOFF_LIB_DIR)/%: $(LIB_DIR)/%
 	mv $@.new $@
 
 # The hand-off carries the final level's parasitics (see Parasitics above).
-HANDOFF_SPEFS   := $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/final.spef)
+HANDOFF_SPEFS   := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_BUILD_$(level))/final.spef)
 
 # The port budgets are resolved in OpenROAD, where sign-off resolves them,
 # on the netlist and parasitics that the hand-off carries, one corner in
 # each session as sign-off does.
 HANDOFF_SDC_RUN  = openroad -no_splash -threads $(HANDOFF_THREADS) -exit
+HANDOFF_SDC_DIR := $(BUILD)/handoff_sdc
 HANDOFF_SDCS    := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
-                     $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(level)/handoff/$(level)_$(mode)_$(corner).sdc)))
+                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SDC_DIR)/$(level)/$(level)_$(mode)_$(corner).sdc)))
 handoff_sdc_corner = $(lastword $(subst _, ,$(1)))
 handoff_sdc_source = constraints/$(patsubst %_$(call handoff_sdc_corner,$(1)),%,$(notdir $(1))).sdc
 
-$(HANDOFF_SDCS): $(BUILD)/%.sdc: flow/handoff_sdc.tcl $$(call handoff_sdc_source,$$*) \
+$(HANDOFF_SDCS): $(HANDOFF_SDC_DIR)/%.sdc: flow/handoff_sdc.tcl $$(call handoff_sdc_source,$$*) \
                  $(SDC_HELPER_DIR)/sdc.tcl $(HANDOFF_LIBS) \
-                 $$(BUILD)/$$(call handoff_level,$$*)/views/views.done \
-                 $$(BUILD)/$$(call handoff_level,$$*)/final.spef
+                 $$(HANDOFF_BUILD_$$(call handoff_level,$$*))/views/views.done \
+                 $$(HANDOFF_BUILD_$$(call handoff_level,$$*))/final.spef
 	@mkdir -p $(dir $@)
 	env $(call level_env,$(call handoff_level,$*)) $(handoff_lib_env) \
-	  HANDOFF_NETLIST=$(BUILD)/$(call handoff_level,$*)/views/$(call handoff_level,$*).v \
-	  HANDOFF_SPEF=$(BUILD)/$(call handoff_level,$*)/final.spef \
+	  HANDOFF_NETLIST=$(HANDOFF_BUILD_$(call handoff_level,$*))/views/$(call handoff_level,$*).v \
+	  HANDOFF_SPEF=$(HANDOFF_BUILD_$(call handoff_level,$*))/final.spef \
 	  HANDOFF_CORNER=$(call handoff_sdc_corner,$*) \
 	  HANDOFF_SDC_IN=$(call handoff_sdc_source,$*) HANDOFF_SDC_OUT=$@ \
 	  $(HANDOFF_SDC_RUN) flow/handoff_sdc.tcl > $(dir $@)$(notdir $*).log 2>&1 \
 	  || { tail -20 $(dir $@)$(notdir $*).log; rm -f $@; exit 1; }
 
 handoff_copy = mkdir -p $(HANDOFF_DIR)/$(1) && \
-  cp $(BUILD)/$(1)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds && \
-  cp $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).v $(HANDOFF_DIR)/$(1)/ && \
+  cp $(HANDOFF_BUILD_$(1))/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds && \
+  cp $(HANDOFF_BUILD_$(1))/views/$(1).lef $(HANDOFF_BUILD_$(1))/views/$(1).v $(HANDOFF_DIR)/$(1)/ && \
   $(foreach corner,$(HANDOFF_CORNERS), \
-    cp $(BUILD)/$(1)/views/$(1)_$(VIEW_CORNER_$(corner)).lib $(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib && \
-    cp $(BUILD)/$(1)/final.spef $(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef &&) \
-  cp $(filter $(BUILD)/$(1)/handoff/%,$(HANDOFF_SDCS)) $(HANDOFF_DIR)/$(1)/
+    cp $(HANDOFF_BUILD_$(1))/views/$(1)_$(VIEW_CORNER_$(corner)).lib $(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib && \
+    cp $(HANDOFF_BUILD_$(1))/final.spef $(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef &&) \
+  cp $(filter $(HANDOFF_SDC_DIR)/$(1)/%,$(HANDOFF_SDCS)) $(HANDOFF_DIR)/$(1)/
 
 # The commit file names the checkout that the views were built from, and
-# says so when its working tree held changes.
+# says so when its working tree held changes, and the release whose routed
+# databases the ECO started from.
 $(HANDOFF_DIR)/MANIFEST.sha256: $(foreach level,$(HANDOFF_LEVELS), \
-                                  $(BUILD)/$(level)/views/views.done $(BUILD)/$(level)/final.gds) \
+                                  $(HANDOFF_BUILD_$(level))/views/views.done $(HANDOFF_BUILD_$(level))/final.gds) \
                                 $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 	rm -rf $(HANDOFF_DIR)
 	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_copy,$(level)) &&) true
 	{ echo "Kongur-FEC release $(RELEASE)"; git rev-parse HEAD; git status --porcelain --untracked-files=no | grep -q . \
-	  && echo "working tree modified" || echo "working tree clean"; } > $(HANDOFF_DIR)/COMMIT
+	  && echo "working tree modified" || echo "working tree clean"; \
+	  echo "slices and the top before its ECO: release 1.1, commit $(HANDOFF_BASE_COMMIT)"; } > $(HANDOFF_DIR)/COMMIT
 	cd $(HANDOFF_DIR) && find . -type f ! -name 'MANIFEST.sha256*' | sort | xargs sha256sum > MANIFEST.sha256.new
 	mv $@.new $@
 
@@ -227,12 +237,12 @@ handoff: $(HANDOFF_DIR)/MANIFEST.sha256
 # and SRAM Liberty, and its worst slack is held to sign-off's figures of the
 # same layout. The sessions run in OpenSTA, the timer that sign-off uses,
 # which links a netlist without LEF. The sign-off folders come from make
-# slack-slice and slack-top.
+# slack-slice and slack-eco.
 HANDOFF_TIMING_DIR        := $(BUILD)/handoff_timing
 HANDOFF_TIMING_RUNS       := func_SS func_FF shift_SS shift_FF
 HANDOFF_TIMING_RUN         = sta -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_SIGNOFF_fec_slice ?= $(SIGNOFF_OUT)/fec_slice.slack
-HANDOFF_SIGNOFF_fec_top   ?= $(SIGNOFF_OUT)/fec_top.slack
+HANDOFF_SIGNOFF_fec_top   ?= $(SIGNOFF_OUT)/fec_top_eco.slack
 HANDOFF_MACRO_LIBS_fec_slice := $(LIB_DIR)/$(SRAM_256X128).lib
 HANDOFF_MACRO_LIBS_fec_top   := $(LIB_DIR)/$(SRAM_128X64).lib
 HANDOFF_BLOCKS_fec_slice     :=

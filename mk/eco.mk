@@ -231,7 +231,7 @@ eco-census:
 # All of the ECO's own checks
 # ----------------------------------------------------------------------------
 .PHONY: eco-checks
-eco-checks: eco-equiv eco-scan eco-fourstate eco-fourstate-netlist eco-flat-timing \
+eco-checks: eco-equiv eco-scan eco-fourstate eco-fourstate-netlist eco-layout eco-flat-timing \
             eco-clock-arrival eco-sink-arrival eco-cell-mix eco-budgets
 
 # ----------------------------------------------------------------------------
@@ -247,3 +247,40 @@ ci-slack-eco: $(ECO_OUT)/final.gds $(ECO_OUT)/final.spef $(SLICE_DIR)/views/view
 
 frozen-eco: $(ECO_OUT)/final.gds $(ECO_OUT)/1_synth.v
 	signoff run signoff/fec_top_eco.toml --only frozen -j 2 --out $(SIGNOFF_OUT)/fec_top_eco.frozen
+
+# ----------------------------------------------------------------------------
+# Views and slack of the ECO's top
+# ----------------------------------------------------------------------------
+# The hand-off takes the top from here (HANDOFF_BUILD_fec_top).
+$(ECO_OUT)/views/views.done: $(ECO_OUT)/final.odb $(ECO_OUT)/final.spef flow/abstract.tcl
+	@mkdir -p $(ECO_OUT)/views
+	@for corner in slow fast typ; do \
+	  echo "views $$corner" >> $(ECO_OUT)/logs/times.log; \
+	  env $(call level_env,fec_top) FLOW_IN=$(ECO_OUT)/final.odb FLOW_OUT=$(ECO_OUT)/views \
+	    FLOW_CORNER=$$corner SDC_NO_DRIVERS=1 FLOW_SCAN_FREE=1 FLOW_REPORTS=$(ECO_OUT)/reports \
+	    $(PNR_RUN) flow/abstract.tcl > $(ECO_OUT)/logs/views_$$corner.log 2>&1 \
+	    || { tail -30 $(ECO_OUT)/logs/views_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+.PHONY: views-eco slack-eco
+views-eco: $(ECO_OUT)/views/views.done
+
+slack-eco: $(ECO_OUT)/final.gds $(ECO_OUT)/final.spef
+	signoff run signoff/fec_top_eco.toml --only slack,electrical,clocks \
+	  -j 4 --out $(SIGNOFF_OUT)/fec_top_eco.slack
+
+# ----------------------------------------------------------------------------
+# Layout check
+# ----------------------------------------------------------------------------
+# The placed-design check, on the ECO's final DEF and chain report, from a
+# folder beside the slice's as the check expects.
+ECO_LAYOUT_DIR := $(BUILD)/fec_top_eco_layout
+
+.PHONY: eco-layout
+eco-layout: $(ECO_OUT)/final.odb $(SLICE_DIR)/7_place.odb
+	rm -rf $(ECO_LAYOUT_DIR) && mkdir -p $(ECO_LAYOUT_DIR)/reports
+	ln -s $(abspath $(ECO_OUT))/final.def $(ECO_LAYOUT_DIR)/7_place.def
+	ln -s $(abspath $(ECO_OUT))/reports/scan_chains.txt $(ECO_LAYOUT_DIR)/reports/scan_chains.txt
+	$(PYTHON) scripts/check_layout.py --selftest --level fec_top --dir $(ECO_LAYOUT_DIR)
+	$(PYTHON) scripts/check_layout.py --level fec_top --dir $(ECO_LAYOUT_DIR)

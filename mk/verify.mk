@@ -85,17 +85,20 @@ check-route-top: $(TOP_DIR)/final.gds
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every level to GDS with its ECO steps, both whole sign-off runs (the top's
-# reads the slice's power from its run), then the project's own checks, the
-# port budgets, the hand-off timing and the power and delay-cell census
-# against the whole runs. Outside CI.
+# Release 1.1's levels to GDS with their ECO steps, the counter clear ECO
+# on its routed top, the three whole sign-off runs (the tops read the
+# slice's power from its run), then the project's own checks of release
+# 1.1's block and of the ECO's, the port budgets, the hand-off timing and
+# the power and delay-cell census against the whole runs. Outside CI.
 .PHONY: signoff
 signoff: handoff
 	status=0; \
 	signoff run signoff/fec_slice.toml -j 4 --record --out $(SIGNOFF_OUT)/fec_slice || status=1; \
 	signoff run signoff/fec_top.toml -j 4 --record --out $(SIGNOFF_OUT)/fec_top || status=1; \
+	signoff run signoff/fec_top_eco.toml -j 4 --record --out $(SIGNOFF_OUT)/fec_top_eco || status=1; \
 	$(MAKE) --no-print-directory -k check-layout scan-slice scan-top fourstate fourstate-netlist \
-	  flat-timing clock-arrival cell-mix budgets handoff-timing census \
+	  flat-timing clock-arrival cell-mix budgets census || status=1; \
+	$(MAKE) --no-print-directory -k eco-checks eco-census handoff-timing \
 	  HANDOFF_SIGNOFF_fec_slice=$(SIGNOFF_OUT)/fec_slice \
-	  HANDOFF_SIGNOFF_fec_top=$(SIGNOFF_OUT)/fec_top || status=1; \
+	  HANDOFF_SIGNOFF_fec_top=$(SIGNOFF_OUT)/fec_top_eco || status=1; \
 	exit $$status
