@@ -19,9 +19,11 @@ behaviour are given in the Kongur-FEC Interface Specification, and its
 internals and budgets in the Kongur-FEC Block Specification. These notes give
 what the chip around the block must provide.
 
-The main figures of the block are listed below, from the build of commit
-f932aec (the release build of release 1.1, run 019) unless another source is
-named.
+Release 1.2 adds a counter clear (CTRL.CLEAR). It was made as an ECO on the
+routed top of release 1.1, and the slices are those of release 1.1 (section
+11). Pins, outline, floorplan, clock tree and supply are unchanged, so the
+main figures below are those of the build of commit f932aec (the release
+build of release 1.1, run 019) unless another source is named.
 
 =====================  =====================================================
 Item                   Value
@@ -215,6 +217,23 @@ order at power-up is:
 A timeout written later reaches the core within about 0.2 us. A reset of the
 APB domain alone returns both timeouts to their reset values in the core, so
 software writes them again after it.
+
+3.4 Counter clear
+-----------------
+
+Writing 1 to CTRL bit 2 (CLEAR) zeroes the ten counters in the core without
+a reset, so traffic, the decoder's window and the epoch are left alone. The
+clear takes effect at the core edge that takes the snapshot carrying it
+back, so a read of that snapshot followed by the clear loses no event and
+counts none twice. STATUS bit 5 (CLEAR_BUSY) reads 1 from the write until the
+counter registers hold that snapshot, about 180 ns at most with the nominal
+clocks, and the registers load it once even while FREEZE is 1. Software
+reads and clears with the sequence given in the Kongur-FEC Interface
+Specification, section 7.3: write CTRL with CLEAR and FREEZE set, wait until
+CLEAR_BUSY reads 0, read the ten counters and write FREEZE = 0. CTRL bit 2
+always reads 0, so a read-modify-write of CTRL does not clear again. The
+bounds of a clear are in section 6.4 of that specification, and the
+outcomes where CLEAR meets a reset, FREEZE or FLUSH in sections 7.3 and 8.1.
 
 
 4 Timeout settings
@@ -603,7 +622,9 @@ the shift mode was not timed by this target. Hold at SS is not in the table.
 The block has six scan chains of muxed scan flops. Each chain stays inside one
 level and one clock domain and has its own bit of ``scan_in`` and
 ``scan_out``. The chains are listed below, with the lengths that the clock
-tree stage of each level reported in the release run of commit f932aec.
+tree stage of each level reported in the release run of commit f932aec,
+and for the top's chains the lengths after the counter clear ECO, which
+stitched its seven registers into them (run 020).
 
 =====  ==============  ========  ================
 Bit    Chain           Clock     Flops
@@ -612,8 +633,8 @@ Bit    Chain           Clock     Flops
 1      slice 1         core_clk  28,777
 2      slice 2         core_clk  28,777
 3      slice 3         core_clk  28,777
-4      top core        core_clk  7,095
-5      top APB         apb_clk   471
+4      top core        core_clk  7,098
+5      top APB         apb_clk   475
 =====  ==============  ========  ================
 
 Shift runs at 10 ns (100 MHz) on both clocks. The slice chains are the
@@ -724,4 +745,54 @@ Top clock offset estimate            the clock tree stage's estimate of the top'
                                      behind +21.8 and +15.2 ps (run 018)
 Skew within a slice                  51.2 ps at SS against 60 ps, since moving clock buffers off
                                      the rows' unfed ends lengthens some leaf wires (section 7)
+Flat setup after the counter clear   +3.42 ps at SS against release 1.1's +15.22 ps (run 020),
+ECO                                  where release 1.2 keeps 2 ps. The worst path, slice 0's
+                                     output stage select to ``tx_out_data[250]``, arrives as
+                                     before. The port budgets count from the register nearest
+                                     the block's mean arrival, about 6,000 registers lie within
+                                     0.5 ps of it, and the shift of the clock arrivals below
+                                     moved the mean by 0.2 ps. The budgets now count from a
+                                     register of slice 2 that shares 12.1 ps less of the tree
+                                     with slice 0. The top's own sign-off improved by 1.7 ps
+Clock arrival after the ECO          every sink of release 1.1 moved: up to 0.69 ps at SS off
+                                     the four leaves that took new registers and 2.47 ps on them
+                                     (run 020). New wires pass beside and across clock trunks on
+                                     the layers above and below. Keeping those layers clear left
+                                     the router with 29 and 32 markers at pins beside the trunks.
+                                     Flat hold at FF is unchanged at +3.44 ps
 ===================================  ==========================================================
+
+11 Release history
+==================
+
+Release 1.2 differs from release 1.1 only in the top's counter clear. The
+change was made on the routed database of release 1.1's top by one scripted
+ECO stage, so that the rest of the top keeps its placement, its clock tree
+and its wires. The slices are release 1.1's.
+
+The ECO added and removed the cells below. Fill cells are not counted.
+
+===========================================  =====  ======================================
+Cells                                        Count  Purpose
+===========================================  =====  ======================================
+Scan flops                                   7      CLEAR request, pending and wait flags,
+                                                    the clear number and the core's record
+                                                    of it, each on its twin's clock leaf
+Gates of the loop and the STATUS read        about  configuration loop, CLEAR_BUSY, copy
+                                             40     enable
+Twin reset buffers                           22     the counters' reset nets that give
+                                                    pins up to the clear
+Gates and group buffers ahead of counter     220    clear of the counter registers whose
+registers                                           last gate does not take the reset
+Removed                                      2      the inverter of the old copy enable and
+                                                    a reset buffer left without a load
+===========================================  =====  ======================================
+
+Sign-off's frozen check of the ECO against release 1.1's routed top read
+300 cells added, 2 removed, none resized or moved, and 586 nets rerouted, the
+nets whose pins changed. Ports, pins, pin order, outline, the placement of
+every other cell and the clock tree are as in release 1.1, apart from the
+seven new sinks. The top's sign-off read setup +23.5 ps at SS and hold
++30.6 ps at SS and +9.5 ps at FF (run 020), against +21.8, +30.6 and
++9.5 ps in release 1.1. The top's chains grew to 7,098 and 475 flops
+(section 9).

@@ -78,6 +78,10 @@ Run    Level      Stage           WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC
 019    fec_slice  whole sign-off  +10.9      0         +1.9 (FF)   n/a       0      15,004        `019-release-1.1`_
 019    fec_top    whole sign-off  +21.8      0         +9.5 (FF)   n/a       0      5,323         `019-release-1.1`_
 019    block      flat timing     +15.2      0         +3.4 (FF)   n/a       n/a    n/a           `019-release-1.1`_
+020    fec_top    ECO stage       +23.5      0         +9.5 (FF)   n/a       0      n/a           `020-counter-clear-eco`_
+020    block      flat timing     +3.4       0         +3.4 (FF)   n/a       n/a    n/a           `020-counter-clear-eco`_
+020    fec_top    ECO stage       n/a        n/a       n/a         n/a       29     n/a           `020-counter-clear-eco`_
+020    fec_top    ECO stage       n/a        n/a       n/a         n/a       32     n/a           `020-counter-clear-eco`_
 =====  =========  ==============  =========  ========  ==========  ========  =====  ============  =====================
 
 .. _001-placement: 001-placement.rst
@@ -96,3 +100,4 @@ Run    Level      Stage           WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC
 .. _017-release-1.1: 017-release-1.1.rst
 .. _018-flat-port-budgets: 018-flat-port-budgets.rst
 .. _019-release-1.1: 019-release-1.1.rst
+.. _020-counter-clear-eco: 020-counter-clear-eco.rst

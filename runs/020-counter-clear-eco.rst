@@ -1,0 +1,113 @@
+Run 020: the counter clear as an ECO on the routed top
+======================================================
+
+Release 1.2 adds CTRL.CLEAR. The change is made on release 1.1's routed
+top (``build/fec_top/final.odb`` of commit ``f932aec``) by one scripted
+stage, ``eco/counter_clear/layout.tcl``, and the slices are not touched.
+This run rebuilt release 1.1 from an empty build folder, took the stage
+through four layouts of its routing, and read each with the project's
+checks and sign-off's ``slack``, ``electrical``, ``clocks`` and ``frozen``
+groups. Every build ran on 15 cores, the stage on 8 threads.
+
+1 Release 1.1 rebuilt
+---------------------
+
+Both levels were built again from synthesis. Sign-off's ``slack`` group of
+the rebuilt top read setup +21.768 ps at SS and hold +9.546 ps at FF, the
+figures of run 019 (+21.8 and +9.5 ps). The final DEFs hash as follows,
+and the ECO's ``[frozen]`` check starts from the top's:
+
+=========  ================================================================
+Level      SHA-256 of ``final.def``
+=========  ================================================================
+fec_slice  ``21e13b7bc7f18a95b82ac714b93350e79a17ef9318c6ff976505ce56f73166b9``
+fec_top    ``edbf2fdca4fa7759ceb80d7585d5c10fbe4152cfee8515d3f451fdb14de61ac9``
+=========  ================================================================
+
+2 The stage
+-----------
+
+The stage adds 300 cells and removes 2, as planned: the seven registers,
+each a scan flop on its twin's clock leaf and stitched next to it, the
+gates of the configuration loop and the STATUS read, one twin buffer for
+each of the 22 reset nets that give counter pins up, 206 gates and 14
+group buffers ahead of the counter registers whose last gate does not take
+the reset, and the cells of the lowest counter bits. The 586 nets whose
+pins change are routed with every other wire held in place as fixed
+shapes. New wires keep two tracks clear on each side of each clock wire.
+
+3 Builds
+--------
+
+The table gives each layout of the routing step. Sink arrival is the
+largest change of clock arrival at a release 1.1 sink at SS, apart from
+the 101 sinks of the four leaves that took new registers, and the change
+on those leaves.
+
+=====  ============================================  ===========  ========  =============  ==============
+Build  Routing of the changed nets                   Router DRC   Flat      Sink arrival   Kept
+                                                     after stage  setup SS  (ps)
+=====  ============================================  ===========  ========  =============  ==============
+1      guards beside clock wires on their own        0            +3.42     0.689 /        yes
+       layer (M2 in the first round, M3 up in the                           2.467
+       repair rounds)
+2      and the layers above and below clock wires    not reached  not run   not run        no, stopped
+       kept clear, M2 included
+3      and those layers kept clear from M3 up        29           not run   not run        no
+4      build 3, with new cells kept 1 um from        32           not run   not run        no
+       clock wires up to M4 and clock buffers
+=====  ============================================  ===========  ========  =============  ==============
+
+- Build 1 is the stage as committed. Sign-off (``--only
+  slack,electrical,clocks,frozen,goals``) read the ECO's top at setup
+  +23.5 ps (SS), hold +30.6 ps (SS) and +9.5 ps (FF), against release 1.1's
+  +21.8, +30.6 and +9.5 ps. Frozen: 300 cells added, 2 removed, 0 resized
+  or moved, 586 nets rerouted, within the bounds of 310, 2, 0, 0 and 600.
+  Flat hold at FF stayed +3.44 ps. Flat setup fell from +15.22 to +3.42 ps
+  (section 4).
+- Build 1 moved every release 1.1 sink. In the SPEF, 111 clock nets
+  changed capacitance though their wires did not, among them trunks of the
+  top such as ``clknet_3_0_0_core_clk`` (7.78 fF before the ECO, 8.06 fF
+  in build 1 and 8.46 fF in build 3). New wires cross those
+  trunks on the layers above and below, and the new registers of the loop
+  sit beside that trunk where it drops to its buffers. The shift is 0.35 to
+  0.69 ps at the top's registers, 0.33 ps at slices 0 and 1 and 0.008 ps at
+  slices 2 and 3. The four leaves that took a register were routed again
+  whole, and their sinks moved by up to 2.47 ps.
+- Build 2 kept the layers above and below every clock wire clear, M2
+  included. The router was still restarting with 16 to 26 markers after
+  eight passes, since M2 is where the cells' pins are reached, and the run
+  was stopped.
+- Build 3 left M2 out of that cover. Three rounds ended with 29 markers
+  (14 end-of-line keep-out, 8 shorts and 6 end-of-line spacing on M2, one
+  short on M4), all at pins hemmed in beside a trunk, and the trunk's
+  capacitance still rose, since the new nets reach those pins beside it.
+- Build 4 also kept the new cells 1 um from clock wires up to M4 and from
+  clock buffers. It ended with 32 markers, 25 of them on M2, where the
+  router found more nets than tracks in the south channel beside existing
+  counter registers and gates.
+
+4 Flat setup
+------------
+
+The worst flat path is unchanged: slice 0's
+``u_tx_out_stage.gen_head[0].select_q`` to ``tx_out_data[250]`` arrives at
+954.9 ps in build 1. The port budgets count from the register whose
+arrival lies nearest the block's mean, and the required time takes the
+clock reconvergence credit of that register's path against the launch.
+About 6,000 registers lie within 0.5 ps of the mean at SS. The three new
+core registers move the mean by 0.00002 ps, but the shift of every sink in
+section 3 moved it by 0.17 ps (early) and 0.19 ps (late), so another
+register is now the nearest: release 1.1 counted from
+slice 1's bypass register ``data[157]``, which shares the tree with slice
+0 down to its fifth level (24.0 ps of credit), and build 1 counts from
+slice 2's bypass register ``data[36]``, which parts from it at the second
+(12.1 ps). The path's slack moves by the difference. The top's own
+sign-off, which counts from the top's registers, improved by 1.7 ps.
+
+5 Not checked here
+------------------
+
+The whole sign-off run of the ECO, power, drop, the census and the hand-off
+timing run in the release run, not here. The bench's CLEAR runs are in the
+ECO's sign-off configuration and run in CI.
