@@ -32,8 +32,8 @@ each a scan flop on its twin's clock leaf and stitched next to it, the
 gates of the configuration loop and the STATUS read, one twin buffer for
 each of the 22 reset nets that give counter pins up, 206 gates and 14
 group buffers ahead of the counter registers whose last gate does not take
-the reset, and the cells of the lowest counter bits. The 586 nets whose
-pins change are routed with every other wire held in place as fixed
+the reset, and the cells of the lowest counter bits. The 587 nets whose
+pins change (287 existing and 300 new) are routed with every other wire held in place as fixed
 shapes. New wires keep two tracks clear on each side of each clock wire.
 
 3 Builds
@@ -62,7 +62,8 @@ Build  Routing of the changed nets                   Router DRC   Flat      Sink
   slack,electrical,clocks,frozen,goals``) read the ECO's top at setup
   +23.5 ps (SS), hold +30.6 ps (SS) and +9.5 ps (FF), against release 1.1's
   +21.8, +30.6 and +9.5 ps. Frozen: 300 cells added, 2 removed, 0 resized
-  or moved, 586 nets rerouted, within the bounds of 310, 2, 0, 0 and 600.
+  or moved, 589 nets rerouted (the 587 above and the two nets of the
+  removed cells), within the bounds of 310, 2, 0, 0 and 600.
   Flat hold at FF stayed +3.44 ps. Flat setup fell from +15.22 to +3.42 ps
   (section 4).
 - Build 1 moved every release 1.1 sink. In the SPEF, 111 clock nets
