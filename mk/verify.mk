@@ -56,9 +56,9 @@ ci:
 # ----------------------------------------------------------------------------
 # Pictures for the README
 # ----------------------------------------------------------------------------
-# Drawn from the routed top at full detail, then scaled down; committed as
-# doc/images/fec_top_routed.png.
-doc/images/fec_top_routed.png: $(TOP_DIR)/reports/final.png
+# Drawn from the routed top of the release (after the counter clear ECO) at
+# full detail, then scaled down; committed as doc/images/fec_top_routed.png.
+doc/images/fec_top_routed.png: $(BUILD)/fec_top_eco/reports/final.png
 	@mkdir -p $(dir $@)
 	convert $< -resize 1600x -colors 64 -strip $@
 
