@@ -18,10 +18,11 @@ the decoder rules, each given with the case that the earlier rule fails. Case
 R4-1 is a later change of the slice's output stages, given with the flat
 timing miss of the structure before it. R5-1 and R5-2 are changes of release
 1.1, the first for power and the second for the ready window it disturbed.
-R6-1 to R6-11 cover release 1.2, the counter clear made as an ECO on the
+R6-1 to R6-12 cover release 1.2, the counter clear made as an ECO on the
 routed top. R6-1 to R6-6 come from a review of the change's plan of the
-register map and the configuration loop, and R6-7 to R6-11 are faults of the
-first plan of the change and of its first layouts. Every fix below is part of the
+register map and the configuration loop, R6-7 to R6-11 are faults of the
+first plan of the change and of its first layouts, and R6-12 is a fault that
+the bench's CLEAR runs found in the first RTL of the change. Every fix below is part of the
 Kongur-FEC Block Specification. A finding is rated high when it loses or
 corrupts data or breaks a limit, and medium when it costs rate or margin only.
 
@@ -235,6 +236,14 @@ R6-11  A new scan flop stitched apart from its   medium    Each new flop sits on
        clock leaf makes a shift hop between two            clock leaf and is stitched next to    ECO's netlist (make eco-scan),
        leaves, which needs delay cells for hold            the twin, between two flops of that   hold in shift mode in the
                                                            leaf                                  ECO's sign-off
+R6-12  CLEAR_BUSY read 0 in the access right     high      CLEAR_BUSY also reads the request     bench runs clear and
+       after a CLEAR write: the request is                 register, so it is 1 from the access  clear_workload (STATUS polled
+       registered at the end of the write, the             after the write                       in the access after each
+       pending flag one apb_clk later, and the                                                   write), equivalence of the
+       read register samples STATUS before                                                       ECO's netlist
+       that. Software that polls at once reads
+       the counters before the clear, and the
+       clear's snapshot is lost one loop later
 =====  ========================================  ========  ====================================  ==============================
 
 The tracker model checks DR-1, DR-4, R2-4 and R2-5 at its smallest size, and

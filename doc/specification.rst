@@ -914,8 +914,10 @@ sets clear_seen and clear_armed to 0. An APB reset sets clear_pending and
 clear_wait to 0. After an APB reset the number sent is the core's own, so the
 reset itself never causes a clear.
 
-CLEAR_BUSY (bit 5 of STATUS) reads clear_pending OR clear_wait, and CTRL bit 2
-always reads 0. FREEZE holds only the ten counter copies seen by APB. The
+CLEAR_BUSY (bit 5 of STATUS) reads clear_request OR clear_pending OR
+clear_wait, so the access after a CLEAR write already reads 1, and CTRL bit 2
+always reads 0. The join test of a new request reads only clear_pending and
+clear_wait. FREEZE holds only the ten counter copies seen by APB. The
 copies are loaded at a sample with snap_hold_valid set when FREEZE is 0 or
 clear_wait is set. An APB reset clears them to 0, and the reset term of their
 enable only opens the clock gate for that. The snapshot that returns after a

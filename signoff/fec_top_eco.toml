@@ -100,7 +100,7 @@ reason = "the counter clear adds seven registers on existing leaves, and sweeps 
 # ----------------------------------------------------------------------------
 # Bounds of the change
 # ----------------------------------------------------------------------------
-# Set from the planned edit. Added cells: 7 registers, 36 gates of the loop
+# Set from the planned edit. Added cells: 7 registers, 37 gates of the loop
 # and the STATUS read, 5 of the clear's root, one twin buffer for each of
 # the 22 reset nets of the 1.1 netlist that give counter pins up, 206 gates
 # and 14 group buffers for the counter registers whose last gate does not

@@ -371,8 +371,12 @@ attach [pin_of $clear_number D] [$block findNet clear_eco_number_d]
 # ----------------------------------------------------------------------------
 # STATUS read of CLEAR_BUSY
 # ----------------------------------------------------------------------------
-# STATUS bit 5 reads clear_pending OR clear_wait. The read register takes it
-# in every selected cycle that addresses STATUS (0x00C).
+# STATUS bit 5 reads clear_request OR clear_pending OR clear_wait, so that
+# the access right after a CLEAR write already reads 1. The read register
+# takes it in every selected cycle that addresses STATUS (0x00C).
+new_cell clear_eco_status_busy NAND3x1_ASAP7_75t_L [list A $request_n B $pending_n C $wait_n \
+  Y clear_eco_status_busy]
+
 set address {}
 for {set bit 0} {$bit < 12} {incr bit} {
   lappend address [port_net "apb_paddr\[$bit\]"]
@@ -387,7 +391,8 @@ new_cell clear_eco_status_zero NOR3x1_ASAP7_75t_L [list A [$block findNet clear_
   B [$block findNet clear_eco_status_mid] C [$block findNet clear_eco_status_low] \
   Y clear_eco_status_zero]
 new_cell clear_eco_read AND5x1_ASAP7_75t_L [list A [$block findNet clear_eco_status_zero] \
-  B [lindex $address 2] C [lindex $address 3] D [port_net apb_psel] E $busy Y clear_eco_read]
+  B [lindex $address 2] C [lindex $address 3] D [port_net apb_psel] \
+  E [$block findNet clear_eco_status_busy] Y clear_eco_read]
 new_cell clear_eco_read_d OR2x2_ASAP7_75t_L [list A [pin_net $read_bit D] \
   B [$block findNet clear_eco_read] Y clear_eco_read_d]
 attach [pin_of $read_bit D] [$block findNet clear_eco_read_d]

@@ -29,12 +29,13 @@ diff -ruN a/rtl/top/fec_apb_regs.sv b/rtl/top/fec_apb_regs.sv
            end
            ADDR_ENC_TIMEOUT: begin
              enc_timeout_reg <= pwdata[23:0];
-@@ -94,7 +99,7 @@
+@@ -94,7 +99,8 @@
        ADDR_ENC_TIMEOUT: read_data = {8'd0, enc_timeout_reg};
        ADDR_DEC_TIMEOUT: read_data = {8'd0, dec_timeout_reg};
        ADDR_STATUS:      read_data = {19'd0, status_dec_epoch_valid, status_dec_epoch,
 -                                     3'd0, status_configured, status_enc_epoch};
-+                                     2'd0, clear_busy, status_configured, status_enc_epoch};
++                                     2'd0, clear_request | clear_busy, status_configured,
++                                     status_enc_epoch};
        default: begin
          for (int i = 0; i < 10; i++) begin
            if (paddr == ADDR_COUNTER_LO + 12'(4 * i)) begin
