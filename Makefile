@@ -4,7 +4,7 @@
 
 include tools/tools.mk
 
-RELEASE      := 1.1
+RELEASE      := 1.2
 BUILD        := build
 SHELL        := /bin/bash
 PYTHON       ?= python3
