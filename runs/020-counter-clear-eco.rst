@@ -48,7 +48,7 @@ on those leaves.
 Build  Routing of the changed nets                   Router DRC   Flat      Sink arrival   Kept
                                                      after stage  setup SS  (ps)
 =====  ============================================  ===========  ========  =============  ==============
-1      guards beside clock wires on their own        0            +3.42     0.689 /        yes
+1      guards beside clock wires on their own        0            +3.42     0.689 /        replaced by 5
        layer (M2 in the first round, M3 up in the                           2.467
        repair rounds)
 2      and the layers above and below clock wires    not reached  not run   not run        no, stopped
@@ -56,9 +56,13 @@ Build  Routing of the changed nets                   Router DRC   Flat      Sink
 3      and those layers kept clear from M3 up        29           not run   not run        no
 4      build 3, with new cells kept 1 um from        32           not run   not run        no
        clock wires up to M4 and clock buffers
+5      build 1, with one more gate for the STATUS    0            +4.38     0.642 /        yes
+       bit (CLEAR_BUSY fix, R6-12)                                          2.421
 =====  ============================================  ===========  ========  =============  ==============
 
-- Build 1 is the stage as committed. Sign-off (``--only
+- Build 1 was the stage before the bench's CLEAR runs found that
+  CLEAR_BUSY read 0 in the access right after the write (design review
+  R6-12). Sign-off (``--only
   slack,electrical,clocks,frozen,goals``) read the ECO's top at setup
   +23.5 ps (SS), hold +30.6 ps (SS) and +9.5 ps (FF), against release 1.1's
   +21.8, +30.6 and +9.5 ps. Frozen: 300 cells added, 2 removed, 0 resized
@@ -87,6 +91,12 @@ Build  Routing of the changed nets                   Router DRC   Flat      Sink
   clock buffers. It ended with 32 markers, 25 of them on M2, where the
   router found more nets than tracks in the south channel beside existing
   counter registers and gates.
+- Build 5 is the stage as committed: build 1's method, with STATUS bit 5
+  reading the request register too (one NAND3, 301 cells added). Its
+  equivalence with the patched RTL, scan shift (chains of 7,098 and 475),
+  four-state runs, layout check, port budgets, clock arrival (insertion
+  605.0 ps, block skew 65.6 ps, slice skew 51.2 ps at SS) and cell mix
+  passed; its sign-off figures are those of the whole run in section 5.
 
 4 Flat setup
 ------------
@@ -103,8 +113,10 @@ register is now the nearest: release 1.1 counted from
 slice 1's bypass register ``data[157]``, which shares the tree with slice
 0 down to its fifth level (24.0 ps of credit), and build 1 counts from
 slice 2's bypass register ``data[36]``, which parts from it at the second
-(12.1 ps). The path's slack moves by the difference. The top's own
-sign-off, which counts from the top's registers, improved by 1.7 ps.
+(12.1 ps). The path's slack moves by the difference. Build 5 counts from
+slice 3's ``b0_operand[194]``, with the same 12.1 ps of credit, and reads
++4.38 ps. The top's own sign-off, which counts from the top's registers,
+improved by 1.7 ps in build 1.
 
 5 Not checked here
 ------------------
