@@ -748,12 +748,12 @@ Skew within a slice                  51.2 ps at SS against 60 ps, since moving c
 Flat setup after the counter clear   +4.38 ps at SS against release 1.1's +15.22 ps (run 020,
 ECO                                  build 5), where release 1.2 keeps 2 ps. The worst path,
                                      slice 0's output stage select to ``tx_out_data[250]``,
-                                     arrives as before. The port budgets count from the register nearest
-                                     the block's mean arrival, about 6,000 registers lie within
-                                     0.5 ps of it, and the shift of the clock arrivals below
-                                     moved the mean by 0.2 ps. The budgets now count from a
-                                     register of slice 3 that shares 12.1 ps less of the tree
-                                     with slice 0. The top's own sign-off improved by 1.7 ps
+                                     arrives 0.3 ps later than before. The port budgets count
+                                     from the register nearest the block's mean arrival, about
+                                     6,000 registers lie within 0.5 ps of it, and the shift of
+                                     the clock arrivals below moved the mean by 0.2 ps. The
+                                     budgets now count from a register of slice 3 that shares
+                                     12.1 ps less of the tree with slice 0
 Clock arrival after the ECO          every sink of release 1.1 moved: up to 0.64 ps at SS off
                                      the four leaves that took new registers and 2.42 ps on them
                                      (run 020, build 5). New wires pass beside and across clock

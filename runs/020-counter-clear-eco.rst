@@ -101,9 +101,10 @@ Build  Routing of the changed nets                   Router DRC   Flat      Sink
 4 Flat setup
 ------------
 
-The worst flat path is unchanged: slice 0's
+The worst flat path is release 1.1's: slice 0's
 ``u_tx_out_stage.gen_head[0].select_q`` to ``tx_out_data[250]`` arrives at
-954.9 ps in build 1. The port budgets count from the register whose
+954.9 ps in builds 1 and 5, and at 954.6 ps in release 1.1 (``make
+flat-timing`` of the rebuilt release 1.1, +15.22 ps as in run 019). The port budgets count from the register whose
 arrival lies nearest the block's mean, and the required time takes the
 clock reconvergence credit of that register's path against the launch.
 About 6,000 registers lie within 0.5 ps of the mean at SS. The three new
