@@ -43,6 +43,27 @@ $(ECO_OUT)/patched.done: $(ECO_OUT)/patched.key
 eco-patch: $(ECO_OUT)/patched.done
 
 # ----------------------------------------------------------------------------
+# Release 1.1's databases
+# ----------------------------------------------------------------------------
+# The ECO starts from release 1.1's final DEFs, whose hashes base.sha256
+# holds (run 020), so a build that changed them is caught here. A copy
+# with one line added must fail first.
+.PHONY: eco-base
+eco-base: $(SLICE_DIR)/final.odb $(TOP_DIR)/final.odb
+	@mkdir -p $(ECO_OUT)
+	{ cat $(TOP_DIR)/final.def; echo "# changed"; } > $(ECO_OUT)/base_selftest.def
+	grep ' $(TOP_DIR)/final.def$$' $(ECO_SOURCES)/base.sha256 \
+	  | sed 's# $(TOP_DIR)/final.def$$# $(ECO_OUT)/base_selftest.def#' > $(ECO_OUT)/base_selftest.sha256
+	! sha256sum --quiet -c $(ECO_OUT)/base_selftest.sha256 2> /dev/null
+	@echo "base selftest: PASS, a changed DEF was caught"
+	sha256sum -c $(ECO_SOURCES)/base.sha256
+
+.PHONY: eco-base-record
+eco-base-record: $(SLICE_DIR)/final.odb $(TOP_DIR)/final.odb
+	{ echo "# Written by sha256sum of release 1.1's final DEFs in run 020 (make eco-base-record)"; \
+	  sha256sum $(SLICE_DIR)/final.def $(TOP_DIR)/final.def; } > $(ECO_SOURCES)/base.sha256
+
+# ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------------
 # The reference netlist of the ECO's checks, synthesized as the top was.
@@ -231,7 +252,7 @@ eco-census:
 # All of the ECO's own checks
 # ----------------------------------------------------------------------------
 .PHONY: eco-checks
-eco-checks: eco-equiv eco-scan eco-fourstate eco-fourstate-netlist eco-layout eco-flat-timing \
+eco-checks: eco-base eco-equiv eco-scan eco-fourstate eco-fourstate-netlist eco-layout eco-flat-timing \
             eco-clock-arrival eco-sink-arrival eco-cell-mix eco-budgets
 
 # ----------------------------------------------------------------------------

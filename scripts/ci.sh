@@ -87,7 +87,7 @@ done
 record "$eco_job" flow-eco
 step slack-eco make --no-print-directory ci-slack-eco &
 slack_eco_job=$!
-for name in eco-equiv frozen-eco eco-scan; do
+for name in eco-base eco-equiv frozen-eco eco-scan; do
   run_now "$name"
 done
 record "$slack_eco_job" slack-eco
