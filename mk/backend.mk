@@ -149,6 +149,7 @@ HANDOFF_THREADS ?= 4
 # are release 1.1's.
 HANDOFF_BUILD_fec_slice := $(BUILD)/fec_slice
 HANDOFF_BUILD_fec_top   := $(BUILD)/fec_top_eco
+HANDOFF_RUN_NAMES       := fec_top=fec_top_eco
 HANDOFF_BASE_COMMIT     := f932aec
 
 VIEW_CORNER_SS  := slow
@@ -269,6 +270,6 @@ handoff_signoff = $(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF_SIGNOFF_$
 # The check is first shown to catch doctored copies of its reports.
 handoff-timing: $(HANDOFF_TIMING_REPORTS)
 	$(PYTHON) scripts/handoff_timing.py --selftest --dir $(HANDOFF_TIMING_DIR) \
-	  --signoff $(handoff_signoff)
+	  --signoff $(handoff_signoff) --run-name $(HANDOFF_RUN_NAMES)
 	set -o pipefail; $(PYTHON) scripts/handoff_timing.py --dir $(HANDOFF_TIMING_DIR) \
-	  --signoff $(handoff_signoff) | tee $(HANDOFF_TIMING_DIR)/handoff_timing.txt
+	  --signoff $(handoff_signoff) --run-name $(HANDOFF_RUN_NAMES) | tee $(HANDOFF_TIMING_DIR)/handoff_timing.txt

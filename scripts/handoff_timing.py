@@ -62,9 +62,14 @@ def current_hash(path):
 # ----------------------------------------------------------------------------
 # Judging
 # ----------------------------------------------------------------------------
+# Sign-off configuration of each level's layout, where its name differs
+RUN_NAMES = {}
+
+
 def judge(level, reports, signoff, hasher):
     """Printed lines and failed items of one level."""
     lines, failures = [], []
+    expected = RUN_NAMES.get(level, level)
 
     def item(name, passed, detail):
         lines.append(f"{'PASS' if passed else 'FAIL'} handoff {level} {name}: {detail}")
@@ -82,8 +87,8 @@ def judge(level, reports, signoff, hasher):
     except (ValueError, KeyError, TypeError) as error:
         item("sign-off", False, f"cannot read report.json ({error})")
         return lines, failures
-    if run.get("name") != level:
-        item("sign-off", False, f"report.json is of {run.get('name')}, not {level}")
+    if run.get("name") != expected:
+        item("sign-off", False, f"report.json is of {run.get('name')}, not {expected}")
         return lines, failures
     changed = [path for path, digest in sorted(inputs.items()) if hasher(path) != digest]
     item("sign-off inputs", not changed,
@@ -258,8 +263,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True)
     parser.add_argument("--signoff", nargs="+", required=True, metavar="LEVEL=FOLDER")
+    parser.add_argument("--run-name", nargs="*", default=[], metavar="LEVEL=NAME")
     parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
+
+    for entry in args.run_name:
+        level, _, name = entry.partition("=")
+        if not level or not name:
+            parser.error(f"--run-name takes LEVEL=NAME, not '{entry}'")
+        RUN_NAMES[level] = name
 
     signoff_dirs = {}
     for entry in args.signoff:
