@@ -26,3 +26,17 @@ fec_top,setup_slack_ns,0.021768
 fec_top,synth_cells,24637
 fec_top,timed_endpoints,39894
 fec_top,wire_length_um,373140
+fec_top_eco,bench_rx_cycles_per_beat,1.998
+fec_top_eco,cell_area_um2,5353.98
+fec_top_eco,core_area_um2,237330
+fec_top_eco,die_area_um2,240151
+fec_top_eco,excepted_endpoints,1632
+fec_top_eco,exceptions,19
+fec_top_eco,hold_slack_ns,0.009546
+fec_top_eco,max_delays_ns,10.741
+fec_top_eco,period_ns,0.741
+fec_top_eco,power_mw,449.534
+fec_top_eco,setup_slack_ns,0.023055
+fec_top_eco,synth_cells,24972
+fec_top_eco,timed_endpoints,39922
+fec_top_eco,wire_length_um,375694
