@@ -789,10 +789,11 @@ Removed                                      2      the inverter of the old copy
 ===========================================  =====  ======================================
 
 Sign-off's frozen check of the ECO against release 1.1's routed top read
-300 cells added, 2 removed, none resized or moved, and 589 nets rerouted: the
-587 nets whose pins changed and the two nets of the removed cells. Ports, pins, pin order, outline, the placement of
+301 cells added, 2 removed, none resized or moved, and 590 nets rerouted: the
+588 nets whose pins changed and the two nets of the removed cells. Ports, pins, pin order, outline, the placement of
 every other cell and the clock tree are as in release 1.1, apart from the
-seven new sinks. The top's sign-off read setup +23.5 ps at SS and hold
-+30.6 ps at SS and +9.5 ps at FF (run 020), against +21.8, +30.6 and
-+9.5 ps in release 1.1. The top's chains grew to 7,098 and 475 flops
+seven new sinks. The ECO's whole sign-off run passed, and read setup
++23.1 ps at SS and hold +30.5 ps at SS and +9.5 ps at FF, against +21.8,
++30.6 and +9.5 ps in release 1.1, and block power 449.53 mW against
+449.5 mW (run 020). The top's chains grew to 7,098 and 475 flops
 (section 9).

@@ -14,8 +14,11 @@ groups. Every build ran on 15 cores, the stage on 8 threads.
 
 Both levels were built again from synthesis. Sign-off's ``slack`` group of
 the rebuilt top read setup +21.768 ps at SS and hold +9.546 ps at FF, the
-figures of run 019 (+21.8 and +9.5 ps). The final DEFs hash as follows,
-and the ECO's ``[frozen]`` check starts from the top's:
+figures of run 019 (+21.8 and +9.5 ps), and the slice's whole sign-off run
+wrote the figures of run 019 to ``runs/signoff.csv`` unchanged. The final
+DEFs hash as follows. ``make eco-base`` holds later builds to these hashes
+(``eco/counter_clear/base.sha256``), and a clean clone's CI build gave the
+same ones. The ECO's ``[frozen]`` check starts from the top's:
 
 =========  ================================================================
 Level      SHA-256 of ``final.def``
@@ -27,14 +30,16 @@ fec_top    ``edbf2fdca4fa7759ceb80d7585d5c10fbe4152cfee8515d3f451fdb14de61ac9``
 2 The stage
 -----------
 
-The stage adds 300 cells and removes 2, as planned: the seven registers,
+The stage as committed (build 5) adds 301 cells and removes 2, as
+planned: the seven registers,
 each a scan flop on its twin's clock leaf and stitched next to it, the
 gates of the configuration loop and the STATUS read, one twin buffer for
 each of the 22 reset nets that give counter pins up, 206 gates and 14
 group buffers ahead of the counter registers whose last gate does not take
-the reset, and the cells of the lowest counter bits. The 587 nets whose
-pins change (287 existing and 300 new) are routed with every other wire held in place as fixed
-shapes. New wires keep two tracks clear on each side of each clock wire.
+the reset, and the cells of the lowest counter bits. The 588 nets whose
+pins change (287 existing and 301 new) are routed with every other wire
+held in place as fixed shapes. New wires keep two tracks clear on each side
+of each clock wire.
 
 3 Builds
 --------
@@ -66,8 +71,8 @@ Build  Routing of the changed nets                   Router DRC   Flat      Sink
   slack,electrical,clocks,frozen,goals``) read the ECO's top at setup
   +23.5 ps (SS), hold +30.6 ps (SS) and +9.5 ps (FF), against release 1.1's
   +21.8, +30.6 and +9.5 ps. Frozen: 300 cells added, 2 removed, 0 resized
-  or moved, 589 nets rerouted (the 587 above and the two nets of the
-  removed cells), within the bounds of 310, 2, 0, 0 and 600.
+  or moved, 589 nets rerouted (the 587 nets whose pins changed in that
+  build and the two nets of the removed cells), within the bounds of 310, 2, 0, 0 and 600.
   Flat hold at FF stayed +3.44 ps. Flat setup fell from +15.22 to +3.42 ps
   (section 4).
 - Build 1 moved every release 1.1 sink. In the SPEF, 111 clock nets
@@ -119,9 +124,49 @@ slice 3's ``b0_operand[194]``, with the same 12.1 ps of credit, and reads
 +4.38 ps. The top's own sign-off, which counts from the top's registers,
 improved by 1.7 ps in build 1.
 
-5 Not checked here
+5 Whole sign-off runs
+---------------------
+
+With build 5 in place, the slice's and the ECO's top's whole sign-off runs
+ran one after the other in the same build folder (``signoff run ... -j 4
+--record``), 60 and 87 minutes. Both passed; the excerpts are in
+``runs/excerpts/signoff_020.rst``.
+
+==============  ============================  ===============================
+Figure          Release 1.1 (run 019)         Release 1.2 (run 020, build 5)
+==============  ============================  ===============================
+Verdicts        SIGNOFF PASS fec_slice (28),  SIGNOFF PASS fec_slice (28),
+                fec_top (29)                  fec_top_eco (30)
+Top setup, SS   +21.8 ps                      +23.1 ps
+Top hold        +30.6 ps (SS), +9.5 ps (FF)   +30.5 ps (SS), +9.5 ps (FF)
+Block power     449.5 mW (top 17.29 mW)       449.53 mW (top 17.30 mW)
+Top drop        0.86% on VDD and VSS          0.863% on VDD, 0.864% on VSS
+Mutants, top    29 of 30, 20 of 20            29 of 30, 20 of 20
+Coverage, top   99.8% lines, 99.4% branches   99.84% lines, 99.39% branches
+Frozen          n/a                           301 cells added, 2 removed,
+                                              none resized or moved, 590 nets
+                                              rerouted, every item unchanged
+==============  ============================  ===============================
+
+The frozen count of build 5 is one net and one cell over build 1's, the
+STATUS gate of R6-12. Within the bounds it also holds ports, pins, pin
+order, outline, the placement of every other cell and the clock tree. The
+slice's run wrote run 019's figures to ``runs/signoff.csv`` again, and the
+ECO's run added the rows of ``fec_top_eco``. The surviving top mutant is
+release 1.1's (``beat_bad_q[3]`` stuck at 1 in ``fec_rx_header``).
+
+After the runs, ``make eco-checks`` passed every check but the sink
+arrival (section 3), ``make eco-census`` summed each level's groups to
+sign-off's power (slice 108.058 mW, top 17.301 mW, block 449.534 mW), and
+``make handoff-timing``, on the hand-off built from the ECO's top, read
+every figure of both levels within 0.001 ps of the whole runs'. A clean
+clone's CI run of commit ``845a657`` passed its 27 steps in 18 minutes,
+the ECO stage among them.
+
+6 Not checked here
 ------------------
 
-The whole sign-off run of the ECO, power, drop, the census and the hand-off
-timing run in the release run, not here. The bench's CLEAR runs are in the
-ECO's sign-off configuration and run in CI.
+Release 1.1's top was not given a whole sign-off run in this build (its
+``slack`` group read run 019's figures). No ``make signoff`` of a clean
+clone of release 1.2 has run, so the three verdicts have not come from one
+run.
