@@ -44,7 +44,10 @@ of each clock wire.
 3 Builds
 --------
 
-The table gives each layout of the routing step. Sink arrival is the
+The stage's method, every other net held as fixed shapes and guards beside
+clock wires on their own layer, came from trial builds made before this
+run on another machine, whose build folder was lost with it; they are not
+counted here. The table gives each layout of the routing step in this run. Sink arrival is the
 largest change of clock arrival at a release 1.1 sink at SS, apart from
 the 101 sinks of the four leaves that took new registers, and the change
 on those leaves.
