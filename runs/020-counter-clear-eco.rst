@@ -66,6 +66,8 @@ Build  Routing of the changed nets                   Router DRC   Flat      Sink
        clock wires up to M4 and clock buffers
 5      build 1, with one more gate for the STATUS    0            +4.38     0.642 /        yes
        bit (CLEAR_BUSY fix, R6-12)                                          2.421
+6      build 5, with build 3's cover in the first    0            +15.17    0.603 /        no
+       round only                                                           3.756
 =====  ============================================  ===========  ========  =============  ==============
 
 - Build 1 was the stage before the bench's CLEAR runs found that
@@ -105,6 +107,17 @@ Build  Routing of the changed nets                   Router DRC   Flat      Sink
   four-state runs, layout check, port budgets, clock arrival (insertion
   605.0 ps, block skew 65.6 ps, slice skew 51.2 ps at SS) and cell mix
   passed; its sign-off figures are those of the whole run in section 5.
+- Build 6 kept the layers above and below clock wires clear in the first
+  round only, so that the repair rounds could finish. It routed clean, and
+  65,413 sinks moved in place of all of them, but the 23 nets of the repair
+  rounds are those beside the trunk in the south channel, and
+  ``clknet_3_0_0_core_clk`` still rose to 8.05 fF. The mean arrival moved
+  by 0.16 ps (early) and 0.18 ps (late), as in build 5, and the leaves that
+  took registers moved by up to 3.76 ps. Flat setup read +15.17 ps, because
+  the budgets happened to count from a top counter register
+  (``g_counter[0].high_next_q[3]``) with 24.0 ps of shared tree. That
+  figure rests on the same near tie as build 5's, not on less coupling, so
+  the build was not kept.
 
 4 Flat setup
 ------------

@@ -85,6 +85,7 @@ Run    Level      Stage           WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC
 020    block      flat timing     +4.4       0         +3.4 (FF)   n/a       n/a    n/a           `020-counter-clear-eco`_
 020    fec_slice  whole sign-off  +10.9      0         +1.9 (FF)   n/a       0      15,004        `020-counter-clear-eco`_
 020    fec_top    whole sign-off  +23.1      0         +9.5 (FF)   n/a       0      5,354         `020-counter-clear-eco`_
+020    block      flat timing     +15.2      0         n/a         n/a       n/a    n/a           `020-counter-clear-eco`_
 =====  =========  ==============  =========  ========  ==========  ========  =====  ============  =====================
 
 .. _001-placement: 001-placement.rst

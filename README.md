@@ -111,6 +111,12 @@ ECO's new wires pass beside and cross in the south channel:
   path shares 12.1 ps less of the tree with slice 0's (release 1.1's
   reference, in slice 1, shared 24.0 ps). The top's own sign-off, which
   counts from the top's registers, is +23.1 ps, 1.3 ps over release 1.1's.
+  A sixth routing (run 020, build 6) read +15.17 ps only because the
+  budgets fell on another register with 24.0 ps of shared tree, while the
+  clock moved as much as in build 5, so it was not kept: flat setup at
+  the block's outputs swings by about 12 ps with a shift of the mean
+  arrival of a fraction of a ps, and is a margin only while the ECO leaves
+  every clock arrival as it was.
 - Every release 1.1 sink moved: up to 0.64 ps at SS off the four leaves
   that took the new registers (the check's limit is 0.005 ps) and up to
   2.42 ps on them (limit 1 ps), because the new nets pass beside and cross
