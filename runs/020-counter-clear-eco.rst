@@ -177,7 +177,8 @@ sign-off's power (slice 108.058 mW, top 17.301 mW, block 449.534 mW), and
 ``make handoff-timing``, on the hand-off built from the ECO's top, read
 every figure of both levels within 0.001 ps of the whole runs'. A clean
 clone's CI run of commit ``845a657`` passed its 27 steps in 18 minutes,
-the ECO stage among them.
+the ECO stage among them, and one of commit ``e4bccd5``, with
+``eco-base``, its 28 steps in 15 minutes.
 
 6 Not checked here
 ------------------
