@@ -93,15 +93,18 @@ $(BUILD)/%/reports/congestion.png: $(BUILD)/%/9_grt.odb flow/congestion.tcl
 # LEF, netlist and parasitics from the final database, and one timing view a
 # corner, each in a session of its own: with several corners loaded, the fast
 # view would get the slow clock-to-output.
+# Sessions of level $(1) from the final database in build folder $(2)
+views_sessions = for corner in slow fast typ; do \
+    echo "views $$corner" >> $(2)/logs/times.log; \
+    /usr/bin/time -f "elapsed %e s, peak memory %M kB" -a -o $(2)/logs/times.log \
+    env $(call level_env,$(1)) FLOW_IN=$(2)/final.odb FLOW_OUT=$(2)/views \
+      FLOW_CORNER=$$corner SDC_NO_DRIVERS=1 FLOW_SCAN_FREE=1 FLOW_REPORTS=$(2)/reports \
+      $(PNR_RUN) flow/abstract.tcl > $(2)/logs/views_$$corner.log 2>&1 \
+      || { tail -30 $(2)/logs/views_$$corner.log; exit 1; }; \
+  done
+
 $(BUILD)/%/views/views.done: $(BUILD)/%/views/views.key $(BUILD)/%/final.odb $(BUILD)/%/final.spef
-	@for corner in slow fast typ; do \
-	  echo "views $$corner" >> $(BUILD)/$*/logs/times.log; \
-	  /usr/bin/time -f "elapsed %e s, peak memory %M kB" -a -o $(BUILD)/$*/logs/times.log \
-	  env $(call level_env,$*) FLOW_IN=$(BUILD)/$*/final.odb FLOW_OUT=$(BUILD)/$*/views \
-	    FLOW_CORNER=$$corner SDC_NO_DRIVERS=1 FLOW_SCAN_FREE=1 FLOW_REPORTS=$(BUILD)/$*/reports \
-	    $(PNR_RUN) flow/abstract.tcl > $(BUILD)/$*/logs/views_$$corner.log 2>&1 \
-	    || { tail -30 $(BUILD)/$*/logs/views_$$corner.log; exit 1; }; \
-	done
+	@$(call views_sessions,$*,$(BUILD)/$*)
 	touch $@
 
 # ----------------------------------------------------------------------------

@@ -275,13 +275,7 @@ frozen-eco: $(ECO_OUT)/final.gds $(ECO_OUT)/1_synth.v
 # The hand-off takes the top from here (HANDOFF_BUILD_fec_top).
 $(ECO_OUT)/views/views.done: $(ECO_OUT)/final.odb $(ECO_OUT)/final.spef flow/abstract.tcl
 	@mkdir -p $(ECO_OUT)/views
-	@for corner in slow fast typ; do \
-	  echo "views $$corner" >> $(ECO_OUT)/logs/times.log; \
-	  env $(call level_env,fec_top) FLOW_IN=$(ECO_OUT)/final.odb FLOW_OUT=$(ECO_OUT)/views \
-	    FLOW_CORNER=$$corner SDC_NO_DRIVERS=1 FLOW_SCAN_FREE=1 FLOW_REPORTS=$(ECO_OUT)/reports \
-	    $(PNR_RUN) flow/abstract.tcl > $(ECO_OUT)/logs/views_$$corner.log 2>&1 \
-	    || { tail -30 $(ECO_OUT)/logs/views_$$corner.log; exit 1; }; \
-	done
+	@$(call views_sessions,fec_top,$(ECO_OUT))
 	touch $@
 
 .PHONY: views-eco slack-eco
