@@ -4,7 +4,7 @@
 
 include tools/tools.mk
 
-RELEASE      := 1.2
+RELEASE      := 1.3
 BUILD        := build
 SHELL        := /bin/bash
 PYTHON       ?= python3
@@ -236,4 +236,3 @@ include model/murphi/model.mk
 include tools/fourstate.mk
 include mk/flat.mk
 include mk/census.mk
-include mk/eco.mk

@@ -47,8 +47,8 @@
       "rtl/top/fec_rx_out.sv",
       "rtl/top/fec_top.sv",
       "rtl/top/fec_tracker.sv",
-      "tb/fec_tb_pkg.sv",
-      "tb/fec_tb.sv"
+      "build/bench/tb/fec_tb_pkg.sv",
+      "build/bench/tb/fec_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -63,7 +63,10 @@
       "+test=resets +seed=5",
       "+test=review +seed=6",
       "+test=vectors +seed=7",
-      "+test=apb +seed=8"
+      "+test=apb +seed=8",
+      "+test=clear +seed=9",
+      "+test=clear_resets +seed=10",
+      "+test=clear_workload +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

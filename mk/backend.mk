@@ -147,13 +147,9 @@ HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_THREADS ?= 4
 
-# The build each level is handed off from. Release 1.2's top is release
-# 1.1's routed top after the counter clear ECO (mk/eco.mk), and its slices
-# are release 1.1's.
+# The build each level is handed off from
 HANDOFF_BUILD_fec_slice := $(BUILD)/fec_slice
-HANDOFF_BUILD_fec_top   := $(BUILD)/fec_top_eco
-HANDOFF_RUN_NAMES       := fec_top=fec_top_eco
-HANDOFF_BASE_COMMIT     := f932aec
+HANDOFF_BUILD_fec_top   := $(BUILD)/fec_top
 
 VIEW_CORNER_SS  := slow
 VIEW_CORNER_TT  := typ
@@ -217,16 +213,14 @@ handoff_copy = mkdir -p $(HANDOFF_DIR)/$(1) && \
   cp $(filter $(HANDOFF_SDC_DIR)/$(1)/%,$(HANDOFF_SDCS)) $(HANDOFF_DIR)/$(1)/
 
 # The commit file names the checkout that the views were built from, and
-# says so when its working tree held changes, and the release whose routed
-# databases the ECO started from.
+# says so when its working tree held changes.
 $(HANDOFF_DIR)/MANIFEST.sha256: $(foreach level,$(HANDOFF_LEVELS), \
                                   $(HANDOFF_BUILD_$(level))/views/views.done $(HANDOFF_BUILD_$(level))/final.gds) \
                                 $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 	rm -rf $(HANDOFF_DIR)
 	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_copy,$(level)) &&) true
 	{ echo "Kongur-FEC release $(RELEASE)"; git rev-parse HEAD; git status --porcelain --untracked-files=no | grep -q . \
-	  && echo "working tree modified" || echo "working tree clean"; \
-	  echo "slices and the top before its ECO: release 1.1, commit $(HANDOFF_BASE_COMMIT)"; } > $(HANDOFF_DIR)/COMMIT
+	  && echo "working tree modified" || echo "working tree clean"; } > $(HANDOFF_DIR)/COMMIT
 	cd $(HANDOFF_DIR) && find . -type f ! -name 'MANIFEST.sha256*' | sort | xargs sha256sum > MANIFEST.sha256.new
 	mv $@.new $@
 
@@ -241,12 +235,12 @@ handoff: $(HANDOFF_DIR)/MANIFEST.sha256
 # and SRAM Liberty, and its worst slack is held to sign-off's figures of the
 # same layout. The sessions run in OpenSTA, the timer that sign-off uses,
 # which links a netlist without LEF. The sign-off folders come from make
-# slack-slice and slack-eco.
+# slack-slice and slack-top.
 HANDOFF_TIMING_DIR        := $(BUILD)/handoff_timing
 HANDOFF_TIMING_RUNS       := func_SS func_FF shift_SS shift_FF
 HANDOFF_TIMING_RUN         = sta -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_SIGNOFF_fec_slice ?= $(SIGNOFF_OUT)/fec_slice.slack
-HANDOFF_SIGNOFF_fec_top   ?= $(SIGNOFF_OUT)/fec_top_eco.slack
+HANDOFF_SIGNOFF_fec_top   ?= $(SIGNOFF_OUT)/fec_top.slack
 HANDOFF_MACRO_LIBS_fec_slice := $(LIB_DIR)/$(SRAM_256X128).lib
 HANDOFF_MACRO_LIBS_fec_top   := $(LIB_DIR)/$(SRAM_128X64).lib
 HANDOFF_BLOCKS_fec_slice     :=
@@ -273,6 +267,6 @@ handoff_signoff = $(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF_SIGNOFF_$
 # The check is first shown to catch doctored copies of its reports.
 handoff-timing: $(HANDOFF_TIMING_REPORTS)
 	$(PYTHON) scripts/handoff_timing.py --selftest --dir $(HANDOFF_TIMING_DIR) \
-	  --signoff $(handoff_signoff) --run-name $(HANDOFF_RUN_NAMES)
+	  --signoff $(handoff_signoff)
 	set -o pipefail; $(PYTHON) scripts/handoff_timing.py --dir $(HANDOFF_TIMING_DIR) \
-	  --signoff $(handoff_signoff) --run-name $(HANDOFF_RUN_NAMES) | tee $(HANDOFF_TIMING_DIR)/handoff_timing.txt
+	  --signoff $(handoff_signoff) | tee $(HANDOFF_TIMING_DIR)/handoff_timing.txt

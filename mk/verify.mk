@@ -19,16 +19,38 @@ check-docs:
 	$(PYTHON) scripts/check_docs.py doc/*.rst model/murphi/README.rst tools/README.rst
 
 # ----------------------------------------------------------------------------
+# Bench copy
+# ----------------------------------------------------------------------------
+# tb/ holds the bench as first released. Tests added since stand in
+# bench/*.patch, which apply in order to a copy that the designs' bench
+# lists name. The copy is made again at every call.
+BENCH_COPY    := $(BUILD)/bench
+BENCH_PATCHES := $(sort $(wildcard bench/*.patch))
+BENCH_TREE    := $(sort $(wildcard tb/*.sv))
+
+.PHONY: bench-copy
+bench-copy:
+	rm -rf $(BENCH_COPY).new
+	mkdir -p $(BENCH_COPY).new
+	cp --parents $(BENCH_TREE) $(BENCH_COPY).new/
+	for patch in $(BENCH_PATCHES); do \
+	  echo "patch $$patch"; \
+	  patch -d $(BENCH_COPY).new -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	rm -rf $(BENCH_COPY)
+	mv $(BENCH_COPY).new $(BENCH_COPY)
+
+# ----------------------------------------------------------------------------
 # Sign-off groups
 # ----------------------------------------------------------------------------
 lock:
 	signoff lock
 
-function-top:
+function-top: bench-copy
 	signoff run signoff/fec_top.toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fec_top.function
 
-function-slice:
+function-slice: bench-copy
 	signoff run signoff/fec_slice.toml --only lock,design \
 	  -j 2 --out $(SIGNOFF_OUT)/fec_slice.function
 
@@ -56,9 +78,9 @@ ci:
 # ----------------------------------------------------------------------------
 # Pictures for the README
 # ----------------------------------------------------------------------------
-# Drawn from the routed top of the release (after the counter clear ECO) at
-# full detail, then scaled down; committed as doc/images/fec_top_routed.png.
-doc/images/fec_top_routed.png: $(BUILD)/fec_top_eco/reports/final.png
+# Drawn from the routed top at full detail, then scaled down; committed as
+# doc/images/fec_top_routed.png.
+doc/images/fec_top_routed.png: $(TOP_DIR)/reports/final.png
 	@mkdir -p $(dir $@)
 	convert $< -resize 1600x -colors 64 -strip $@
 
@@ -85,20 +107,17 @@ check-route-top: $(TOP_DIR)/final.gds
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Release 1.1's levels to GDS with their ECO steps, the counter clear ECO
-# on its routed top, the three whole sign-off runs (the tops read the
-# slice's power from its run), then the project's own checks of release
-# 1.1's block and of the ECO's, the port budgets, the hand-off timing and
-# the power and delay-cell census against the whole runs. Outside CI.
+# Both levels to GDS with their ECO steps and hand-off views, the two whole
+# sign-off runs (the top reads the slice's power from its run), then the
+# project's own checks, the port budgets, the hand-off timing and the power
+# and delay-cell census against the whole runs. Outside CI.
 .PHONY: signoff
-signoff: handoff
+signoff: handoff bench-copy
 	status=0; \
 	signoff run signoff/fec_slice.toml -j 4 --record --out $(SIGNOFF_OUT)/fec_slice || status=1; \
 	signoff run signoff/fec_top.toml -j 4 --record --out $(SIGNOFF_OUT)/fec_top || status=1; \
-	signoff run signoff/fec_top_eco.toml -j 4 --record --out $(SIGNOFF_OUT)/fec_top_eco || status=1; \
 	$(MAKE) --no-print-directory -k check-layout scan-slice scan-top fourstate fourstate-netlist \
-	  flat-timing clock-arrival cell-mix budgets census || status=1; \
-	$(MAKE) --no-print-directory -k eco-checks eco-census handoff-timing \
+	  bench-banks flat-timing clock-arrival cell-mix budgets census handoff-timing \
 	  HANDOFF_SIGNOFF_fec_slice=$(SIGNOFF_OUT)/fec_slice \
-	  HANDOFF_SIGNOFF_fec_top=$(SIGNOFF_OUT)/fec_top_eco || status=1; \
+	  HANDOFF_SIGNOFF_fec_top=$(SIGNOFF_OUT)/fec_top || status=1; \
 	exit $$status

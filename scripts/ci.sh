@@ -44,7 +44,7 @@ run_now() {
 }
 
 # Quick checks
-for name in lock check-docs test-model function-slice fourstate eco-patch eco-fourstate; do
+for name in lock check-docs test-model function-slice fourstate bench-banks; do
   run_now "$name"
 done
 
@@ -52,8 +52,6 @@ done
 # views
 step function-top make --no-print-directory function-top &
 function_job=$!
-step function-eco make --no-print-directory function-eco &
-function_eco_job=$!
 step synth-top make --no-print-directory synth-top &
 synth_top_job=$!
 step flow-slice make --no-print-directory gds-slice check-route-slice views-slice &
@@ -72,10 +70,6 @@ top_job=$!
 record "$early_slice_job" early-slice
 record "$top_job" flow-top
 
-# The counter clear ECO on the routed top
-step flow-eco make --no-print-directory gds-eco &
-eco_job=$!
-
 step early-top make --no-print-directory early-top &
 early_top_job=$!
 step slack-top make --no-print-directory ci-slack-top &
@@ -83,15 +77,6 @@ slack_top_job=$!
 for name in check-layout equiv-slice equiv-top scan-slice scan-top fourstate-netlist; do
   run_now "$name"
 done
-
-record "$eco_job" flow-eco
-step slack-eco make --no-print-directory ci-slack-eco &
-slack_eco_job=$!
-for name in eco-base eco-equiv frozen-eco eco-scan; do
-  run_now "$name"
-done
-record "$slack_eco_job" slack-eco
-record "$function_eco_job" function-eco
 
 record "$early_top_job" early-top
 record "$slack_slice_job" slack-slice

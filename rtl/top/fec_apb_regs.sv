@@ -20,6 +20,8 @@ module fec_apb_regs (
   output logic [23:0]   dec_timeout_reg,
   output logic          freeze,
   output logic          flush_request,
+  output logic          clear_request,
+  input  logic          clear_busy,
 
   input  logic [319:0]  snapshot_counters,
   input  logic [3:0]    status_enc_epoch,
@@ -60,15 +62,18 @@ module fec_apb_regs (
     if (!rst_n) begin
       freeze          <= 1'b0;
       flush_request   <= 1'b0;
+      clear_request   <= 1'b0;
       enc_timeout_reg <= ENC_TIMEOUT_RESET;
       dec_timeout_reg <= DEC_TIMEOUT_RESET;
     end else begin
       flush_request <= 1'b0;
+      clear_request <= 1'b0;
       if (write_access) begin
         case (paddr)
           ADDR_CTRL: begin
             flush_request <= pwdata[0];
             freeze        <= pwdata[1];
+            clear_request <= pwdata[2];
           end
           ADDR_ENC_TIMEOUT: begin
             enc_timeout_reg <= pwdata[23:0];
@@ -94,7 +99,8 @@ module fec_apb_regs (
       ADDR_ENC_TIMEOUT: read_data = {8'd0, enc_timeout_reg};
       ADDR_DEC_TIMEOUT: read_data = {8'd0, dec_timeout_reg};
       ADDR_STATUS:      read_data = {19'd0, status_dec_epoch_valid, status_dec_epoch,
-                                     3'd0, status_configured, status_enc_epoch};
+                                     2'd0, clear_request | clear_busy, status_configured,
+                                     status_enc_epoch};
       default: begin
         for (int i = 0; i < 10; i++) begin
           if (paddr == ADDR_COUNTER_LO + 12'(4 * i)) begin

@@ -16,6 +16,7 @@ module fec_cfg_cdc (
   output logic [23:0]   dec_timeout,
   output logic [3:0]    enc_epoch,
   output logic          flush,
+  output logic          counter_clear,
 
   // APB side
   input  logic          apb_clk,
@@ -23,7 +24,9 @@ module fec_cfg_cdc (
   input  logic [23:0]   enc_timeout_reg,
   input  logic [23:0]   dec_timeout_reg,
   input  logic          flush_request,
+  input  logic          clear_request,
   input  logic          freeze,
+  output logic          clear_busy,
   output logic [319:0]  snapshot_counters,
   output logic [3:0]    status_enc_epoch,
   output logic          status_configured,
@@ -43,12 +46,14 @@ module fec_cfg_cdc (
   logic         snap_hold_cfg_valid;
   logic         snap_hold_restart;
   logic [1:0]   snap_hold_flush_seen;
+  logic         snap_hold_clear_seen;
   logic         snap_hold_valid;
 
   // APB to core, stable while ack is high
   logic [23:0]  cfg_hold_enc_timeout;
   logic [23:0]  cfg_hold_dec_timeout;
   logic [1:0]   cfg_hold_flush_seq;
+  logic         cfg_hold_clear_seq;
   logic [3:0]   cfg_hold_epoch;
   logic         cfg_hold_fresh;
 
@@ -65,6 +70,8 @@ module fec_cfg_cdc (
   logic       restart_pending_q;
   logic       first_capture_q;
   logic [1:0] flush_seen_q;
+  logic       clear_seen_q;
+  logic       clear_armed_q;
 
   fec_sync u_ack_sync (
     .clk (core_clk),
@@ -97,6 +104,8 @@ module fec_cfg_cdc (
       restart_pending_q <= 1'b1;
       first_capture_q   <= 1'b1;
       flush_seen_q      <= '0;
+      clear_seen_q      <= 1'b0;
+      clear_armed_q     <= 1'b0;
     end else begin
       flush <= 1'b0;
       if (capture) begin
@@ -107,14 +116,25 @@ module fec_cfg_cdc (
         if (!first_capture_q && (cfg_hold_flush_seq != flush_seen_q)) begin
           flush <= 1'b1;
         end
+        clear_seen_q <= cfg_hold_clear_seq;
+        if (!first_capture_q && (cfg_hold_clear_seq != clear_seen_q)) begin
+          clear_armed_q <= 1'b1;
+        end
         if (cfg_hold_fresh && snap_hold_valid) begin
           enc_epoch         <= cfg_hold_epoch;
           restart_pending_q <= 1'b0;
           cfg_valid         <= 1'b1;
         end
       end
+      if (reload) begin
+        clear_armed_q <= 1'b0;
+      end
     end
   end
+
+  // The counters clear at the edge that reloads the snapshot, so that the
+  // snapshot holds every event before the clear.
+  assign counter_clear = reload & clear_armed_q;
 
   // Snapshot reload
   logic snap_gclk;
@@ -134,6 +154,7 @@ module fec_cfg_cdc (
     snap_hold_cfg_valid       <= cfg_valid;
     snap_hold_restart         <= restart_pending_q;
     snap_hold_flush_seen      <= flush_seen_q;
+    snap_hold_clear_seen      <= clear_seen_q;
   end
 
   // The only crossing bit with a reset. A core reset clears it at any
@@ -157,6 +178,8 @@ module fec_cfg_cdc (
   logic [3:0] epoch_q;
   logic [3:0] epoch_next;
   logic       flush_pending_q;
+  logic       clear_pending_q;
+  logic       clear_wait_q;
 
   fec_sync u_req_sync (
     .clk (apb_clk),
@@ -193,6 +216,8 @@ module fec_cfg_cdc (
     if (!apb_rst_n) begin
       epoch_q                <= '0;
       flush_pending_q        <= 1'b0;
+      clear_pending_q        <= 1'b0;
+      clear_wait_q           <= 1'b0;
       status_configured      <= 1'b0;
       status_dec_epoch       <= '0;
       status_dec_epoch_valid <= 1'b0;
@@ -201,6 +226,15 @@ module fec_cfg_cdc (
         flush_pending_q <= 1'b1;
       end else if (sample && snap_hold_valid) begin
         flush_pending_q <= 1'b0;
+      end
+      // A CLEAR written while one is pending or on its way joins it
+      if (clear_request && !clear_busy) begin
+        clear_pending_q <= 1'b1;
+      end else if (sample && snap_hold_valid) begin
+        clear_pending_q <= 1'b0;
+      end
+      if (sample && snap_hold_valid) begin
+        clear_wait_q <= clear_pending_q;
       end
       if (sample) begin
         epoch_q <= epoch_next;
@@ -214,6 +248,7 @@ module fec_cfg_cdc (
   end
 
   assign status_enc_epoch = epoch_q;
+  assign clear_busy       = clear_pending_q | clear_wait_q;
 
   // Configuration hold. The flush number is the core's last seen one,
   // advanced by one when a flush is pending, so an APB reset never flushes.
@@ -233,16 +268,19 @@ module fec_cfg_cdc (
     cfg_hold_fresh       <= fresh;
     if (snap_hold_valid) begin
       cfg_hold_flush_seq <= snap_hold_flush_seen + {1'b0, flush_pending_q};
+      cfg_hold_clear_seq <= snap_hold_clear_seen ^ clear_pending_q;
     end else begin
       cfg_hold_flush_seq <= 2'd0;
+      cfg_hold_clear_seq <= 1'b0;
     end
   end
 
-  // Counter copy seen by the registers
+  // Counter copy seen by the registers. The snapshot that returns after a
+  // clear was sent is loaded even while FREEZE holds the copy.
   logic copy_en;
   logic copy_gclk;
 
-  assign copy_en = (sample & snap_hold_valid & ~freeze) | ~apb_rst_n;
+  assign copy_en = (sample & snap_hold_valid & (~freeze | clear_wait_q)) | ~apb_rst_n;
 
   fec_icg u_copy_gate (
     .clk     (apb_clk),

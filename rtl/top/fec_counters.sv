@@ -5,6 +5,7 @@
 module fec_counters (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          clear,
 
   input  logic          cnt_rx_data,
   input  logic          cnt_rx_parity,
@@ -47,7 +48,8 @@ module fec_counters (
   end
 
   // The upper half loads a value computed one cycle ahead, so a step is
-  // never slower than a 16-bit increment.
+  // never slower than a 16-bit increment. A clear keeps the event of its own
+  // edge, which the snapshot taken at that edge does not hold.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic [15:0] low_q;
     logic [15:0] high_q;
@@ -56,6 +58,10 @@ module fec_counters (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         low_q       <= '0;
+        high_q      <= '0;
+        high_next_q <= 16'd1;
+      end else if (clear) begin
+        low_q       <= {15'd0, event_q[i]};
         high_q      <= '0;
         high_next_q <= 16'd1;
       end else begin

@@ -118,6 +118,9 @@ module fec_top
   logic [23:0]   dec_timeout_reg;
   logic          freeze;
   logic          flush_request;
+  logic          clear_request;
+  logic          clear_busy;
+  logic          counter_clear;
   logic [319:0]  counter_values;
   logic [319:0]  snapshot_counters;
   logic [3:0]    status_enc_epoch;
@@ -150,12 +153,15 @@ module fec_top
     .dec_timeout            (dec_timeout),
     .enc_epoch              (enc_epoch),
     .flush                  (flush),
+    .counter_clear          (counter_clear),
     .apb_clk                (apb_clk),
     .apb_rst_n              (apb_rst_n_sync),
     .enc_timeout_reg        (enc_timeout_reg),
     .dec_timeout_reg        (dec_timeout_reg),
     .flush_request          (flush_request),
+    .clear_request          (clear_request),
     .freeze                 (freeze),
+    .clear_busy             (clear_busy),
     .snapshot_counters      (snapshot_counters),
     .status_enc_epoch       (status_enc_epoch),
     .status_configured      (status_configured),
@@ -177,6 +183,8 @@ module fec_top
     .dec_timeout_reg        (dec_timeout_reg),
     .freeze                 (freeze),
     .flush_request          (flush_request),
+    .clear_request          (clear_request),
+    .clear_busy             (clear_busy),
     .snapshot_counters      (snapshot_counters),
     .status_enc_epoch       (status_enc_epoch),
     .status_configured      (status_configured),
@@ -189,6 +197,7 @@ module fec_top
   fec_counters u_counters (
     .clk                (core_clk),
     .rst_n              (core_rst_n_sync),
+    .clear              (counter_clear),
     .cnt_rx_data        (cnt_rx_data),
     .cnt_rx_parity      (cnt_rx_parity),
     .cnt_rx_recovered   (cnt_rx_recovered),
