@@ -60,9 +60,16 @@ modes  = ["func"]
 reason = "scan_en is held at 0 in functional mode, so a slice's scan input reaches no register's data; the chains shift only in shift mode, where scan_in is timed at the 10 ns shift clock"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_cdc.snap_hold_valid"]
+reason = "snapshot valid bit, cleared by a core reset at any time, read on the APB side only through its own two-stage synchronizer"
+
+[[crossing]]
 scheme = "qualified"
-from   = ["u_cfg_cdc.snap_hold_*", "u_cfg_cdc.cfg_hold_*"]
-reason = "held stable while the handshake level that qualifies them is asserted"
+from   = ["u_cfg_cdc.snap_hold_counters*", "u_cfg_cdc.snap_hold_enc_epoch*", "u_cfg_cdc.snap_hold_dec_epoch*",
+          "u_cfg_cdc.snap_hold_cfg_valid", "u_cfg_cdc.snap_hold_restart", "u_cfg_cdc.snap_hold_flush_seen*",
+          "u_cfg_cdc.snap_hold_clear_seen", "u_cfg_cdc.cfg_hold_*"]
+reason = "no reset, loaded only at the edge that raises the handshake level, and held stable while that level is asserted"
 
 # ----------------------------------------------------------------------------
 # Scan

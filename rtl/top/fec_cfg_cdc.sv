@@ -157,8 +157,8 @@ module fec_cfg_cdc (
     snap_hold_clear_seen      <= clear_seen_q;
   end
 
-  // The only crossing bit with a reset. A core reset clears it at any
-  // time, and either value it is sampled at is safe on the APB side.
+  // The only crossing bit with a reset. A core reset clears it at any time,
+  // so the APB side reads it through a synchronizer.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       snap_hold_valid <= 1'b0;
@@ -172,6 +172,7 @@ module fec_cfg_cdc (
   // ==========================================================================
 
   logic       req_sync;
+  logic       snap_valid_sync;
   logic       sample;
   logic       release_ack;
   logic       fresh;
@@ -187,15 +188,21 @@ module fec_cfg_cdc (
     .q   (req_sync)
   );
 
+  fec_sync u_valid_sync (
+    .clk (apb_clk),
+    .d   (snap_hold_valid),
+    .q   (snap_valid_sync)
+  );
+
   assign sample      = req_sync & ~ack_q;
   assign release_ack = ~req_sync & ack_q;
-  assign fresh       = snap_hold_valid & snap_hold_restart;
+  assign fresh       = snap_valid_sync & snap_hold_restart;
 
   // A restarted core gets the next epoch, otherwise the APB copy follows the core
   always_comb begin
     if (fresh) begin
       epoch_next = epoch_q + 4'd1;
-    end else if (snap_hold_valid) begin
+    end else if (snap_valid_sync) begin
       epoch_next = snap_hold_enc_epoch;
     end else begin
       epoch_next = epoch_q;
@@ -224,21 +231,21 @@ module fec_cfg_cdc (
     end else begin
       if (flush_request) begin
         flush_pending_q <= 1'b1;
-      end else if (sample && snap_hold_valid) begin
+      end else if (sample && snap_valid_sync) begin
         flush_pending_q <= 1'b0;
       end
       // A CLEAR written while one is pending or on its way joins it
       if (clear_request && !clear_busy) begin
         clear_pending_q <= 1'b1;
-      end else if (sample && snap_hold_valid) begin
+      end else if (sample && snap_valid_sync) begin
         clear_pending_q <= 1'b0;
       end
-      if (sample && snap_hold_valid) begin
+      if (sample && snap_valid_sync) begin
         clear_wait_q <= clear_pending_q;
       end
       if (sample) begin
         epoch_q <= epoch_next;
-        if (snap_hold_valid) begin
+        if (snap_valid_sync) begin
           status_configured      <= snap_hold_cfg_valid;
           status_dec_epoch       <= snap_hold_dec_epoch;
           status_dec_epoch_valid <= snap_hold_dec_epoch_valid;
@@ -266,7 +273,7 @@ module fec_cfg_cdc (
     cfg_hold_dec_timeout <= dec_timeout_reg;
     cfg_hold_epoch       <= epoch_next;
     cfg_hold_fresh       <= fresh;
-    if (snap_hold_valid) begin
+    if (snap_valid_sync) begin
       cfg_hold_flush_seq <= snap_hold_flush_seen + {1'b0, flush_pending_q};
       cfg_hold_clear_seq <= snap_hold_clear_seen ^ clear_pending_q;
     end else begin
@@ -280,7 +287,7 @@ module fec_cfg_cdc (
   logic copy_en;
   logic copy_gclk;
 
-  assign copy_en = (sample & snap_hold_valid & (~freeze | clear_wait_q)) | ~apb_rst_n;
+  assign copy_en = (sample & snap_valid_sync & (~freeze | clear_wait_q)) | ~apb_rst_n;
 
   fec_icg u_copy_gate (
     .clk     (apb_clk),
