@@ -23,6 +23,7 @@ module fec_out_stage import fec_pkg::*; #(
   logic                  not_empty;
   logic [LANE_BITS-1:0]  head_entry;
   logic [LANE_BITS-1:0]  next_entry;
+  logic                  head_alone;
   logic                  next_written;
   logic [LANE_BITS-1:0]  next_word;
   logic                  head_write;
@@ -65,15 +66,20 @@ module fec_out_stage import fec_pkg::*; #(
   // Head registers. Two registers take turns holding the word at the read
   // pointer, and a select register names the one on the port. The other
   // one loads the word behind the head in every cycle, the word written in
-  // this cycle if it lands there, so a ready only flips the select. With the
-  // stage empty, a push writes the head's own entry, and the shown register
-  // takes the pushed word. Neither register waits for the ready, which
-  // meets only the select and the read pointer, and the port leaves through
-  // one select behind registers. Copies of the select can split its load by
-  // lanes. A push into a full stage would overwrite the head's entry; the
-  // top's credit count never issues one.
-  assign next_written = push && (write_pointer[INDEX_BITS-1:0] == next_index);
-  assign next_word    = next_written ? push_data : next_entry;
+  // this cycle if it lands there, so a ready only flips the select. When
+  // nothing lies behind the head, it loads the head's own word, so the last
+  // word taken stays on the port while the stage is empty. With the stage
+  // empty, a push writes the head's own entry, and the shown register takes
+  // the pushed word. Neither register waits for the ready, which meets only
+  // the select and the read pointer, and the port leaves through one select
+  // behind registers. Copies of the select can split its load by lanes. A
+  // push into a full stage would overwrite the head's entry; the top's
+  // credit count never issues one.
+  assign head_alone   = write_pointer[INDEX_BITS-1:0] == next_index;
+  assign next_written = push && head_alone;
+  assign next_word    = !head_alone ? next_entry :
+                        push        ? push_data  :
+                                      head_entry;
   assign head_write   = push && !not_empty;
 
   for (genvar g = 0; g < SELECT_COPIES; g++) begin : gen_head
@@ -137,6 +143,10 @@ module fec_out_stage import fec_pkg::*; #(
     not_empty |-> data_out == head_entry);
   a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n || scan_en || !reset_seen)
     !(push && not_empty && write_pointer[INDEX_BITS-1:0] == read_index));
+
+  // An empty stage keeps the word last shown
+  a_empty_holds : assert property (@(posedge clk) disable iff (!rst_n || scan_en || !reset_seen)
+    !not_empty && $past(rst_n) && !$past(scan_en) |-> $stable(data_out));
 `endif
 
 endmodule
