@@ -18,6 +18,7 @@ module fec_dec_claim
   input  logic [CONTEXTS-1:0]                    miss_any,
   input  logic [CONTEXTS-1:0]                    miss_one,
   input  logic [CONTEXTS-1:0][2:0]               miss_path,
+  input  logic [CONTEXTS-1:0]                    awaiting_claim,
 
   // Arrival streams
   input  logic [CONTEXTS-1:0]                    stream_busy,
@@ -66,14 +67,17 @@ module fec_dec_claim
   logic [CTX_BITS-1:0] solved_q;
   logic [CTX_BITS-1:0] other_q;
   logic [CTX_BITS-1:0] solved;
+  logic [CONTEXTS-1:0] deferred_q;
+  logic [CONTEXTS-1:0] eligible;
 
-  assign solved = lowest_index(candidate_q);
+  assign eligible = candidate_q & ~deferred_q;
+  assign solved   = lowest_index(eligible);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       picked_q <= 1'b0;
     end else begin
-      picked_q <= candidate_q != '0;
+      picked_q <= eligible != '0;
     end
   end
 
@@ -98,6 +102,7 @@ module fec_dec_claim
   logic                  other_lock_q;
   logic                  other_busy_q;
   logic                  other_lost_q;
+  logic                  other_awaiting_q;
   logic                  other_holds_q;
   logic                  other_newer_q;
   logic                  decide_still_q;
@@ -108,6 +113,7 @@ module fec_dec_claim
   logic                  decide_lock_q;
   logic                  decide_busy_q;
   logic                  decide_lost_q;
+  logic                  decide_awaiting_q;
   logic [CTX_BITS-1:0]   fetched_solved_q;
   logic [CTX_BITS-1:0]   fetched_other_q;
   logic [CTX_BITS-1:0]   decide_solved_q;
@@ -135,21 +141,23 @@ module fec_dec_claim
     other_lock_q     <= lock[other_q] || stream_lock[other_q];
     other_busy_q     <= stream_busy[other_q];
     other_lost_q     <= (state[other_q] == ST_OPEN) && parity_seen[other_q] && miss_any[other_q];
+    other_awaiting_q <= awaiting_claim[other_q];
   end
 
   always_ff @(posedge clk) begin
-    other_holds_q   <= (other_state_q != ST_EMPTY) && (other_tag_q == group_q);
-    other_newer_q   <= (other_state_q != ST_EMPTY) && is_newer(other_tag_q, group_q);
-    decide_still_q  <= still_q;
-    decide_group_q  <= group_q;
-    decide_path_q   <= path_q;
-    decide_state_q  <= other_state_q;
-    decide_target_q <= other_target_q;
-    decide_lock_q   <= other_lock_q;
-    decide_busy_q   <= other_busy_q;
-    decide_lost_q   <= other_lost_q;
-    decide_solved_q <= fetched_solved_q;
-    decide_other_q  <= fetched_other_q;
+    other_holds_q     <= (other_state_q != ST_EMPTY) && (other_tag_q == group_q);
+    other_newer_q     <= (other_state_q != ST_EMPTY) && is_newer(other_tag_q, group_q);
+    decide_still_q    <= still_q;
+    decide_group_q    <= group_q;
+    decide_path_q     <= path_q;
+    decide_state_q    <= other_state_q;
+    decide_target_q   <= other_target_q;
+    decide_lock_q     <= other_lock_q;
+    decide_busy_q     <= other_busy_q;
+    decide_lost_q     <= other_lost_q;
+    decide_awaiting_q <= other_awaiting_q;
+    decide_solved_q   <= fetched_solved_q;
+    decide_other_q    <= fetched_other_q;
   end
 
   // ==========================================================================
@@ -160,8 +168,11 @@ module fec_dec_claim
   logic       solvable;
   peel_mode_t peel_mode;
   logic       abandon;
+  logic       yield;
 
-  assign guarded = (decide_state_q == ST_SOLVABLE) || decide_target_q || decide_lock_q || decide_busy_q;
+  // An older group's entry awaiting its own claim is never taken over
+  assign guarded = (decide_state_q == ST_SOLVABLE) || decide_target_q || decide_lock_q || decide_busy_q
+                || decide_awaiting_q;
 
   // A second peel into one context waits for the first, because the target
   // flag is a single bit that the first peel's end clears.
@@ -185,6 +196,21 @@ module fec_dec_claim
   end
 
   assign request = looked_q && decide_still_q && solvable && (quiet >= QUIET_BITS'(5));
+
+  // A candidate that waits on an older entry awaiting its claim is passed
+  // over until the next grant. Otherwise the lowest index would be picked
+  // again and again, and the older entry, which may sit at a higher index,
+  // would never be claimed.
+  assign yield = looked_q && decide_still_q && !other_holds_q && !other_newer_q && decide_awaiting_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deferred_q <= '0;
+    end else begin
+      deferred_q <= ((grant || (eligible == '0)) ? '0 : deferred_q)
+                  | (yield ? (CONTEXTS'(1) << decide_solved_q) : '0);
+    end
+  end
 
   always_comb begin
     write = '0;

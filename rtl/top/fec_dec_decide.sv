@@ -29,6 +29,7 @@ module fec_dec_decide
   input  logic [CONTEXTS-1:0]                    target,
   input  logic [CONTEXTS-1:0]                    lock,
   input  logic [CONTEXTS-1:0]                    miss_any,
+  input  logic [CONTEXTS-1:0]                    awaiting_claim,
   input  logic                                   tick,
 
   // Tracker write token
@@ -69,6 +70,7 @@ module fec_dec_decide
     logic       target;
     logic       lock;
     logic       miss_any;
+    logic       awaiting;
   } view_t;
 
   logic                is_data;
@@ -93,6 +95,7 @@ module fec_dec_decide
                                  input logic [CONTEXTS-1:0] target_in,
                                  input logic [CONTEXTS-1:0] lock_in,
                                  input logic [CONTEXTS-1:0] miss_in,
+                                 input logic [CONTEXTS-1:0] awaiting_in,
                                  input logic [GROUP_BITS-1:0] group,
                                  input logic [2:0] path);
     view_t view;
@@ -104,13 +107,14 @@ module fec_dec_decide
     view.target   = target_in[index];
     view.lock     = lock_in[index];
     view.miss_any = miss_in[index];
+    view.awaiting = awaiting_in[index];
     return view;
   endfunction
 
   assign first_view  = look(first_index, state, tag, members, parity_seen, target, lock, miss_any,
-                            head_group, head_path);
+                            awaiting_claim, head_group, head_path);
   assign second_view = look(second_index, state, tag, members, parity_seen, target, lock, miss_any,
-                            head_group, head_path);
+                            awaiting_claim, head_group, head_path);
 
   always_ff @(posedge clk) begin
     first_q  <= first_view;
@@ -122,6 +126,17 @@ module fec_dec_decide
       looked_q <= 1'b0;
     end else begin
       looked_q <= head_valid && !head_pop;
+    end
+  end
+
+  // Any entry awaiting its claim, exact under the same quiet rule as the views
+  logic awaiting_any_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      awaiting_any_q <= 1'b0;
+    end else begin
+      awaiting_any_q <= |awaiting_claim;
     end
   end
 
@@ -157,8 +172,16 @@ module fec_dec_decide
     return (view.state == ST_SOLVABLE) || view.target || view.lock;
   endfunction
 
+  // Another group's entry awaiting its claim turns SOLVABLE only after its
+  // own stream ends and the claim path has run, so the packet waits for it
+  // as for a guarded entry rather than retag it. The group compare is left
+  // until after the view registers, off the lookup path.
+  function automatic logic kept(input view_t view);
+    return guarded(view) || (view.awaiting && !view.holds);
+  endfunction
+
   function automatic logic must_wait(input view_t view);
-    return view.lock || (guarded(view) && !view.holds) || (view.holds && (view.state == ST_SOLVABLE));
+    return view.lock || (kept(view) && !view.holds) || (view.holds && (view.state == ST_SOLVABLE));
   endfunction
 
   function automatic logic lost_equation(input view_t view);
@@ -222,7 +245,7 @@ module fec_dec_decide
         // The packet is forwarded and accumulated nowhere. Every context not
         // held by a newer group becomes DEAD for this group with the bit set,
         // so that no later equation rebuilds the packet and no copy passes.
-        if ((!first_q.newer && guarded(first_q)) || (!second_q.newer && guarded(second_q))) begin
+        if ((!first_q.newer && kept(first_q)) || (!second_q.newer && kept(second_q))) begin
           wait_packet = 1'b1;
         end else begin
           stale        = 1'b1;
@@ -280,7 +303,9 @@ module fec_dec_decide
 
   logic go;
 
-  assign request  = ready && !wait_packet && (!flush || quiescent);
+  // A newer epoch also waits for every entry awaiting its claim, so that its
+  // packet is rebuilt before the window is emptied.
+  assign request  = ready && !wait_packet && (!flush || (quiescent && !awaiting_any_q));
   assign go       = grant && !flush;
   assign head_pop = go;
 

@@ -134,29 +134,31 @@ module fec_decoder
   logic [CONTEXTS-1:0]                  miss_any;
   logic [CONTEXTS-1:0]                  miss_one;
   logic [CONTEXTS-1:0][2:0]             miss_path;
+  logic [CONTEXTS-1:0]                  awaiting_claim;
 
   fec_tracker u_tracker (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .write_q     (write_q),
-    .tick        (tick),
-    .age_clear   (age_clear),
-    .age_group   (age_group),
-    .state       (state),
-    .tag         (tag),
-    .members     (members),
-    .parity_seen (parity_seen),
-    .length      (length),
-    .record      (record),
-    .target      (target),
-    .lock        (lock),
-    .age         (age),
-    .claim       (claim),
-    .mode        (mode),
-    .miss_any    (miss_any),
-    .miss_one    (miss_one),
-    .miss_path   (miss_path)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .write_q        (write_q),
+    .tick           (tick),
+    .age_clear      (age_clear),
+    .age_group      (age_group),
+    .state          (state),
+    .tag            (tag),
+    .members        (members),
+    .parity_seen    (parity_seen),
+    .length         (length),
+    .record         (record),
+    .target         (target),
+    .lock           (lock),
+    .age            (age),
+    .claim          (claim),
+    .mode           (mode),
+    .miss_any       (miss_any),
+    .miss_one       (miss_one),
+    .miss_path      (miss_path),
+    .awaiting_claim (awaiting_claim)
   );
 
   // ==========================================================================
@@ -271,6 +273,7 @@ module fec_decoder
     .target            (target),
     .lock              (lock),
     .miss_any          (miss_any),
+    .awaiting_claim    (awaiting_claim),
     .tick              (tick),
     .quiet             (quiet_q),
     .next_free         (next_free),
@@ -309,6 +312,7 @@ module fec_decoder
     .miss_any          (miss_any),
     .miss_one          (miss_one),
     .miss_path         (miss_path),
+    .awaiting_claim    (awaiting_claim),
     .stream_busy       (stream_busy),
     .stream_lock       (stream_lock),
     .quiet             (quiet_q),
@@ -578,6 +582,12 @@ module fec_decoder
       assert (unrecovered_q <= 3'd5) else $error("unrecovered event queue overflow");
       assert (!(pending_write_q && (peel_record_read || peel_record_write)))
         else $error("record store port used twice");
+      assert (!(write_q.first.valid && write_q.first.retag && awaiting_claim[write_q.first.index]))
+        else $error("entry awaiting its claim retagged");
+      assert (!(write_q.second.valid && write_q.second.retag && awaiting_claim[write_q.second.index]))
+        else $error("entry awaiting its claim retagged");
+      assert (!(write_q.flush && (awaiting_claim != '0)))
+        else $error("window emptied while an entry awaits its claim");
     end
   end
 `endif

@@ -32,7 +32,8 @@ module fec_tracker
   // Missing members, from members and length
   output logic [CONTEXTS-1:0]                    miss_any,
   output logic [CONTEXTS-1:0]                    miss_one,
-  output logic [CONTEXTS-1:0][2:0]               miss_path
+  output logic [CONTEXTS-1:0][2:0]               miss_path,
+  output logic [CONTEXTS-1:0]                    awaiting_claim
 );
 
   for (genvar i = 0; i < CONTEXTS; i++) begin : g_entry
@@ -174,6 +175,9 @@ module fec_tracker
     assign miss_any[i]  = |missing;
     assign miss_one[i]  = (missing != '0) && ((missing & (missing - 8'd1)) == '0);
     assign miss_path[i] = {|(missing & 8'hf0), |(missing & 8'hcc), |(missing & 8'haa)};
+
+    // Open with its parity and one member missing, so SOLVABLE at its claim
+    assign awaiting_claim[i] = (state_q == ST_OPEN) && parity_q && miss_one[i];
 
     // ========================================================================
     // Outputs
