@@ -99,25 +99,16 @@ if {$::env(LEVEL) eq "fec_top"} {
   # --------------------------------------------------------------------------
   # Sideband, APB, resets and scan
   # --------------------------------------------------------------------------
-  # The MAC's sideband and ready pins (rx_in and tx_out) go to the middle of
-  # the north edge beside the clock, and the transport engine's, the APB,
-  # the resets and scan to the middle of the south edge. They take M7 as
-  # well, so that they may pass over the M5 data pins of slices 1 and 2.
-  set north {}
+  # Every other pin goes to the middle of the south edge: the sideband and
+  # ready pins of all four streams, the APB, the resets and scan. They take
+  # M7 as well, so that they may pass over the M5 data pins of slices 1 and 2.
   set south {}
   foreach bterm [$block getBTerms] {
-    if {[$bterm getFirstPinPlacementStatus] ne "NONE"} {
-      continue
-    }
-    if {[string match rx_in_* [$bterm getName]] || [string match tx_out_* [$bterm getName]]} {
-      lappend north [$bterm getName]
-    } else {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
       lappend south [$bterm getName]
     }
   }
   set middle [expr {$die_right / 2}]
-  set_io_pin_constraint -pin_names $north \
-    -region top:[expr {$middle - $north_sideband_span / 2}]-[expr {$middle + $north_sideband_span / 2}]
   set_io_pin_constraint -pin_names $south \
     -region bottom:[expr {$middle - $south_sideband_span / 2}]-[expr {$middle + $south_sideband_span / 2}]
   place_pins -hor_layers $side_pin_layers_h -ver_layers $side_pin_layers_v \

@@ -253,23 +253,17 @@ def check(level, design, settings, chains, sizes, slice_pins):
         if misplaced:
             failures.append(f"{misplaced} data pins are not in line with their slice pins")
 
-        # Clock at the middle of the north edge, the MAC's sideband in the
-        # north middle and the rest in the south middle
+        # Clock at the middle of the north edge, and every sideband, ready,
+        # APB, reset and scan pin in the middle fifth of the south edge
         clock = design["pins"].get("core_clk")
         if clock is None or abs(clock["y"] - die[3]) > 0.5 or \
                 abs(clock["x"] - die_width / 2) > 0.05 * die_width:
             failures.append("core_clk is not at the middle of the north edge")
-        north_span = float(settings["north_sideband_span"])
-        south_span = float(settings["south_sideband_span"])
         for name, pin in design["pins"].items():
             if re.match(r"^(rx_in|tx_out|rx_out|tx_in)_data\[", name) or name == "core_clk":
                 continue
-            if re.match(r"^(rx_in|tx_out)_", name):
-                edge, y, span = "north", die[3], north_span
-            else:
-                edge, y, span = "south", die[1], south_span
-            if abs(pin["y"] - y) > 0.5 or abs(pin["x"] - die_width / 2) > span / 2 + 0.5:
-                failures.append(f"pin {name} is not in the middle of the {edge} edge")
+            if abs(pin["y"] - die[1]) > 0.5 or abs(pin["x"] - die_width / 2) > 0.1 * die_width:
+                failures.append(f"pin {name} is not in the middle of the south edge")
                 break
     return failures
 
@@ -324,6 +318,10 @@ def selftest(level, inputs):
         pin = broken["pins"]["rx_in_data[0]"]
         pin["y"] = broken["die"][1]
 
+    def sideband_to_north(broken, _):
+        pin = broken["pins"]["tx_out_ready"]
+        pin["y"] = broken["die"][3]
+
     def swap_lanes(broken, _):
         pins = broken["pins"]
         pins["rx_out_data[0]"]["x"], pins["rx_out_data[1]"]["x"] = \
@@ -353,6 +351,7 @@ def selftest(level, inputs):
         breaks.append(("core too large", shrink_core, "utilization"))
     else:
         breaks.append(("channel too wide", widen_channel, "channel between"))
+        breaks.append(("sideband pin on the north edge", sideband_to_north, "south edge"))
 
     missed = 0
     for label, mutate, keyword in breaks:

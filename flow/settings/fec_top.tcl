@@ -40,8 +40,7 @@ set macro_halo          2.16
 # Pins
 # ----------------------------------------------------------------------------
 set pin_layer           M5
-set north_sideband_span 80.0
-set south_sideband_span 100.0
+set south_sideband_span 140.0
 set side_pin_layers_h   M4
 set side_pin_layers_v   {M5 M7}
 set side_pin_spacing    4
