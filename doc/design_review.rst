@@ -22,9 +22,12 @@ R6-1 to R6-12 cover release 1.2, the counter clear made as an ECO on the
 routed top. R6-1 to R6-6 come from a review of the change's plan of the
 register map and the configuration loop, R6-7 to R6-11 are faults of the
 first plan of the change and of its first layouts, and R6-12 is a fault that
-the bench's CLEAR runs found in the first RTL of the change. Every fix below is part of the
-Kongur-FEC Block Specification. A finding is rated high when it loses or
-corrupts data or breaks a limit, and medium when it costs rate or margin only.
+the bench's CLEAR runs found in the first RTL of the change. R7-1 to R7-4 are
+faults of release 1.2 in the decoder, the output stages, the configuration
+loop and the pin plan. Every fix below is part of the Kongur-FEC Block
+Specification. A finding is rated high when it loses or corrupts data or
+breaks a limit, and medium when it costs rate or margin, or breaks a rule at
+the ports or in the pin plan without loss of data.
 
 
 2 Findings
@@ -244,6 +247,36 @@ R6-12  CLEAR_BUSY read 0 in the access right     high      CLEAR_BUSY also reads
        that. Software that polls at once reads
        the counters before the clear, and the
        clear's snapshot is lost one loop later
+R7-1   At 2 banks (7,7) of group g and           high      An entry that is OPEN with its        bench run group_change (case A,
+       R(g,7) are lost, and G(g,0), which                  parity and one missing member         case B with the gap swept
+       misses only (7,7), is followed at once              awaits its claim. An arrival or a     cycle by cycle, and both with
+       by the first packet of group g+1. That              claim of another group waits for it   a newer epoch) at DEC_BANKS 4
+       packet is decided while G(g,0)'s own                and never retags it, a claim that     and 2
+       stream still issues, finds an older                 waits on an older such entry is
+       group's OPEN entry that is not                      passed over until that entry is
+       protected and retags it, so (7,7) is                claimed, and a newer epoch waits
+       never rebuilt. A packet of a newer epoch            until none is left
+       empties the window under it the same way
+R7-2   An output stage holds only the word on    medium    When nothing lies behind the head,    bench run hold_data
+       its port, and the hidden head register              the hidden head register loads the
+       has loaded the stale entry behind it.               head's own word, so the last word
+       Once the word is taken, valid is low and            taken stays on the port
+       the data port shows an old word that was
+       never sent
+R7-3   A core reset clears snap_hold_valid at    medium    The APB side reads snap_hold_valid    sign-off's crossing check with
+       any time, and the APB side read it                  through a two-flop synchronizer, and  the corrected entries, which
+       directly. With FREEZE = 1 and a CLEAR in            every APB-side user reads that one    fails on the RTL without the
+       flight, a reset at a sample can change              copy. The first snapshot after a      synchronizer
+       the copy gate's enable in its setup                 core reset can then be taken as
+       window, and the counter registers then              invalid, which delays the first
+       hold bits of two snapshots                          configuration, a pending FLUSH or
+                                                           CLEAR and the epoch by one loop
+R7-4   The MAC's 206 sideband and ready pins     medium    Every sideband, ready, APB, scan and  the layout check
+       stand in the middle of the north edge,              reset pin stands in the middle of     (scripts/check_layout.py),
+       where the requirements place sideband               the south edge within 140 um, and     which holds every sideband,
+       and APB on the south edge at the                    ``core_clk`` alone on the north edge  ready, APB, reset and scan pin
+       centre, and the layout check accepts                                                      to the middle fifth of the
+       them there                                                                                south edge
 =====  ========================================  ========  ====================================  ==============================
 
 The tracker model checks DR-1, DR-4, R2-4 and R2-5 at its smallest size, and

@@ -98,13 +98,11 @@ pin to the slice.
 2.2 Control pins
 ----------------
 
-Each neighbour's sideband and ready pins stand on the edge that faces it, in
-the middle of that edge. The MAC's 206 pins (the rx_in and tx_out sideband and
-ready) and ``core_clk`` are on the north edge, in a span of 80 um centred on
-its middle at x = 543.672 um. The transport engine's 260 pins (the tx_in and
-rx_out sideband and ready), with the APB, scan and reset pins, are on the
-south edge, in a span of 100 um centred on its middle. Their groups are listed
-below, in the release build of commit f932aec.
+All 466 control pins stand on the south edge, in a span of 140 um centred
+on its middle at x = 543.672 um. They are the sideband and ready pins of all
+four streams, 206 for the MAC (rx_in and tx_out) and 163 for the transport
+engine (tx_in and rx_out), and the 97 APB, scan and reset pins. ``core_clk``
+alone is on the north edge, at its middle. Their groups are listed below.
 
 =================================  =====  =====  ====================
 Group                              Edge   Pins   x range (um)
@@ -120,27 +118,18 @@ core_rst_n                         south  1      528.336
 scan_en, scan_in, scan_out         south  13     493.776 to 593.628
 =================================  =====  =====  ====================
 
-On the north edge 119 of these pins are on M5 and 87 on M7, besides the
-clock on M5. On the south edge 144 are on M5 and 116 on M7. An M5 pin is
+The control pins are on M5 and M7, and the clock on M5. An M5 pin is
 0.024 um by 0.084 um and an M7 pin 0.032 um by 0.069 um.
 
-The order of these pins was left to the pin placement step and is not by
-bit. Of the buses, only ``rx_in_kind``, ``rx_in_path``, ``rx_in_slot``,
-``tx_out_kind`` and ``scan_out`` happen to rise from west to east. The groups
-also interleave, so the LEF of the block is the only reference for the
-position of each pin. Most of them lie in the gap between
-the data quarters of slices 1 and 2 (x = 516.684 um to 570.108 um). The
-following 26 lie among data pins, those on M5 between the data pins and those
-on M7 over them:
-
-* ``tx_out_ready`` on M5 among the ``rx_in_data`` pins of quarter 2,
-* 23 south pins (12 on M5, 11 on M7) from x = 493.776 um to 516.636 um among
-  the ``tx_in_data`` pins of quarter 1: four bits of ``scan_in`` and 19 bits
-  of ``apb_pwdata``,
-* ``scan_in[2]`` and ``scan_in[3]`` at x = 593.6 um among the ``rx_out_data``
-  pins of quarter 2.
-
-The neighbours' pin plans must leave room for these pins.
+The order of these pins is left to the pin placement step and is not by bit.
+The groups also interleave, so the LEF of the block is the only reference
+for the position of each pin. The span is wider than the gap between the
+data quarters of slices 1 and 2 (x = 516.684 um to 570.108 um), so the pins
+beyond that gap lie among the ``tx_in_data`` pins of quarter 1 and the
+``rx_out_data`` pins of quarter 2, those on M5 between the data pins and
+those on M7 over them. The transport engine's pin plan must leave room for
+these pins, and the MAC's sideband and ready wires must reach the south edge
+around the block (section 10.1).
 
 
 3 Clocks, resets and configuration
@@ -204,7 +193,7 @@ while its valid is low, as the Kongur-FEC Interface Specification allows.
 The configuration travels from the APB registers to the core in a handshake
 loop that runs continuously and takes at most about 86 ns. After a core
 reset the streams stay stopped until a loop has brought the core its
-configuration and a new epoch, which can take two loops. The recommended
+configuration and a new epoch, which can take three loops. The recommended
 order at power-up is:
 
 1. Start both clocks and assert both resets.
@@ -678,12 +667,19 @@ must allow for.
 ==========================  ========================================  ==========================================
 Item                        Figure and run                            Effect on the chip
 ==========================  ========================================  ==========================================
-MAC registers               the MAC's 206 pins lie in the middle of   each 100 um of repeated wire costs about
-                            the north edge (section 2.2)              45 ps of the 260 ps budget, so the MAC's
-                                                                      registers for them stand near the middle
+MAC registers               the MAC's 206 sideband and ready pins     no chip signal may cross the outline, so
+                            lie in the middle of the south edge       these wires run round an end of the block,
+                            (section 2.2), at least 473.7 um from     at least about 695 um from the pin to the
+                            either end of the 220.9 um high block     north edge. Each 100 um of repeated wire
+                                                                      costs about 45 ps, so that length alone
+                                                                      takes about 313 ps, more than the 260 ps
+                                                                      budget, and the chip needs a register
+                                                                      stage on the way or a longer budget agreed
+                                                                      with the MAC
 Control pin order           466 pins not in bit order, with the       the neighbours' pin plans follow the LEF,
-                            groups interleaved, 29 of them among      and their wires cross outside the block
-                            the data pins of slices 1 and 2
+                            groups interleaved, those beyond the      and their wires cross outside the block
+                            gap between the data quarters of
+                            slices 1 and 2 among their data pins
 SRAM timing and power       typical-only views with a 10% derate,     every figure that rests on them is an
                             since the kit's SRAM models have one      estimate
                             corner
@@ -700,9 +696,10 @@ The weaknesses below are known and kept, each with its reason.
 ===================================  ==========================================================
 Weakness                             Reason
 ===================================  ==========================================================
-Stale word on the data ports after   the output stages' data registers have no reset, and
-a core reset                         valid stays low until the first push, as the interface
-                                     allows
+Stale word on the data ports after   the output stages' data registers have no reset, so from
+a core reset                         a core reset until the first beat of the stream the data
+                                     ports show a word without meaning, while valid is low, as
+                                     the interface allows
 Output stage select reset unseen     a push into an empty stage loads whichever head register
                                      is shown, so the select's reset value never reaches the
                                      ports

@@ -190,8 +190,9 @@ A beat on rx_in or tx_in that arrives with no packet in progress and no sop is
 dropped and counted as a framing error. A packet always takes 32 beats by
 count, whatever its sop and eop bits say. Several framing errors on one beat
 count once. On rx_in, a packet whose error is found after its sop beat is
-still accumulated, and the contexts that it wrote become DEAD at its last
-beat (the Kongur-FEC Block Specification, section 4.2).
+still accumulated, and the contexts that it wrote and that still hold its
+group become DEAD at its last beat (the Kongur-FEC Block Specification,
+section 4.2).
 
 The input ready outputs rise on the conditions listed below. Both are
 registered and fall at once when ``core_rst_n`` is asserted.
@@ -309,11 +310,15 @@ have passed since a packet of the decoder's epoch was last decided. After that
 a packet of any other epoch is taken as newer and empties the window.
 
 Every data packet of the current epoch is delivered on rx_out at most once
-while its group is held by the decoder, either as it arrived or recovered. A
-lost packet is recovered only when one of its equations becomes solvable
-before its contexts are reused or time out. A packet that arrives after its
-group has left the decoder's window is forwarded without protection, so a
-late copy of a packet delivered earlier is then delivered again.
+while its row or diagonal context holds its group, either as it arrived or
+recovered. A lost packet is recovered when one of its equations has its
+parity and misses only that packet before its contexts are reused or time
+out. A context that holds such an equation is not reused by a later group,
+and the window is not emptied for a newer epoch, until the equation has been
+claimed or has timed out (the Kongur-FEC Block Specification, sections 4.3
+and 4.7). A packet that arrives after its group has left the decoder's window
+is forwarded without protection, so a late copy of a packet delivered
+earlier is then delivered again.
 
 
 6 APB registers
@@ -385,7 +390,10 @@ STATUS         4      RO      0      core configured (cfg_valid in the latest
 STATUS         5      RO      0      CLEAR_BUSY. 1 from the next access
                                      after a CLEAR write until the snapshot
                                      taken at the clear edge has loaded the
-                                     counter registers
+                                     counter registers. For a CLEAR that
+                                     joins, until the snapshot of the clear
+                                     it joined has loaded, which can come
+                                     before that access
 STATUS         11:8   RO      0      decoder epoch E
 STATUS         12     RO      0      E_valid
 =============  =====  ======  =====  =========================================
@@ -404,10 +412,19 @@ given in the Kongur-FEC Integration Notes, section 4.
 
 A new snapshot of the core's counters and status reaches the APB side once
 every handshake loop, at most 8 apb_clk and 8 core_clk cycles (about 86 ns).
-STATUS, apart from CLEAR_BUSY, always shows the latest snapshot. The counter
-registers show it too, except while FREEZE is 1, which holds only the ten
-counters. A write to ENC_TIMEOUT, DEC_TIMEOUT, FLUSH or CLEAR reaches the core
-within two loops.
+STATUS, apart from CLEAR_BUSY, always shows the latest valid snapshot. The
+counter registers show it too, except while FREEZE is 1, which holds only the
+ten counters. A write to ENC_TIMEOUT, DEC_TIMEOUT, FLUSH or CLEAR reaches the
+core within two loops.
+
+A snapshot is valid when the APB side sees snap_hold_valid set at the sample
+that takes it. The APB side reads snap_hold_valid through a synchronizer,
+and the first snapshot after a core reset can be taken as invalid, because
+the synchronized bit can arrive one apb_clk cycle after req. The next
+snapshot, one loop later, is then the first valid one. Only valid snapshots
+load STATUS and the counter registers, clear a pending FLUSH or CLEAR, or
+bring the core an epoch, so each of these can come one loop later after a
+core reset. Every later snapshot until the next core reset is valid.
 
 A CLEAR is sent with the configuration that the APB side forms at the next
 valid snapshot after the write. The core clears the counters at the core_clk
@@ -421,7 +438,10 @@ edge.
 
 Outside resets, CLEAR_BUSY falls at most two loops plus one apb_clk cycle
 after the write, about 180 ns with the nominal clocks. If CLEAR_BUSY is 1 when
-``core_rst_n`` is released, it falls at most three loops after the release.
+``core_rst_n`` is released, it falls at most four loops after the release.
+A CLEAR written after ``core_rst_n`` is released sees CLEAR_BUSY fall at most
+four loops plus one apb_clk cycle after the release, or two loops plus one
+apb_clk cycle after the write, whichever is later.
 
 
 7 Where requests meet
@@ -460,10 +480,20 @@ Arrival of a newer group into a         The arrival waits until the entry is no
 SOLVABLE or PEELING entry, or into a    longer protected. Nothing of the packet
 peel target                             issues, and rx_in_ready falls once the
                                         receive FIFO is full
+Arrival of a newer group's packet into  The arrival waits until that equation
+a context whose equation has its        has been claimed and its peel has
+parity and one missing member           ended, its missing member has arrived,
+                                        or it has timed out. Nothing of the
+                                        packet issues, and rx_in_ready falls
+                                        once the receive FIFO is full
 Peel of group g whose other equation's  The peel takes the older equation over
 context holds an older open equation    by WRITE, and RX_UNRECOVERED counts the
-that is not protected                   old one if it had its parity and a
-                                        missing member
+that is not protected and does not      old one if it had its parity and a
+have its parity with one missing        missing member
+member
+Peel of group g whose other equation's  The older equation is claimed and
+context holds an older equation with    peeled first. The peel of group g
+its parity and one missing member       follows, so both packets are recovered
 Peel of group g whose other equation's  The recovered packet is delivered. The
 context holds a newer group             newer equation is left untouched
 Two peels whose lost packets share one  The second becomes SOLVABLE only after
@@ -478,13 +508,21 @@ Late copy of a claimed packet           Dropped and counted RX_DUPLICATE
                                         RX_STALE when a context holds a newer
                                         group
 Packet of a newer epoch while a peel    The packet waits until no peel is
-runs or is queued                       queued or running. The recovered
-                                        packets are delivered before the window
+runs or is queued, or while an          queued or running and no such equation
+equation has its parity and one         is left unclaimed. The recovered
+missing member                          packets are delivered before the window
                                         is emptied
 Forwarded and recovered packets ready   Order free between packets. Packets are
 at one boundary of rx_out               never interleaved
-Timeout tick and the last beat of an    Order free. The entry is either kept
-arrival of the same group in one cycle  or abandoned
+Timeout tick and the last beat of an    Each entry is either kept or
+arrival of the same group, while the    abandoned. The entries are abandoned
+entries that the tick aged out are      3 cycles apart, so the window lasts up
+abandoned one at a time                 to 3 cycles for each entry that the
+                                        tick aged out, 96 cycles with all 32
+                                        at ``DEC_BANKS`` = 4. Each decision,
+                                        last beat of an arrival, claim or end
+                                        of a peel in that time adds up to 3
+                                        cycles
 Timeout of a protected entry            The entry is abandoned only once it is
                                         no longer protected
 Timeout tick in the cycle in which a    Order free. The packet is decided with
@@ -527,9 +565,11 @@ Several counter reads with FREEZE 0     Each read may come from a different
 Write of FREEZE = 1 and a snapshot at   Order free. The held counters are those
 the same edge                           of either snapshot, all ten from the
                                         same one
-Two writes of a timeout within one      Only the last value reaches the core
-loop
-Two FLUSH requests within one loop      One flush
+Two writes of a timeout, or two FLUSH   Of the writes that one sample sends,
+requests, within one loop               only the last value reaches the core,
+                                        and two FLUSH requests make one flush.
+                                        Writes on either side of a sample are
+                                        sent in consecutive loops
 Event whose count falls on the clear    Counted after the clear and not in the
 edge                                    clear's snapshot. With no later event
                                         its counter reads 1 in the next
@@ -551,29 +591,33 @@ CLEAR and FLUSH in one write            Order free. Both travel in one
                                         TX_PARITY exactly once, either in the
                                         clear's snapshot or after the clear
 CLEAR written while CLEAR_BUSY is 1     One clear. A CLEAR joins the clear in
-                                        flight when CLEAR_BUSY is 1 in the
-                                        apb_clk cycle after its access phase,
-                                        and requests no clear of its own. The
-                                        clear edge may then come before the
-                                        joining write, and events between the
-                                        two are counted after the clear. A
-                                        CLEAR written after CLEAR_BUSY has
-                                        fallen starts a new clear
+                                        flight when clear_pending or
+                                        clear_wait is set in the apb_clk cycle
+                                        after its access phase, and requests
+                                        no clear of its own. The clear edge
+                                        may then come before the joining
+                                        write, and events between the two are
+                                        counted after the clear. A CLEAR whose
+                                        access phase ends at or after the edge
+                                        at which CLEAR_BUSY falls starts a new
+                                        clear, whose snapshot replaces that of
+                                        the first
 CLEAR written and not yet sent when     The core reset clears the counters.
 core_rst_n is asserted                  The reset clears snap_hold_valid at
-                                        once, and the sample that meets it can
-                                        see either value, so there are two
-                                        outcomes by phase. Either the CLEAR is
-                                        sent at that sample with the snapshot
-                                        from before the reset, the first
-                                        capture after the reset only records
-                                        it, no clear follows the reset, and
-                                        CLEAR_BUSY falls at the first valid
-                                        snapshot after the reset. Or the CLEAR
-                                        stays pending, is sent with the first
-                                        valid snapshot after the reset and
-                                        clears the counters again at the
-                                        reload that follows
+                                        once, and the sample that meets it
+                                        sees its synchronized copy either
+                                        still set or already clear, so there
+                                        are two outcomes by phase. Either the
+                                        CLEAR is sent at that sample with the
+                                        snapshot from before the reset, the
+                                        first capture after the reset only
+                                        records it, and CLEAR_BUSY falls at
+                                        the first valid snapshot after the
+                                        reset. Or the CLEAR stays pending, is
+                                        sent with the first valid snapshot
+                                        after the reset and clears the
+                                        counters again at the reload that
+                                        follows
 CLEAR sent and its clear edge not yet   Order free. The clear is either taken
 reached when core_rst_n is asserted     before the reset and lost with the
                                         counters, or only recorded by the
@@ -581,7 +625,12 @@ reached when core_rst_n is asserted     before the reset and lost with the
                                         CLEAR_BUSY falls at the first valid
                                         snapshot after the reset, which loads
                                         the counter registers, and the
-                                        counters count from 0 after the reset
+                                        counters count from 0 after the reset.
+                                        When a sample meets the reset and
+                                        still sees snap_hold_valid set,
+                                        CLEAR_BUSY falls there instead, and
+                                        the counter registers load the
+                                        snapshot that the clear was sent with
 core_rst_n asserted after the clear     The clear's snapshot is dropped. The
 edge and before the next valid sample   counter registers load the first
                                         snapshot after the reset, which holds
@@ -612,14 +661,17 @@ DEC_TIMEOUT                             from CLEAR_BUSY, and STATUS follows
 ======================================  ======================================
 
 Capture, reload and ack belong to the configuration loop, which the
-Kongur-FEC Block Specification, section 6.4, describes. At the sample that
-meets a core reset, clear_pending, clear_wait and the counter copy enable each
-sample snap_hold_valid on their own. In the three cases of core_rst_n above,
-CLEAR_BUSY can therefore fall while the counter registers still show the
-snapshot from before the reset, and with FREEZE = 1 they keep it. No event is
-lost or counted twice by this. The ready outputs stay low until the core's
-first configuration after the reset, so the first snapshot after the reset,
-which the registers then miss, holds no event.
+Kongur-FEC Block Specification, section 6.4, describes. clear_pending,
+clear_wait and the counter copy enable read one synchronized copy of
+snap_hold_valid, so in every case above CLEAR_BUSY falls at a sample that
+also loads the counter registers, and with FREEZE = 1 they hold that
+snapshot. After a core reset the core can perform a flush, or clear its
+counters, before its first configuration with an epoch although no write
+asked for it (the Kongur-FEC Block Specification, section 6.4). Neither can
+be seen, because the ready outputs stay low until that configuration, so the
+encoder's group is empty and the counters have counted nothing. No event is
+lost or counted twice by the resets, beyond the counts that the core reset
+itself clears.
 
 To read a consistent set of counters, software writes FREEZE = 1, reads the
 counters and writes FREEZE = 0. To read and clear them, software writes CTRL
@@ -646,7 +698,7 @@ Reset            Behaviour
 ===============  =============================================================
 core_rst_n       ``rx_in_ready`` and ``tx_in_ready`` fall as soon as the pin
                  falls and stay low until the core has taken its first
-                 configuration after the reset, up to two loops after the
+                 configuration after the reset, up to three loops after the
                  reset ends (the Kongur-FEC Block Specification, section
                  6.4). ``rx_out_valid`` and ``tx_out_valid`` fall by the
                  second core_clk edge. A packet in progress on rx_out or tx_out
@@ -671,8 +723,11 @@ apb_rst_n        ``apb_pready`` is low while the APB domain is in reset, so an
                  the core's counters keep counting. CLEAR_BUSY reads 0 from
                  the reset on, and a clear in flight has the outcome of
                  section 7.3
-both             The core waits for the APB side. The first configuration
-                 that the core takes with an epoch gives the encoder epoch 1
+both             The core waits for the APB side. An APB reset asserted
+                 before the core has taken its first configuration after a
+                 core reset gives the encoder epoch 1, one asserted after it
+                 the old epoch plus one, and one that meets that capture
+                 either
 ===============  =============================================================
 
 While the core is in reset, the counter registers and STATUS keep the values

@@ -112,10 +112,12 @@ at such a position (DR-6).
 -------------------------
 
 Group numbers are compared in serial arithmetic. Group a is newer than group b
-when (a - b) mod 65536 lies in 1 to 32767. Every packet also carries the 4-bit
-epoch of its sender, which advances by one at every core reset of the sender.
-An epoch e is newer than the decoder's epoch E when (e - E) mod 16 lies in 1
-to 7, and older when it lies in 8 to 15.
+when (a - b) mod 65536 lies in 1 to 32767. Group b is older than group a when
+it is neither a nor newer than a, so a group 32,768 away counts as older.
+Every packet also carries the 4-bit epoch of its sender, which advances by one
+at every core reset of the sender. An epoch e is newer than the decoder's
+epoch E when (e - E) mod 16 lies in 1 to 7, and older when it lies in 8 to
+15.
 
 
 3 Slice partition
@@ -267,7 +269,7 @@ allow as the longest loop.
 
 The single-port macros take one access a cycle. The arbiter keeps a
 reservation table for every bank in issue-time cycles. An operation issued in
-t holds read slot t (READ, XOR) and write slot t+3 (XOR, WRITE), and no two
+t holds slot t, and one that writes (XOR, WRITE) also slot t+3. No two
 operations may hold one slot of one bank. A second operation to one word at a
 spacing of 3 cycles is excluded by this rule. At spacings of 1 and 2 the word
 comes from bypass entries 0 and 1, which are the only entries that ever supply
@@ -300,16 +302,20 @@ valid equals the slice's "stage not empty".
 The data port does not read the stage through the pointer. Two head registers
 take turns holding the entry at the read pointer, and a select register names
 the one on the port. In every cycle the other head register loads the entry
-behind the head, or the word pushed in that cycle if it lands there. A ready
-then only flips the select, and the port shows the next word one edge later
-with no new read. With the stage empty, a push writes the head's own entry,
-and the shown head register takes the pushed word as well. So the ready
-meets only the select and the read pointer, five registers, and each data port
-bit leaves through one 2:1 select behind registers. The select's load of 768
-pins is buffered on the path to the port, which has over 300 ps to spare. A push into a full stage would overwrite the head's
-entry, and the top's credit count never issues one (the RTL asserts both
-rules). The read pointers, selects and counts are the only slice registers
-that depend on a ready input in the same cycle (DR-9, R4-1).
+behind the head, or the word pushed in that cycle if it lands there. When
+nothing lies behind the head and nothing is pushed there, it loads the head's
+own word, so the last word taken stays on the port while the stage is empty.
+A ready then only flips the select, and the port shows the next word one edge
+later with no new read. With the stage empty, a push writes the head's own
+entry, and the shown head register takes the pushed word as well. So the
+ready meets only the select and the read pointer, five registers, and each
+data port bit leaves through one 2:1 select behind registers. The select's
+load of 768 pins is buffered on the path to the port, which has over 300 ps
+to spare. A push into a full stage would overwrite the head's entry, and the
+top's credit count never issues one (the RTL asserts both rules, and that an
+empty stage keeps the word on its port). The read pointers, selects and
+counts are the only slice registers that depend on a ready input in the same
+cycle (DR-9, R4-1).
 
 3.7 FIFO and stage depths
 -------------------------
@@ -331,8 +337,8 @@ land in t+1 and hold their credit 4 cycles less.
 Recovered FIFO. A peel READ issued in t writes the recovered FIFO at the end of
 t+5. A ``cmd_rxo_push`` issued in t+5 moves the head into the rx_out stage in
 t+6 and returns the credit, so a new READ can use it in t+6. The loop is 6
-cycles. Peels in WRITE and NONE mode issue one beat a cycle, so 6 entries are
-needed and 8 leave 2 spare.
+cycles. Peels in NONE mode issue one beat a cycle, so 6 entries are needed
+and 8 leave 2 spare.
 
 Receive and transmit FIFOs. A beat accepted at the pins in cycle P takes a
 credit. It is written at the end of P+3, and the earliest command to pop it is
@@ -401,15 +407,19 @@ by count. Each of these events adds one to RX_FRAME_ERR:
 * a packet of kind 3,
 * a parity packet whose length is 0 or above 64.
 
+These are the only framing errors, and a beat 31 without eop is not one.
 Several of these events on one beat add one. A packet with a framing error is
 still taken as 32 beats. A kind 3 packet is dropped and touches no equation.
 Any other packet is decided as in sections 4.5 and 4.6, and a data packet is
 still forwarded. When the error is found on the sop beat, the packet issues no
 bank stream. Each context that would have taken a stream becomes DEAD instead,
 retagged to the packet's group where a WRITE stream would have retagged it.
-When the error is found on a later beat, the stream has already started. It
-runs to its last beat, and every context that it wrote becomes DEAD at that
-beat.
+The member bit of a damaged data packet is set, and a parity damaged on its
+sop beat sets no parity_seen. When the error is found on a later beat, the
+stream has already started. It runs to its last beat, and every context that
+it wrote and that still holds its group becomes DEAD at that beat. In both
+cases an equation of the packet's group that becomes DEAD is not counted in
+RX_UNRECOVERED.
 
 4.3 Tracker entry
 -----------------
@@ -440,6 +450,15 @@ length. An entry is protected when it is SOLVABLE or PEELING, or has
 peel_target, lock or arrival_busy set. A protected entry is never abandoned,
 retagged or aged out (DR-4, R2-5).
 
+An entry awaits its claim when it is OPEN, has its parity and misses exactly
+one member. It turns SOLVABLE only after the last beat of every stream into
+it and the claim path that follows (section 4.7), and until then it is not
+protected. An entry that awaits its claim is never retagged by an arrival or
+a claim of another group, and the window is never emptied while one exists
+(sections 4.4 to 4.7). It can still become DEAD, by the timeout of section
+4.9, by a framing error in a packet accumulated into it (section 4.2) or by a
+stale packet of its own group (section 4.5, step 2).
+
 4.4 Epoch
 ---------
 
@@ -448,11 +467,13 @@ Every packet's epoch e is looked at when its sop beat is decided.
 
 * With E_valid clear, E takes e.
 * With e equal to E, the packet is decided as in sections 4.5 and 4.6.
-* With e newer than E, the packet waits until no peel is queued or running and
-  no stream is in flight. Every entry is then set EMPTY, E takes e, and the
-  packet is decided normally.
+* With e newer than E, the packet waits until no peel is queued or running,
+  no stream is in flight and no entry awaits its claim. Every entry is then
+  set EMPTY, and none is counted in RX_UNRECOVERED. E takes e, and the packet is decided normally.
 * With e older than E, a data packet is forwarded and accumulated nowhere, a
   parity packet is dropped, and RX_STALE counts either.
+
+A kind 3 packet takes no part in these rules and never sets or changes E.
 
 The decoder also counts the timeout ticks (section 4.9) since a packet was
 last decided in epoch E, saturating at 4. Every packet decided in epoch E
@@ -478,30 +499,35 @@ taken in order.
    while one context holds g with the bit set.
 2. Stale. If Cr or Cd holds a group newer than g, the packet is forwarded and
    accumulated nowhere, and RX_STALE counts it. It waits first while the other
-   context is protected. That context then becomes DEAD for group g with
-   member bit p set, retagged if it held another group or was empty (R3-4).
-   No later equation can then rebuild the packet, and a later copy is a
-   duplicate. The packet is not accumulated into that context, because its
-   record-store address may already belong to the newer group.
-3. Wait. If Cr or Cd is locked, or is protected and holds another group,
-   nothing of the packet issues and the decision is taken again later. The lock
-   and arrival_busy of the arrival stream still issuing just ahead of this
-   packet do not count, because arrivals issue strictly in order, so every
-   operation of this packet to a word follows that stream's operation to the
-   same word (R2-1). A context of group g that is SOLVABLE or PEELING never
-   reaches this step, because all its members are present or claimed.
+   context is protected, or holds another group and awaits its claim. That
+   context then becomes DEAD for group g with member bit p set, retagged if it
+   held another group or was empty (R3-4). A retag counts the old equation in
+   RX_UNRECOVERED as in step 4, and an equation of group g that becomes DEAD
+   here is not counted. No later equation can then rebuild the packet, and a
+   later copy is a duplicate. The packet is not accumulated into that context,
+   because its record-store address may already belong to the newer group.
+3. Wait. If Cr or Cd is locked, or holds another group and is protected or
+   awaits its claim, nothing of the packet issues and the decision is taken
+   again later. The lock and arrival_busy of the arrival stream still issuing
+   just ahead of this packet do not count, because arrivals issue strictly in
+   order, so every operation of this packet to a word follows that stream's
+   operation to the same word (R2-1). An entry that awaits its claim counts
+   even while that stream is its own, because it turns SOLVABLE only after the
+   stream's last beat and the claim that follows. A context of group g that is
+   SOLVABLE or PEELING never reaches this step, because all its members are
+   present or claimed.
 4. Accumulate. Each context is handled as follows.
 
    * Holds g and OPEN. An XOR stream is issued, the member bit is set now and
      arrival_busy is set.
    * Holds g and DEAD. No stream is issued. The member bit is set, so that
      copies are still found.
-   * EMPTY, DEAD with another group, or OPEN with an older group. The old
-     equation is abandoned, and RX_UNRECOVERED counts it if it was OPEN with
-     its parity and at least one missing member. The context is retagged to g
-     and set OPEN with members {p}, parity_seen 0 and length 64. A WRITE
-     stream is issued, with lock and arrival_busy set until its last beat
-     issues.
+   * EMPTY, DEAD with another group, or OPEN with an older group and not
+     awaiting its claim. The old equation is abandoned, and RX_UNRECOVERED
+     counts it if it was OPEN with its parity and at least one missing member.
+     The context is retagged to g and set OPEN with members {p}, parity_seen 0
+     and length 64. A WRITE stream is issued, with lock and arrival_busy set
+     until its last beat issues.
 
    The packet is forwarded to rx_out beat by beat, each beat in the issue
    cycle of its bank operations, and its record is written into u_rx_records
@@ -525,13 +551,13 @@ Context C                                              Action
 holds a newer group                                    dropped, RX_STALE
 holds g with parity_seen                               dropped, RX_DUPLICATE
 holds g and DEAD                                       dropped
-locked, or protected with an older group               waits, with the exemption of section 4.5,
-                                                       so a parity waits while a peel holds the
+locked, or holds an older group and is protected or    waits, with the exemption of section 4.5,
+awaits its claim                                       so a parity waits while a peel holds the
                                                        fill lock
 holds g and OPEN                                       XOR stream, parity_seen 1, length L,
                                                        parity_record taken, arrival_busy
 EMPTY, DEAD with another group, or OPEN with an        abandoned and counted as in section 4.5,
-older group                                            retagged to g, OPEN, no members,
+older group and not awaiting its claim                 retagged to g, OPEN, no members,
                                                        parity_seen 1, length L, parity_record
                                                        taken, WRITE stream with lock
 =====================================================  ===========================================
@@ -554,11 +580,13 @@ Context Co                                          Action at the claim         
 ==================================================  ===========================================  =====
 holds g, OPEN, lock and peel_target clear           member bit of X and peel_target set          XOR
 holds g, DEAD                                       member bit of X set                          NONE
+holds g, SOLVABLE or PEELING                        not solvable yet
 holds g, with lock or peel_target set               not solvable yet
 EMPTY, DEAD with another group, or OPEN with an     abandoned and counted as in section 4.5,     WRITE
-older group, and not protected                      retagged to g, OPEN, members {X}, length
-                                                    64, lock and peel_target set
+older group, not protected and not awaiting its     retagged to g, OPEN, members {X}, length
+claim                                               64, lock and peel_target set
 holds a newer group                                 none                                         NONE
+OPEN with an older group and awaiting its claim     not solvable yet, passed over by the pick
 protected and holding another group                 not solvable yet
 ==================================================  ===========================================  =====
 
@@ -568,6 +596,25 @@ delivered and its other equation is not updated (R2-4). A context is the
 target of at most one claim at a time. Otherwise, after the first of two
 peels into one context ends, that context could turn SOLVABLE while the second
 peel has not yet added its packet.
+
+The claim path looks at one entry that can become SOLVABLE at a time. An
+entry that is not solvable yet because Co awaits its claim with an older
+group is passed over until the next claim is granted, or until no other
+entry can be looked at, so that the older entry is claimed first.
+
+An entry never awaits its claim for ever, and so a packet that waits on it
+never does either. While the packet waits no later packet is decided, because
+arrivals are decided in order, so only the streams already issuing can still
+reach the entry. Once they have ended the entry is claimed, or the timeout of
+section 4.9 makes it DEAD. Its claim can be held off only by a peel or a
+stream that is already running, or by an older group's entry in Co that
+awaits its claim, which is claimed first. A newer group in Co never holds off
+a claim, because the claim then takes mode NONE, so every chain of entries
+that wait on one another is ordered by group and ends at its oldest entry.
+The claim alone ends the wait, so the rule also holds with ``DEC_TIMEOUT`` = 0.
+In simulation with rx_out_ready high, the longest time an entry awaited its
+claim was 235 cycles at ``DEC_BANKS`` = 3 and 207 cycles at 4 and 2, its own
+32-beat parity stream and one peel included.
 
 An OPEN entry with its parity and no missing member is complete. It needs no
 action and can be retagged like any other OPEN entry.
@@ -601,10 +648,11 @@ solved context, which is protected, so the packet waits for the peel to end.
 ``DEC_TIMEOUT`` is a count of core cycles, and 0 turns the timeout off. A
 prescaler makes a tick every max(1, floor(``DEC_TIMEOUT``/4)) cycles. At every
 tick each entry that is not EMPTY ages by one, saturating at 7. An entry gets
-age 0 when it is retagged and at the last beat of any arrival of its group. An
-OPEN entry that is not protected becomes DEAD at age 4, and RX_UNRECOVERED
-counts it if it had its parity and a missing member. A DEAD entry that is not
-protected becomes EMPTY at age 7.
+age 0 when it is retagged and at the last beat of any arrival of its group
+that is neither of kind 3 nor counted in RX_STALE. An OPEN entry that is not
+protected and has age 4 or more becomes DEAD, and RX_UNRECOVERED counts it if
+it had its parity and a missing member. A DEAD entry that is not protected
+and has age 7 becomes EMPTY.
 
 Because the first tick can come right after an arrival, an OPEN entry is
 abandoned between 3 and 4 tick periods after the last arrival of its group,
@@ -670,12 +718,14 @@ packets in two cases. The idle timeout closes it when ``ENC_TIMEOUT`` cycles
 have passed since the sop of its last data packet issued, the group is not
 empty, no packet is in progress on tx_in and the transmit FIFO is empty. A
 flush closes it at the next boundary between packets on the issue side, once
-no readout is running. A flush with an empty group has no effect. An early
-close reads out the partial row floor(L/8) when L mod 8 is not 0, then every
-diagonal not yet sent that has a member below position L, in ascending order
-of d, each with length L. Diagonal d's lowest position is (8 - d) mod 8. Then
-g advances and s and p return to 0. Every parity of group g therefore leaves
-before the first packet of group g+1.
+no readout is running. A flush has no effect when the group is empty, or when
+it arrives while a group closes, from the issue of the first beat of its 64th
+packet, or from its early close, until g advances. An early close reads out
+the partial row floor(L/8) when L mod 8 is not 0, then every diagonal not yet
+sent that has a member below position L, in ascending order of d, each with
+length L. Diagonal d's lowest position is (8 - d) mod 8. Then g advances and
+s and p return to 0. Every parity of group g therefore leaves before the
+first packet of group g+1.
 
 
 5 Throughput
@@ -690,15 +740,16 @@ port's 400 Gb/s. A parity beat uses one bank.
 
 A peel beat needs a READ in the solved bank and an operation in Co. Peels of
 the current group take bank cycles from arrivals, while peels of an older group
-at 4 banks run in the other pair. A peel in mode XOR issues one beat every 2
-cycles and takes about 64 cycles plus its record phase of about 10. In mode
-WRITE or NONE it issues one beat a cycle.
+at 4 banks run in the other pair. A peel in mode XOR or WRITE issues one beat
+every 2 cycles, because its partner operation holds slots t+4 and t+7 of its
+bank (section 4.11), and takes about 64 cycles plus its record phase of about
+10. In mode NONE it issues one beat a cycle.
 
 The transmit stream needs one XOR in E0 and one in E1 for every data beat, so
 it also runs at one beat every 2 cycles. It pauses while each parity is read
 out, for about 10 cycles of records and 32 cycles of READs. A full group takes
-4,096 cycles of data and 16 readouts of about 42 cycles, about 4,770 cycles in
-all, which carries about 590 Gb/s of data.
+4,096 cycles of data and 16 readouts of about 42 cycles, at most 4,770 cycles
+in all with tx_out_ready high, which carries at least 590 Gb/s of data.
 
 The workload run of the testbench prints ``FIGURE rx_cycles_per_beat`` over a
 sustained lossless receive stream, and it must be at most 2.0.
@@ -849,8 +900,19 @@ configuration holds ``ENC_TIMEOUT``, ``DEC_TIMEOUT``, a 2-bit flush number, a
 1-bit clear number, the epoch and a flag fresh. Both registers have no reset
 and change only in the steps above, so a reset of one side never changes a
 register that the other side may be sampling. The one exception is
-snap_hold_valid, which a core reset clears at once. The APB side reads it with
-the snapshot, and either value it sees is safe.
+snap_hold_valid, which a core reset clears at once. The APB side therefore
+reads it through a two-flop synchronizer of its own (snap_valid_sync), and
+every APB-side use of snap_hold_valid in this section, the copy enable
+included, reads that one synchronized copy. A sample with it set takes a
+valid snapshot.
+
+snap_hold_valid rises at the reload that also raises req, and the two
+synchronizers can resolve that edge one apb_clk cycle apart. The first
+snapshot after a core reset can therefore be taken as invalid at its sample,
+and the next one, a loop later, is then the first valid snapshot. This
+delays the first configuration with an epoch, a pending FLUSH or CLEAR, and
+the APB side's epoch by one loop. Every later snapshot until the next core
+reset is valid, because snap_hold_valid has then been set for a whole loop.
 
 Because req resets to 1, a core that leaves reset while ack is high takes the
 configuration that is waiting, which may have been formed before its reset.
@@ -927,11 +989,19 @@ clear_pending, which outside a core reset is 0 because no request is taken
 while clear_wait is set, so CLEAR_BUSY falls. The epoch, the decoder epoch,
 E_valid and the configured flag of STATUS are taken from every valid snapshot.
 
-The flops clear_pending and clear_wait and the copy enable each sample
-snap_hold_valid on their own, so at the sample that meets a core reset they
-can see different values. The outcomes that software sees, and why they lose
-or double no event, are given in the Kongur-FEC Interface Specification,
-section 7.3.
+The sample that meets a core reset sees the synchronized snap_hold_valid
+either still set, with the snapshot from before the reset, or already clear.
+clear_pending, clear_wait and the copy enable all see the same value, so
+CLEAR_BUSY falls only at a sample that also loads the counter registers. A
+configuration sent with an invalid snapshot carries flush and clear numbers
+of 0. When the first snapshot after a core reset is taken as invalid, the
+core has recorded the numbers of the configuration that it took first, so at
+the next capture it can perform a flush and arm a clear that no write asked
+for. Neither has an effect: the encoder's group is empty and the counters
+have counted nothing since the reset, because the ready outputs stay low
+until the core takes its first configuration with an epoch, one loop later.
+The outcomes that software sees, and why they lose or double no event, are
+given in the Kongur-FEC Interface Specification, section 7.3.
 
 ``rx_in_ready`` and ``tx_in_ready`` stay low until cfg_valid is set (R2-6).
 After a reset of either domain alone, both sides agree again within one loop
@@ -943,11 +1013,12 @@ steps on each side and takes at most 4 apb_clk and 4 core_clk edges in each
 half, 8 of each in all, which is about 86 ns with the nominal clocks. A write
 reaches the core within two loops, about 0.2 us. The bounds for a clear
 follow from the same steps and are given in the Kongur-FEC Interface
-Specification, section 6.4. The first configuration after a core reset also
-needs up to two loops, because the first capture can come before the core has
-reloaded its snapshot and then carries no epoch. At power-up, with both
-resets released together, cfg_valid is set about 117 core_clk cycles after the
-release.
+Specification, section 6.4. The first configuration after a core reset
+needs up to three loops, because the first capture can come before the core
+has reloaded its snapshot and then carries no epoch, and the first snapshot
+that it reloads can be taken as invalid. At power-up, with both resets
+released together, cfg_valid is set about 117 core_clk cycles after the
+release, or one loop later when that snapshot is taken as invalid.
 
 
 7 Scan and clock gating
@@ -1087,22 +1158,21 @@ ready, clock, reset, scan
 Slice tx_out_ready         north, between tx_out lanes 127 and  1 a slice
                            128
 core_clk                   middle of the block's north edge     1
-MAC sideband and ready     middle of the block's north edge,    206
-(rx_in, tx_out)            within 80 um
-Transport sideband and     middle of the block's south edge,    260
-ready (tx_in, rx_out),     within 100 um
-APB, scan, resets
+Sideband and ready of all  middle of the block's south edge,    466
+four streams, APB, scan,   within 140 um
+resets
 =========================  ===================================  ==============
 
 Quarter i of a 1024-bit port (bits 256i+255 to 256i) sits over or under slice
 i. The slice's signal pins are on M5. A slice edge of 250 um carries 512 data
-pins, one every 0.49 um, which is about ten M5 tracks a pin. Each stream's
-sideband and ready stand on the edge of its partner, beside the centre
-region, on M5 and M7. The MAC's 206 pins share about 2,900 M5 and M7 tracks
-on the north edge, and the transport engine's 260, with the APB, scan and
-resets, about 3,600 on the south edge, some fourteen tracks a pin. Each output stage's ready
-pin stands beside its stage and its data lanes, so tx_out_ready enters the
-slice on the north edge and rx_out_ready on the south edge.
+pins, one every 0.49 um, which is about ten M5 tracks a pin. The sideband and
+ready pins of all four streams stand in the middle of the south edge with the
+APB, scan and reset pins, below the centre region, on M5 and M7. Their 466
+pins share about 5,100 M5 and M7 tracks, some eleven tracks a pin. Each
+output stage's ready pin on a slice stands beside its stage and its data
+lanes, so tx_out_ready enters the slice on the north edge and rx_out_ready on
+the south edge. The block's tx_out_ready net therefore climbs the centre
+region from the south edge and runs along the north band to the four slices.
 
 8.5 Layers and power grid
 -------------------------
@@ -1229,11 +1299,11 @@ shift.
 The data ports cross only the 5.4 um north band or the 20 um south channel, so
 their top path is the port buffer with a few ps of wire. rx_out_ready runs
 from the south-centre pins through the south channel to the middle of each
-slice's south edge, and tx_out_ready from the north-centre pins along the
-north band to the middle of each slice's tx_out lanes. For slices 0 and 3
-that is about 420 um, or 189 ps of repeated wire, plus the pin buffer and the
-branch buffers, 240 ps in all. The
-134 ps left inside the slice hold the input buffer, one gate and one select
+slice's south edge. For slices 0 and 3 that is about 420 um, or 189 ps of
+repeated wire, plus the pin buffer and the branch buffers, 240 ps in all.
+tx_out_ready enters at the same south-centre pins, climbs the centre region,
+about 215 um, and runs along the north band to the middle of each slice's
+tx_out lanes (section 8.4). The 134 ps left inside the slice hold the input buffer, one gate and one select
 ahead of the read pointer and select registers beside the pin, about 95 ps.
 The data outputs leave through one 2:1 select behind those registers, well
 inside their 344 ps. The

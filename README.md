@@ -133,11 +133,6 @@ Other known weaknesses:
   equivalence proof of the ECO's netlist covers that line. The bench runs
   take about 36 s of the sign-off command's bench time, near its 40 s
   guide.
-- The interface specification bounds CLEAR_BUSY outside resets and when a
-  core reset ends with it set, but gives no bound for a CLEAR written in
-  the first cycle after a core reset ends; the bench holds that case to
-  three loops plus one apb_clk cycle. Whether a parity packet with a bad
-  length counts in RX_PARITY is not stated, and no case sends one.
 - The slice's skew is 51.2 ps at SS against 60 ps (35.2 ps in the first
   build of release 1.1): the clock buffers moved off the rows' unfed ends
   stand up to 5 um from where the tree put them, and the latest registers,
