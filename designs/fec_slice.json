@@ -66,7 +66,8 @@
       "+test=apb +seed=8",
       "+test=clear +seed=9",
       "+test=clear_resets +seed=10",
-      "+test=clear_workload +seed=11"
+      "+test=clear_workload +seed=11",
+      "+test=repairs +seed=12"
     ],
     "timescale": "1ns/1ps"
   },
