@@ -234,5 +234,6 @@ include tools/equiv.mk
 include mk/backend.mk
 include model/murphi/model.mk
 include tools/fourstate.mk
+include tools/banks.mk
 include mk/flat.mk
 include mk/census.mk
