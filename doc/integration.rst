@@ -19,11 +19,12 @@ behaviour are given in the Kongur-FEC Interface Specification, and its
 internals and budgets in the Kongur-FEC Block Specification. These notes give
 what the chip around the block must provide.
 
-Release 1.2 adds a counter clear (CTRL.CLEAR). It was made as an ECO on the
-routed top of release 1.1, and the slices are those of release 1.1 (section
-11). Pins, outline, floorplan, clock tree and supply are unchanged, so the
-main figures below are those of the build of commit f932aec (the release
-build of release 1.1, run 019) unless another source is named.
+Release 1.3 is a new layout of both levels from the RTL, which now holds the
+counter clear (CTRL.CLEAR) of release 1.2 and four repairs (section 11). The
+outline, the slice positions and the data pins are those of release 1.1, and
+every sideband, ready, APB, reset and scan pin is now on the south edge. The
+figures below are those of the build of commit 13aae4f (release 1.3, run
+021) unless another source is named.
 
 =====================  =====================================================
 Item                   Value
@@ -79,7 +80,7 @@ do ``tx_out_data[n]`` and ``tx_in_data[n]``, so the receive and transmit lanes
 run straight through the block.
 
 The x of the lowest and highest bit of every quarter is listed below, in um,
-in the release build of commit f932aec.
+from the DEF of run 021.
 
 ============  =====  ===================  ===================  ===================  ===================
 Port          Edge   Quarter 0            Quarter 1            Quarter 2            Quarter 3
@@ -102,34 +103,35 @@ All 466 control pins stand on the south edge, in a span of 140 um centred
 on its middle at x = 543.672 um. They are the sideband and ready pins of all
 four streams, 206 for the MAC (rx_in and tx_out) and 163 for the transport
 engine (tx_in and rx_out), and the 97 APB, scan and reset pins. ``core_clk``
-alone is on the north edge, at its middle. Their groups are listed below.
+alone is on the north edge, at its middle. Their groups are listed below,
+from the DEF of run 021.
 
 =================================  =====  =====  ====================
 Group                              Edge   Pins   x range (um)
 =================================  =====  =====  ====================
-rx_in sideband and rx_in_ready     north  103    528.080 to 547.164
-tx_out sideband                    north  102    523.932 to 542.172
-tx_out_ready                       north  1      583.644
+rx_in sideband and rx_in_ready     south  103    522.012 to 564.828
+tx_out sideband                    south  102    509.392 to 540.444
+tx_out_ready                       south  1      593.104
 core_clk                           north  1      543.660
-tx_in sideband and tx_in_ready     south  68     521.244 to 545.052
-rx_out sideband and rx_out_ready   south  95     524.752 to 563.676
-APB, apb_clk and apb_rst_n         south  83     494.032 to 558.108
-core_rst_n                         south  1      528.336
-scan_en, scan_in, scan_out         south  13     493.776 to 593.628
+tx_in sideband and tx_in_ready     south  68     517.584 to 543.184
+rx_out sideband and rx_out_ready   south  95     518.556 to 564.688
+APB, apb_clk and apb_rst_n         south  83     474.012 to 613.404
+core_rst_n                         south  1      553.936
+scan_en, scan_in, scan_out         south  13     473.808 to 613.596
 =================================  =====  =====  ====================
 
-The control pins are on M5 and M7, and the clock on M5. An M5 pin is
-0.024 um by 0.084 um and an M7 pin 0.032 um by 0.069 um.
+Of the 466 control pins, 264 are on M5 and 202 on M7, and the clock is on
+M5. An M5 pin is 0.024 um by 0.084 um and an M7 pin 0.032 um by 0.069 um.
 
 The order of these pins is left to the pin placement step and is not by bit.
 The groups also interleave, so the LEF of the block is the only reference
 for the position of each pin. The span is wider than the gap between the
-data quarters of slices 1 and 2 (x = 516.684 um to 570.108 um), so the pins
-beyond that gap lie among the ``tx_in_data`` pins of quarter 1 and the
-``rx_out_data`` pins of quarter 2, those on M5 between the data pins and
-those on M7 over them. The transport engine's pin plan must leave room for
-these pins, and the MAC's sideband and ready wires must reach the south edge
-around the block (section 10.1).
+data quarters of slices 1 and 2 (x = 516.684 um to 570.108 um), so 124 pins
+(68 on M5, 56 on M7) lie beyond that gap, among the ``tx_in_data`` pins of
+quarter 1 and the ``rx_out_data`` pins of quarter 2, those on M5 between the
+data pins and those on M7 over them. The transport engine's pin plan must
+leave room for these pins, and the MAC's sideband and ready wires must reach
+the south edge around the block (section 10.1).
 
 
 3 Clocks, resets and configuration
@@ -139,7 +141,7 @@ around the block (section 10.1).
 ---------------
 
 ``core_clk`` enters on M5 at x = 543.660 um in the middle of the north edge.
-``apb_clk`` enters on M5 at x = 524.700 um on the south edge. The two clocks
+``apb_clk`` enters on M5 at x = 594.012 um on the south edge. The two clocks
 are asynchronous to each other, and every crossing between them is inside the
 block.
 
@@ -149,9 +151,9 @@ edge. Buffers in series at the head of the only branch that reaches no
 slice bring the top's own registers near the slices' registers. The clock
 tree stage derives their number from the slices' register mean, which each
 slice view session measures, and adds a buffer ahead of each slice clock
-pin where the top would otherwise lag; this release has two at the head
-of that branch and one ahead of each slice pin, the latter in LVT, which is
-about 4 ps slower than the SLVT twin of the other clock buffers (run 018).
+pin where the top would otherwise lag. In release 1.3 its estimate put the
+top's registers 2.0 ps ahead of the slices' mean, inside its window, so it
+added neither (run 021).
 The block's port budgets count from the mean clock arrival at the block's
 registers. The chip's clock tree must therefore reach the MAC's and the
 transport engine's interface registers that much later than it reaches the
@@ -159,10 +161,10 @@ transport engine's interface registers that much later than it reaches the
 against the budgets of section 8. The timing views carry the block's own
 latency.
 
-The arrivals and the latency budget are given in section 7. In the release
-run of commit f932aec, timed flat, the slices' flops are reached 523.2 ps
-after the pin at SS and 353.7 ps at FF on average, and the top's own
-registers at 521.9 ps and 365.0 ps.
+The arrivals and the latency budget are given in section 7. In run 021,
+timed flat, the slices' flops are reached 521.6 ps after the pin at SS and
+360.4 ps at FF on average, and the top's own registers at 512.3 ps and
+358.9 ps.
 
 3.2 Resets
 ----------
@@ -266,8 +268,7 @@ epoch went back (the Kongur-FEC Interface Specification, section 5).
 ---------------
 
 The block has one supply pair, VDD and VSS. Its pins are the M9 straps of the
-top's grid, 51 for each net, listed below from the release build of commit
-f932aec.
+top's grid, 51 for each net, listed below from the DEF of run 021.
 
 =====  ===================  ======  =======  ==============================
 Net    Westmost strap (um)  Width   Pitch    Length
@@ -495,57 +496,58 @@ and the slice's setup in shift mode 11.7 ps.
 ======================
 
 The latency budget of the Kongur-FEC Block Specification, section 6.2, is
-listed below beside the arrivals that ``make clock-arrival`` measured in the
-release run of commit f932aec (run 019), with both levels timed flat on
-their extracted parasitics. All figures are in ps and count from the block's
-``core_clk`` pin, except the slice segments, which count from the slice clock
-pin. The target and its window hold at SS. Each measured figure is a range of
-arrivals midway between early and late, with the mean in parentheses; the
-slice clock pins are given by the range of their four means.
+listed below beside the arrivals that ``make clock-arrival`` measured in run
+021, with both levels timed flat on their extracted parasitics. All figures
+are in ps and count from the block's ``core_clk`` pin, except the slice
+segments, which count from the slice clock pin. The target and its window
+hold at SS. Each measured figure is a range of arrivals midway between early
+and late, with the mean in parentheses; the slice clock pins are given by
+the range of their four means.
 
 ==============================  ==========  ==================  ===================  ===================  ===================
 Segment                         Target      Window or limit     SS                   TT                   FF
 ==============================  ==========  ==================  ===================  ===================  ===================
-Block pin to slice clock pin    280         272.5 to 287.5,     250.7 to 264.9       197.8 to 213.4       170.1 to 186.5
+Block pin to slice clock pin    280         272.5 to 287.5,     234.6 to 248.3       187.3 to 205.1       162.0 to 182.5
                                             all four within 15
-Slice pin to slice flops        260         230 to 290          (265.4 in slice 0)   (205.7 in slice 0)   (174.2 in slice 0)
-Slice pin to SRAM clock pins    230 to 260  up to 30 ahead of   (263.7 in slice 0)   (202.1 in slice 0)   (168.9 in slice 0)
+Slice pin to slice flops        260         230 to 290          (278.9 in slice 0)   (219.3 in slice 0)   (187.8 in slice 0)
+Slice pin to SRAM clock pins    230 to 260  up to 30 ahead of   (283.4 in slice 0)   (219.3 in slice 0)   (184.8 in slice 0)
                                             nearby flops
-Block pin to any slice sink     540         502.5 to 577.5      500.4 to 565.7       390.8 to 450.8       332.7 to 390.6
-                                                                (523.2)              (412.1)              (353.7)
-Block pin to top registers      540         within 22.5 of the  514.9 to 538.5       410.9 to 432.1       354.3 to 376.4
-                                            slices' mean        (521.9)              (418.9)              (365.0)
-Latest late arrival, any sink               650                 604.7                481.3                416.7
-Skew across the block                       120                 65.3                 60.0                 57.8
-Skew within each slice                      60                  51.2                 44.6                 41.6
+Block pin to any slice sink     540         502.5 to 577.5      499.6 to 559.2       392.4 to 446.6       334.5 to 391.3
+                                                                (521.6)              (416.2)              (360.4)
+Block pin to top registers      540         within 22.5 of the  503.7 to 526.5       402.6 to 426.7       349.3 to 374.1
+                                            slices' mean        (512.3)              (411.8)              (358.9)
+Latest late arrival, any sink               650                 598.4                477.1                417.5
+Skew across the block                       120                 59.6                 54.3                 56.8
+Skew within each slice                      60                  46.3                 36.8                 36.6
 ==============================  ==========  ==================  ===================  ===================  ===================
 
 The limits of the requirements are met at every corner. The top's registers
-lie 1.2 ps ahead of the slices' mean at SS and 11.3 ps behind at FF, inside the
+lie 9.3 ps ahead of the slices' mean at SS and 1.5 ps ahead at FF, inside the
 22.5 ps of the plan. The clock tree stage sets the number of buffers at the
 head of the only branch that reaches no slice, and ahead of each slice clock
 pin, from the slices' register mean and its own estimate after the tree,
 one buffer at a time on the side that brings the top towards a window of
 -4 to +6 ps; a buffer on each side together moves it about 2 ps. Its
-estimate put the top 1.7 ps ahead, and flat timing of the routed levels
-puts it 1.2 ps ahead (run 018). The top's ECO stage gives pins fed from a
-port the top's lag at FF as extra hold target, since flat timing counts the
-port budgets from the slices' mean: 14.2 ps in place of 3 ps in this
-release.
+estimate put the top 2.0 ps ahead, so it added no buffer, and flat timing of
+the routed levels puts it 9.3 ps ahead. The ECO stage of the top's flow
+gives pins fed from a port the top's lag at FF as extra hold target, since
+flat timing counts the port budgets from the slices' mean. In this release
+the top does not lag at FF, so those pins keep the 3 ps target.
 
 Some windows of the plan are not met, and none of them breaks a limit. The
-top tree reaches the slice clock pins 8 to 22 ps earlier than its window at
-SS, and the earliest slice flops arrive 2.1 ps before the window for any
-slice sink, while the latest stays 45 ps under the limit. The four slice
-pins' means spread over 14.2 ps, inside 15 ps. The SRAM clock pins of a
-slice, behind their clock gates, lead the slice's flops by about 2 ps on
-average at SS. The skew within a slice, 51.2 ps at SS against 60 ps, grew
-from the 35.2 ps of release 1.1's first build (run 014) when the clock tree
-stage began to move clock buffers off the rows' unfed ends (section 5.3):
-the moved buffers stand up to 5 um from where the tree placed them, and the
-latest registers, under a bank's result clock gate, come later. The
-clock slew limit of 60 ps at the typical corner is judged by each level's
-sign-off run.
+top tree reaches the slice clock pins 24 to 38 ps earlier than its window at
+SS, and the earliest slice flops arrive 2.9 ps before the window for any
+slice sink, while the latest stays 51.6 ps under the limit. The four slice
+pins' means spread over 13.7 ps, inside 15 ps. The SRAM clock pins of a
+slice, behind their clock gates, trail the slice's flops by about 4.5 ps on
+average at SS, where the plan lets them lead by up to 30 ps, so they stand
+283.4 ps after the slice pin, later than their target of 230 to 260 ps. The
+skew within a slice is 46.3 ps at SS against 60 ps. It was 35.2 ps in
+release 1.1's first build (run 014), before the clock tree stage began to
+move clock buffers off the rows' unfed ends (section 5.3), since the moved
+buffers stand up to 5 um from where the tree placed them. The clock slew
+limit of 60 ps at the typical corner is judged by each level's sign-off
+run.
 
 
 8 Port budgets
@@ -557,27 +559,26 @@ The block's ports are timed on the flat block, both levels routed with their
 parasitics. Setup is timed at SS and hold at FF, both with 5% OCV and the
 uncertainties of the requirements. Each budget is read from the external delay
 of the worst path of its group, so it shows the constraint that was applied.
-All figures are in ps, from ``make budgets`` in the release run of commit
-f932aec (run 019).
+All figures are in ps, from ``make budgets`` in run 021.
 
 ========================  ===  ==============  ==========  =========
 Ports                     Dir  Budget min,     Setup at    Hold at
                                max             SS          FF
 ========================  ===  ==============  ==========  =========
-rx_in_data                in   0, 260          143.1       10.4
-rx_in sideband            in   0, 260          128.2       7.1
-rx_in_ready               out  0, 260          110.8       109.5
-tx_out_data               out  0, 260          15.2        28.2
-tx_out sideband           out  0, 260          235.1       29.4
-tx_out_ready              in   0, 260          36.7        7.0
-tx_in_data                in   0, 330          55.7        10.3
-tx_in sideband            in   0, 330          25.1        5.5
-tx_in_ready               out  0, 330          161.7       44.5
-rx_out_data               out  0, 330          16.7        26.9
-rx_out sideband           out  0, 330          100.9       31.1
-rx_out_ready              in   0, 330          17.1        9.5
-APB inputs                in   0, 5000         4257.2      15.0
-APB outputs               out  0, 5000         4638.3      41.2
+rx_in_data                in   0, 260          118.5       18.6
+rx_in sideband            in   0, 260          117.9       23.4
+rx_in_ready               out  0, 260          189.7       20.9
+tx_out_data               out  0, 260          16.8        22.2
+tx_out sideband           out  0, 260          156.0       1.5
+tx_out_ready              in   0, 260          19.4        21.6
+tx_in_data                in   0, 330          30.9        19.2
+tx_in sideband            in   0, 330          23.8        15.4
+tx_in_ready               out  0, 330          116.7       7.8
+rx_out_data               out  0, 330          20.5        32.1
+rx_out sideband           out  0, 330          113.3       1.0
+rx_out_ready              in   0, 330          5.1         21.2
+APB inputs                in   0, 5000         4154.7      11.4
+APB outputs               out  0, 5000         4716.4      47.2
 ========================  ===  ==============  ==========  =========
 
 Every group of the block meets its budget. The chip may therefore use the
@@ -591,13 +592,13 @@ listed below in the same way, from the slice timed alone on its parasitics.
 Ports                     Dir  Budget min,     Setup at    Hold at
                                max             SS          FF
 ========================  ===  ==============  ==========  =========
-cmd_*, core_rst_n         in   -15, 450        22.7        2.1
-rx_in_data                in   -15, 300        192.7       4.7
-tx_out_data               out  -15, 300        58.1        9.2
-tx_in_data                in   -15, 375        74.2        4.0
-rx_out_data               out  -15, 375        44.1        21.6
-rx_out_ready              in   30, 585         9.7         13.1
-tx_out_ready              in   30, 515         30.4        34.0
+cmd_*, core_rst_n         in   -15, 450        19.7        2.4
+rx_in_data                in   -15, 300        168.7       9.9
+tx_out_data               out  -15, 300        41.4        15.1
+tx_in_data                in   -15, 375        68.8        12.9
+rx_out_data               out  -15, 375        55.1        20.5
+rx_out_ready              in   30, 585         8.7         14.5
+tx_out_ready              in   30, 515         47.5        15.5
 ========================  ===  ==============  ==========  =========
 
 The scan ports are not in the table, because ``scan_en`` holds them constant
@@ -611,9 +612,7 @@ the shift mode was not timed by this target. Hold at SS is not in the table.
 The block has six scan chains of muxed scan flops. Each chain stays inside one
 level and one clock domain and has its own bit of ``scan_in`` and
 ``scan_out``. The chains are listed below, with the lengths that the clock
-tree stage of each level reported in the release run of commit f932aec,
-and for the top's chains the lengths after the counter clear ECO, which
-stitched its seven registers into them (run 020).
+tree stage of each level reported in run 021.
 
 =====  ==============  ========  ================
 Bit    Chain           Clock     Flops
@@ -622,8 +621,8 @@ Bit    Chain           Clock     Flops
 1      slice 1         core_clk  28,777
 2      slice 2         core_clk  28,777
 3      slice 3         core_clk  28,777
-4      top core        core_clk  7,098
-5      top APB         apb_clk   475
+4      top core        core_clk  7,135
+5      top APB         apb_clk   476
 =====  ==============  ========  ================
 
 Shift runs at 10 ns (100 MHz) on both clocks. The slice chains are the
@@ -631,7 +630,7 @@ longest, so one load of every chain takes 28,777 shift cycles, 287.77 us, and
 unloading the previous pattern overlaps the next load. The shift constraints
 give every input, ``scan_in`` among them, and every output half of the
 period outside the block, counted from the mean clock arrival. The scan shift
-simulation through every chain passed in the release run.
+simulation through every chain passed on the netlists of run 021.
 
 The scan stage stitches each chain over a rough placement, and the clock
 tree stage stitches it again down the built tree, so that each hop stays
@@ -654,25 +653,29 @@ a chain inverts from one flop to the next, and patterns must account for that.
 10.1 Open items
 ---------------
 
-The release run of commit f932aec (run 019) signed off both levels, as the
-release run of release 1.0 (commit 87045a4) and release 1.1's first release
-run (commit 2d6cb9d, run 017) did; the latter left flat setup 2.19 ps under
-release 1.0's, which run 018 mended. The first build of release
-1.1 (commit e4fcffe, run 014) had failed the slice's ``ir`` check (1.02% on
-VDD and 1.04% on VSS against its 1% share); the clock tree stage now keeps
-clock buffers off the rows' unfed ends (section 5.3). The items below
-concern the chip around the block, each with its figure and what the chip
-must allow for.
+Release 1.3's whole sign-off runs in the release run of commit 13aae4f. On
+the build of that commit (run 021) both levels route without a router marker,
+flat timing closes with +5.08 ps of setup at SS and +1.03 ps of hold at FF,
+and the clock targets are met at SS, TT and FF. The release runs of release
+1.0 (commit 87045a4), release 1.1 (commit f932aec, run 019) and release 1.2
+(the counter clear ECO, run 020) signed off both levels, as did release
+1.1's first release run (commit 2d6cb9d, run 017), which left flat setup
+2.19 ps under release 1.0's until run 018 mended it. The first build of
+release 1.1 (commit e4fcffe, run 014) had failed the slice's ``ir`` check
+(1.02% on VDD and 1.04% on VSS against its 1% share); the clock tree stage
+now keeps clock buffers off the rows' unfed ends (section 5.3). The items
+below concern the chip around the block, each with its figure and what the
+chip must allow for.
 
 ==========================  ========================================  ==========================================
 Item                        Figure and run                            Effect on the chip
 ==========================  ========================================  ==========================================
 MAC registers               the MAC's 206 sideband and ready pins     no chip signal may cross the outline, so
                             lie in the middle of the south edge       these wires run round an end of the block,
-                            (section 2.2), at least 473.7 um from     at least about 695 um from the pin to the
+                            (section 2.2), at least 494.2 um from     at least about 715 um from the pin to the
                             either end of the 220.9 um high block     north edge. Each 100 um of repeated wire
                                                                       costs about 45 ps, so that length alone
-                                                                      takes about 313 ps, more than the 260 ps
+                                                                      takes about 322 ps, more than the 260 ps
                                                                       budget, and the chip needs a register
                                                                       stage on the way or a longer budget agreed
                                                                       with the MAC
@@ -713,9 +716,9 @@ Bypass entries 2 to 5 unreachable    with the three-cycle loop only entries 0 an
 Seven unread beat_bad flags in       every packet has 32 beats, so its last beat always takes
 ``fec_rx_header``                    entry 7 of the eight and only that flag is read
 Narrow window on the slice's         the ready budgets (Kongur-FEC Block Specification, section
-``rx_out_ready``                     9.1) leave the read pointer a window of about 20 ps: +9.7 ps
-                                     of setup at SS and +13.1 ps of hold at FF in the release
-                                     run, and a shorter slice tree moves it
+``rx_out_ready``                     9.1) leave the read pointer a window of about 23 ps: +8.7 ps
+                                     of setup at SS and +14.5 ps of hold at FF in run 021, and
+                                     a shorter slice tree moves it
 Port paths between the levels        each level alone reads its ports otherwise than flat
                                      timing: the top counts the budgets from its own registers'
                                      mean, and a slice leaves out the top's clock tree and its
@@ -734,33 +737,43 @@ Route-stage parasitics               the router's own extraction gives the vias 
 Top clock offset estimate            the clock tree stage's estimate of the top's offset against
                                      the slices differed from flat timing of the routed levels
                                      by -5 to +7.5 ps over five builds up to release 1.1's first
-                                     release run (+1.7 ps estimated and +1.2 ps in flat timing in
-                                     this release), so the top lands where flat clock arrival
-                                     shows and not where the stage aimed. The top's own setup and
-                                     flat setup trade against it: with the flow's final reading
-                                     of the top 4.6 ps behind they were +8.9 and +10.8 ps, 1.6 ps
-                                     behind +21.8 and +15.2 ps (run 018)
-Skew within a slice                  51.2 ps at SS against 60 ps, since moving clock buffers off
+                                     release run, and by 7.3 ps in run 021 (+2.0 ps estimated,
+                                     +9.3 ps in flat timing), so the top lands where flat clock
+                                     arrival shows and not where the stage aimed. The top's own
+                                     setup and flat setup trade against it: with the flow's
+                                     final reading of the top 4.6 ps behind they were +8.9 and
+                                     +10.8 ps, 1.6 ps behind +21.8 and +15.2 ps (run 018)
+Skew within a slice                  46.3 ps at SS against 60 ps, since moving clock buffers off
                                      the rows' unfed ends lengthens some leaf wires (section 7)
-Flat setup after the counter clear   +4.38 ps at SS against release 1.1's +15.22 ps (run 020,
-ECO                                  build 5), where release 1.2 keeps 2 ps. The worst path,
-                                     slice 0's output stage select to ``tx_out_data[250]``,
-                                     arrives 0.3 ps later than before. The port budgets count
-                                     from the register nearest the block's mean arrival, about
-                                     6,000 registers lie within 0.5 ps of it, and the shift of
-                                     the clock arrivals below moved the mean by 0.2 ps. The
-                                     budgets now count from a register of slice 3 that shares
-                                     12.1 ps less of the tree with slice 0
-Clock arrival after the ECO          every sink of release 1.1 moved: up to 0.64 ps at SS off
-                                     the four leaves that took new registers and 2.42 ps on them
-                                     (run 020, build 5). New wires pass beside and across clock
-                                     trunks on the layers above and below. Keeping those layers
-                                     clear left the router with 29 and 32 markers at pins beside
-                                     the trunks. Flat hold at FF is unchanged at +3.44 ps
 ===================================  ==========================================================
 
 11 Release history
 ==================
+
+Release 1.3 is a new layout of both levels from the RTL. The RTL takes the
+counter clear of release 1.2 as it was signed off, so the top is no longer
+built by an ECO on release 1.1's routed database, and it mends four faults
+of release 1.2 (run 021):
+
+* A lost packet whose equation holds its parity and one missing member is
+  now rebuilt when the next group's first packet, a newer epoch or a newer
+  group's claim follows at once, because such an entry holds them off until
+  its own claim (the Kongur-FEC Interface Specification, sections 5 and 7.1).
+* The output stages keep the last word taken on ``rx_out_data`` and
+  ``tx_out_data`` while valid is low, where release 1.2 could show an old
+  entry of the stage.
+* ``snap_hold_valid`` reaches the APB side through a two-stage synchronizer,
+  so a core reset can no longer leave a counter register holding bits of two
+  snapshots.
+* The MAC's 206 sideband and ready pins have moved from the middle of the
+  north edge to the middle of the south edge, where the requirements place
+  them, among the transport engine's, APB, reset and scan pins (section
+  2.2).
+
+The outline, the slice positions and the data pins are those of release 1.1.
+Release 1.2's ECO stage, with its RTL patch, layout stage and checks,
+stays in ``eco/counter_clear/`` outside the build and runs at commit
+0e59c8c.
 
 Release 1.2 differs from release 1.1 only in the top's counter clear. The
 change was made on the routed database of release 1.1's top by one scripted
@@ -792,5 +805,4 @@ every other cell and the clock tree are as in release 1.1, apart from the
 seven new sinks. The ECO's whole sign-off run passed, and read setup
 +23.1 ps at SS and hold +30.5 ps at SS and +9.5 ps at FF, against +21.8,
 +30.6 and +9.5 ps in release 1.1, and block power 449.53 mW against
-449.5 mW (run 020). The top's chains grew to 7,098 and 475 flops
-(section 9).
+449.5 mW (run 020). The top's chains grew to 7,098 and 475 flops.

@@ -1443,9 +1443,15 @@ as the last select of its output counts, and the stale-packet rule of R3-4.
 A later change of the RTL needs a reason from a report, a review or a failing
 test, named in its commit and in a run record.
 
-One change was made after the freeze: the slice's output stages leave through
-two head registers (section 3.6, review case R4-1). Its reason is the flat
-timing report of run 006, which missed setup at the read pointers. Because
-the change reshapes the slice's timing at the ready and data ports, both
-levels were rebuilt from synthesis with it (run 007) rather than patched as
-an ECO, and every check of section 10 was run again on it.
+The first change after the freeze made the slice's output stages leave
+through two head registers (section 3.6, review case R4-1). Its reason is
+the flat timing report of run 006, which missed setup at the read pointers.
+Because the change reshapes the slice's timing at the ready and data ports,
+both levels were rebuilt from synthesis with it (run 007) rather than
+patched as an ECO, and every check of section 10 was run again on it.
+
+The counter clear (CTRL.CLEAR, review cases R6-1 to R6-12) was made in
+release 1.2 as an ECO on the routed top of release 1.1 (run 020), with its
+RTL change as a patch. Since release 1.3 it is part of the RTL, together
+with the mends of review cases R7-1 to R7-3, and both levels are laid out
+anew from that RTL with the pin plan of review case R7-4 (run 021).
