@@ -37,7 +37,7 @@ Routing                M1 to M7 for signals, M8 and M9 for supply, all
                        closed to the chip over the whole outline
 Clocks                 ``core_clk`` at 741 ps, ``apb_clk`` at 10 ns,
                        asynchronous to each other
-Power                  449.5 mW at the typical corner (section 5.2)
+Power                  447.5 mW at the typical corner (section 5.2)
 =====================  =====================================================
 
 The regions of the outline are listed below, in um from the west edge. The
@@ -296,17 +296,18 @@ middle of its M6 pins (the Kongur-FEC Block Specification, section 8.5).
 The power of each level at the typical corner (TT, 0.7 V, 25 C) is listed
 below, from the testbench's workload run on the final netlists with their
 parasitics, in the two whole sign-off runs of the release run of commit
-f932aec (run 019), beside those of release 1.0 (commit 87045a4, run 009).
-The top's run counts each slice at the slice run's figure.
+13aae4f (run 021), beside those of release 1.0 (commit 87045a4, run 009)
+and release 1.1 (commit f932aec, run 019). The top's run counts each slice
+at the slice run's figure.
 
-=========================  ===========  ===========  ================
-Part                       Release 1.0  Release 1.1  Current at 0.7 V
-=========================  ===========  ===========  ================
-One slice                  127.9 mW     108.1 mW     154 mA
-Four slices                511.7 mW     432.2 mW     617 mA
-Top logic and records      24.7 mW      17.3 mW      25 mA
-Block                      536.4 mW     449.5 mW     642 mA
-=========================  ===========  ===========  ================
+=========================  ===========  ===========  ===========  ================
+Part                       Release 1.0  Release 1.1  Release 1.3  Current at 0.7 V
+=========================  ===========  ===========  ===========  ================
+One slice                  127.9 mW     108.1 mW     107.6 mW     154 mA
+Four slices                511.7 mW     432.2 mW     430.5 mW     615 mA
+Top logic and records      24.7 mW      17.3 mW      16.9 mW      24 mA
+Block                      536.4 mW     449.5 mW     447.5 mW     639 mA
+=========================  ===========  ===========  ===========  ================
 
 The macros count 3 mW for each 256x128 and 1.5 mW for each 128x64, which is
 147 mW of the total. Release 1.1 stops each SRAM's clock in the cycles in
@@ -333,9 +334,9 @@ The figures are listed below.
 =====  ======  ==========================  =========================================
 Level  Share   Worst drop                  Source
 =====  ======  ==========================  =========================================
-Slice  1%      0.44% on VDD, 0.39% on VSS  slice's whole sign-off run, release run
-                                           of commit f932aec (run 019)
-Top    2%      0.86% on VDD, 0.86% on VSS  top's whole sign-off run of the same
+Slice  1%      0.41% on VDD, 0.40% on VSS  slice's whole sign-off run, release run
+                                           of commit 13aae4f (run 021)
+Top    2%      0.85% on VDD, 0.86% on VSS  top's whole sign-off run of the same
                                            release run
 =====  ======  ==========================  =========================================
 
@@ -349,8 +350,9 @@ the row end, since the strap nearer the SRAM falls between the grid's halo
 and the rows' halo. Release 1.1's first build had a large clock buffer on
 such an unfed end and read 1.02% and 1.04% (run 014). The clock tree stage
 now moves clock buffers off any row end that reaches more than 2.7 um
-beyond its first strap (run 016); the worst point is now a clock buffer just
-past such a strap.
+beyond its first strap (run 016). In run 021 the worst points are clock
+buffers (``clkbuf_5_3_0_core_clk`` on VDD, ``clkbuf_6_2__f_core_clk`` on
+VSS).
 
 
 6 Hand-off views
@@ -441,20 +443,20 @@ same layout, and sign-off's run must have read the files that are built
 now. The typical corner is not timed by this check.
 
 The figures are listed below, in ps, from ``make handoff-timing`` in the
-release run of commit f932aec (run 019), compared with that run's two whole
+release run of commit 13aae4f (run 021), compared with that run's two whole
 sign-off runs.
 
 =========  =====  ======  ===============  ===============  ==============  ==============
 Level      Mode   Corner  Setup, hand-off  Setup, sign-off  Hold, hand-off  Hold, sign-off
 =========  =====  ======  ===============  ===============  ==============  ==============
-fec_slice  func   SS      10.900           10.900           5.791           5.791
-fec_slice  func   FF      56.854           56.854           1.897           1.897
-fec_slice  shift  SS      4531.866         4531.866         5.791           5.791
-fec_slice  shift  FF      4704.244         4704.244         3.406           3.406
-fec_top    func   SS      21.768           21.768           30.572          30.572
-fec_top    func   FF      124.186          124.186          9.546           9.546
-fec_top    shift  SS      4258.145         4258.145         30.572          30.572
-fec_top    shift  FF      4543.667         4543.668         9.546           9.546
+fec_slice  func   SS      9.539            9.539            9.495           9.495
+fec_slice  func   FF      53.976           53.976           3.035           3.035
+fec_slice  shift  SS      4584.225         4584.225         9.495           9.495
+fec_slice  shift  FF      4744.733         4744.733         4.174           4.174
+fec_top    func   SS      9.115            9.115            28.664          28.664
+fec_top    func   FF      151.076          151.076          8.168           8.168
+fec_top    shift  SS      4154.688         4154.688         28.664          28.664
+fec_top    shift  FF      4538.379         4538.379         8.168           8.168
 =========  =====  ======  ===============  ===============  ==============  ==============
 
 Every figure equals sign-off's to 0.001 ps. On release 1.0's files
@@ -653,13 +655,15 @@ a chain inverts from one flop to the next, and patterns must account for that.
 10.1 Open items
 ---------------
 
-Release 1.3's whole sign-off runs in the release run of commit 13aae4f. On
-the build of that commit (run 021) both levels route without a router marker,
-flat timing closes with +5.08 ps of setup at SS and +1.03 ps of hold at FF,
-and the clock targets are met at SS, TT and FF. The release runs of release
-1.0 (commit 87045a4), release 1.1 (commit f932aec, run 019) and release 1.2
-(the counter clear ECO, run 020) signed off both levels, as did release
-1.1's first release run (commit 2d6cb9d, run 017), which left flat setup
+The release run of commit 13aae4f (run 021) signed off release 1.3: SIGNOFF
+PASS at both levels (28 and 29 checks), every project check passed, both
+levels route without a router marker, flat timing closes with +5.08 ps of
+setup at SS and +1.03 ps of hold at FF, and the clock targets are met at SS,
+TT and FF. The release runs of release 1.0 (commit 87045a4) and release 1.1
+(commit f932aec, run 019) signed off both levels; release 1.2 (the counter
+clear ECO, run 020) passed its whole sign-off runs but had no release run.
+Release 1.1's first release run (commit 2d6cb9d, run 017) signed off too and
+left flat setup
 2.19 ps under release 1.0's until run 018 mended it. The first build of
 release 1.1 (commit e4fcffe, run 014) had failed the slice's ``ir`` check
 (1.02% on VDD and 1.04% on VSS against its 1% share); the clock tree stage

@@ -85,6 +85,10 @@ Run    Level      Stage           WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC
 020    block      flat timing     +4.4       0         +3.4 (FF)   n/a       n/a    n/a           `020-counter-clear-eco`_
 020    fec_slice  whole sign-off  +10.9      0         +1.9 (FF)   n/a       0      15,004        `020-counter-clear-eco`_
 020    fec_top    whole sign-off  +23.1      0         +9.5 (FF)   n/a       0      5,354         `020-counter-clear-eco`_
+021    fec_top    sign-off slack  +14.2      0         +8.4 (FF)   7         0      n/a           `021-release-1.3`_
+021    fec_slice  whole sign-off  +9.5       0         +3.0 (FF)   7         0      14,989        `021-release-1.3`_
+021    fec_top    whole sign-off  +9.1       0         +8.2 (FF)   153       0      5,389         `021-release-1.3`_
+021    block      flat timing     +5.1       0         +1.0 (FF)   n/a       n/a    n/a           `021-release-1.3`_
 020    block      flat timing     +15.2      0         n/a         n/a       n/a    n/a           `020-counter-clear-eco`_
 =====  =========  ==============  =========  ========  ==========  ========  =====  ============  =====================
 
@@ -105,3 +109,4 @@ Run    Level      Stage           WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC
 .. _018-flat-port-budgets: 018-flat-port-budgets.rst
 .. _019-release-1.1: 019-release-1.1.rst
 .. _020-counter-clear-eco: 020-counter-clear-eco.rst
+.. _021-release-1.3: 021-release-1.3.rst

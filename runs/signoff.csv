@@ -1,31 +1,31 @@
 name,figure,value
 fec_slice,bench_rx_cycles_per_beat,1.998
-fec_slice,cell_area_um2,15004.3
+fec_slice,cell_area_um2,14988.6
 fec_slice,core_area_um2,48537.4
 fec_slice,die_area_um2,49502.1
 fec_slice,excepted_endpoints,0
 fec_slice,exceptions,2
-fec_slice,hold_slack_ns,0.001897
+fec_slice,hold_slack_ns,0.003035
 fec_slice,period_ns,0.741
-fec_slice,power_mw,108.058
-fec_slice,setup_slack_ns,0.0109
-fec_slice,synth_cells,62367
+fec_slice,power_mw,107.635
+fec_slice,setup_slack_ns,0.009539
+fec_slice,synth_cells,62757
 fec_slice,timed_endpoints,119657
-fec_slice,wire_length_um,908839
+fec_slice,wire_length_um,909403
 fec_top,bench_rx_cycles_per_beat,1.998
-fec_top,cell_area_um2,5323.46
+fec_top,cell_area_um2,5388.58
 fec_top,core_area_um2,237330
 fec_top,die_area_um2,240151
-fec_top,excepted_endpoints,1612
+fec_top,excepted_endpoints,1620
 fec_top,exceptions,19
-fec_top,hold_slack_ns,0.009546
+fec_top,hold_slack_ns,0.008168
 fec_top,max_delays_ns,10.741
 fec_top,period_ns,0.741
-fec_top,power_mw,449.525
-fec_top,setup_slack_ns,0.021768
-fec_top,synth_cells,24637
-fec_top,timed_endpoints,39894
-fec_top,wire_length_um,373140
+fec_top,power_mw,447.453
+fec_top,setup_slack_ns,0.009115
+fec_top,synth_cells,25123
+fec_top,timed_endpoints,40076
+fec_top,wire_length_um,388908
 fec_top_eco,bench_rx_cycles_per_beat,1.998
 fec_top_eco,cell_area_um2,5353.98
 fec_top_eco,core_area_um2,237330
