@@ -22,7 +22,11 @@ R6-1 to R6-12 cover release 1.2, the counter clear made as an ECO on the
 routed top. R6-1 to R6-6 come from a review of the change's plan of the
 register map and the configuration loop, R6-7 to R6-11 are faults of the
 first plan of the change and of its first layouts, and R6-12 is a fault that
-the bench's CLEAR runs found in the first RTL of the change. R7-1 to R7-4 are
+the bench's CLEAR runs found in the first RTL of the change. The ECO's own
+checks that some R6 rows name (``make eco-*``) belong to release 1.2's ECO
+stage, which runs at commit 0e59c8c; since release 1.3 the clear is part of
+the RTL and laid out with it, and its bench runs are part of every bench.
+R7-1 to R7-4 are
 faults of release 1.2 in the decoder, the output stages, the configuration
 loop and the pin plan. Every fix below is part of the Kongur-FEC Block
 Specification. A finding is rated high when it loses or corrupts data or
