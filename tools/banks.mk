@@ -10,11 +10,11 @@ BANKS_OUT    := $(BUILD)/banks
 BANKS_SIZES  := 2 3
 BANKS_TESTS  := group_change:12 hold_data:13
 BANKS_SIM     = poppy sim --timescale 1ns/1ps --threads 4 --build-threads 4 --top fec_tb
-BANKS_MEMORY := $(sort $(wildcard rtl/mem_models/*.sv))
+BANKS_MEMORY := $(FOURSTATE_MEMORY)
 
-# RTL in the order of design.json, then the memory and cell models and the
-# bench copy
-BANKS_RTL    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# The four-state run's RTL in its order, packages first, then the memory
+# and cell models and the bench copy
+BANKS_RTL    := $(filter rtl/common/% rtl/slice/% rtl/top/%,$(FOURSTATE_RTL))
 BANKS_BENCH  := $(BENCH_COPY)/tb/fec_tb_pkg.sv $(BENCH_COPY)/tb/fec_tb.sv
 
 .PHONY: bench-banks
