@@ -118,6 +118,9 @@ module fec_dec_claim
   logic [CTX_BITS-1:0]   fetched_other_q;
   logic [CTX_BITS-1:0]   decide_solved_q;
   logic [CTX_BITS-1:0]   decide_other_q;
+  logic [CONTEXTS-1:0]   cycle_q;
+  logic                  cycle_pair_q;
+  logic                  decide_cycle_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -142,6 +145,7 @@ module fec_dec_claim
     other_busy_q     <= stream_busy[other_q];
     other_lost_q     <= (state[other_q] == ST_OPEN) && parity_seen[other_q] && miss_any[other_q];
     other_awaiting_q <= awaiting_claim[other_q];
+    cycle_pair_q     <= cycle_q[solved_q] && cycle_q[other_q];
   end
 
   always_ff @(posedge clk) begin
@@ -158,6 +162,7 @@ module fec_dec_claim
     decide_awaiting_q <= other_awaiting_q;
     decide_solved_q   <= fetched_solved_q;
     decide_other_q    <= fetched_other_q;
+    decide_cycle_q    <= cycle_pair_q;
   end
 
   // ==========================================================================
@@ -165,6 +170,7 @@ module fec_dec_claim
   // ==========================================================================
 
   logic       guarded;
+  logic       waits;
   logic       solvable;
   peel_mode_t peel_mode;
   logic       abandon;
@@ -173,6 +179,11 @@ module fec_dec_claim
   // An older group's entry awaiting its own claim is never taken over
   assign guarded = (decide_state_q == ST_SOLVABLE) || decide_target_q || decide_lock_q || decide_busy_q
                 || decide_awaiting_q;
+
+  // Older is not an order for groups 32,768 apart or spread round the whole
+  // circle, so entries that wait on one another can close a cycle. Inside a
+  // cycle the claim leaves Co untouched, as for a newer group, and so ends it.
+  assign waits = looked_q && decide_still_q && !other_holds_q && !other_newer_q && decide_awaiting_q;
 
   // A second peel into one context waits for the first, because the target
   // flag is a single bit that the first peel's end clears.
@@ -185,7 +196,7 @@ module fec_dec_claim
         solvable  = 1'b1;
         peel_mode = (decide_state_q == ST_OPEN) ? MODE_XOR : MODE_NONE;
       end
-    end else if (other_newer_q) begin
+    end else if (other_newer_q || (decide_awaiting_q && decide_cycle_q)) begin
       solvable  = 1'b1;
       peel_mode = MODE_NONE;
     end else if (!guarded) begin
@@ -201,7 +212,7 @@ module fec_dec_claim
   // over until the next grant. Otherwise the lowest index would be picked
   // again and again, and the older entry, which may sit at a higher index,
   // would never be claimed.
-  assign yield = looked_q && decide_still_q && !other_holds_q && !other_newer_q && decide_awaiting_q;
+  assign yield = waits && !decide_cycle_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -209,6 +220,24 @@ module fec_dec_claim
     end else begin
       deferred_q <= ((grant || (eligible == '0)) ? '0 : deferred_q)
                   | (yield ? (CONTEXTS'(1) << decide_solved_q) : '0);
+    end
+  end
+
+  // A round in which every entry awaiting its claim was passed over can
+  // only end on a cycle, because each of them waits on another such entry.
+  // Its members are kept until the next grant, and the first of them to be
+  // looked at again is claimed.
+  logic closed;
+
+  assign closed = (eligible == '0) && (deferred_q != '0) && ((awaiting_claim & ~deferred_q) == '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cycle_q <= '0;
+    end else if (grant || (candidate_q == '0)) begin
+      cycle_q <= '0;
+    end else if (closed) begin
+      cycle_q <= deferred_q;
     end
   end
 

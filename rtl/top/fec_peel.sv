@@ -125,8 +125,11 @@ module fec_peel
 
   assign rebuild_now = (state_q == PEEL_REBUILD) && !header_full && record_port_free;
 
+  // In mode NONE the packet joins no other equation, so its record is not
+  // stored. Inside a wait cycle Co keeps an equation that may still read
+  // the record at the same address.
   assign record_read    = read_now;
-  assign record_write   = rebuild_now;
+  assign record_write   = rebuild_now && (mode_q != MODE_NONE);
   assign record_address = read_now ? {group_q[0], member_slot(solved_q, read_path), read_path}
                                    : {group_q[0], lost_slot_q, lost_path_q};
   assign record_data    = rebuilt_q;
