@@ -28,7 +28,8 @@ stage, which runs at commit 0e59c8c; since release 1.3 the clear is part of
 the RTL and laid out with it, and its bench runs are part of every bench.
 R7-1 to R7-4 are
 faults of release 1.2 in the decoder, the output stages, the configuration
-loop and the pin plan. Every fix below is part of the Kongur-FEC Block
+loop and the pin plan. R8-1 is a fault of release 1.3 in the decoder's claim
+rule. Every fix below is part of the Kongur-FEC Block
 Specification. A finding is rated high when it loses or corrupts data or
 breaks a limit, and medium when it costs rate or margin, or breaks a rule at
 the ports or in the pin plan without loss of data.
@@ -281,6 +282,15 @@ R7-4   The MAC's 206 sideband and ready pins     medium    Every sideband, ready
        and APB on the south edge at the                    ``core_clk`` alone on the north edge  ready, APB, reset and scan pin
        centre, and the layout check accepts                                                      to the middle fifth of the
        them there                                                                                south edge
+R8-1   Groups 32,768 apart are each older than   high      A round of the pick that ends with    bench run wait_cycle (two
+       the other. R(g,0) and G(g+32768,0), both            every entry awaiting its claim        groups 32,768 apart with the
+       of length 1 and back to back, leave two             passed over marks those entries, and  second parity swept from 0 to
+       entries that each wait for the other's              the next marked entry whose Co is     40 cycles, four groups 16,384
+       claim, so neither packet is rebuilt and,            marked is claimed in mode NONE. A     apart in a ring) in the
+       with DEC_TIMEOUT = 0, every later packet            peel in mode NONE writes no record,   repairs run at DEC_BANKS 4,
+       of their contexts and every newer epoch             so the equation left in Co keeps its  and by make bench-banks at 2
+       waits for ever. Four groups 16,384 apart            members' records                      and 3
+       close a ring in the same way
 =====  ========================================  ========  ====================================  ==============================
 
 The tracker model checks DR-1, DR-4, R2-4 and R2-5 at its smallest size, and

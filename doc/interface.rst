@@ -316,7 +316,9 @@ parity and misses only that packet before its contexts are reused or time
 out. A context that holds such an equation is not reused by a later group,
 and the window is not emptied for a newer epoch, until the equation has been
 claimed or has timed out (the Kongur-FEC Block Specification, sections 4.3
-and 4.7). A packet that arrives after its group has left the decoder's window
+and 4.7). Such equations never wait on one another's claims for ever, even
+for groups 32,768 apart, so each of them is claimed with any ``DEC_TIMEOUT``.
+A packet that arrives after its group has left the decoder's window
 is forwarded without protection, so a late copy of a packet delivered
 earlier is then delivered again.
 
@@ -494,6 +496,11 @@ member
 Peel of group g whose other equation's  The older equation is claimed and
 context holds an older equation with    peeled first. The peel of group g
 its parity and one missing member       follows, so both packets are recovered
+Peels whose equations each wait on      One of the equations is peeled first
+the next one's claim round a cycle      and leaves the next one untouched. The
+(for example groups 32,768 apart,       others follow, so every packet is
+each holding the other's other          recovered, with any ``DEC_TIMEOUT``
+equation)
 Peel of group g whose other equation's  The recovered packet is delivered. The
 context holds a newer group             newer equation is left untouched
 Two peels whose lost packets share one  The second becomes SOLVABLE only after

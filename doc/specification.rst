@@ -114,6 +114,10 @@ at such a position (DR-6).
 Group numbers are compared in serial arithmetic. Group a is newer than group b
 when (a - b) mod 65536 lies in 1 to 32767. Group b is older than group a when
 it is neither a nor newer than a, so a group 32,768 away counts as older.
+Older is therefore not an order. Two groups 32,768 apart are each older than
+the other, and each of four groups 16,384 apart is older than the one after
+it round the circle, so waits that follow this relation can close a cycle
+(section 4.7).
 Every packet also carries the 4-bit epoch of its sender, which advances by one
 at every core reset of the sender. An epoch e is newer than the decoder's
 epoch E when (e - E) mod 16 lies in 1 to 7, and older when it lies in 8 to
@@ -455,7 +459,9 @@ one member. It turns SOLVABLE only after the last beat of every stream into
 it and the claim path that follows (section 4.7), and until then it is not
 protected. An entry that awaits its claim is never retagged by an arrival or
 a claim of another group, and the window is never emptied while one exists
-(sections 4.4 to 4.7). It can still become DEAD, by the timeout of section
+(sections 4.4 to 4.7). Every such entry is claimed with any ``DEC_TIMEOUT``,
+because no set of entries waits on one another for ever (section 4.7). It
+can still become DEAD, by the timeout of section
 4.9, by a framing error in a packet accumulated into it (section 4.2) or by a
 stale packet of its own group (section 4.5, step 2).
 
@@ -586,7 +592,10 @@ EMPTY, DEAD with another group, or OPEN with an     abandoned and counted as in 
 older group, not protected and not awaiting its     retagged to g, OPEN, members {X}, length
 claim                                               64, lock and peel_target set
 holds a newer group                                 none                                         NONE
-OPEN with an older group and awaiting its claim     not solvable yet, passed over by the pick
+OPEN with an older group and awaiting its claim,    not solvable yet, passed over by the pick
+outside a wait cycle
+OPEN with an older group and awaiting its claim,    none                                         NONE
+both entries in a wait cycle
 protected and holding another group                 not solvable yet
 ==================================================  ===========================================  =====
 
@@ -600,7 +609,20 @@ peel has not yet added its packet.
 The claim path looks at one entry that can become SOLVABLE at a time. An
 entry that is not solvable yet because Co awaits its claim with an older
 group is passed over until the next claim is granted, or until no other
-entry can be looked at, so that the older entry is claimed first.
+entry can be looked at, so that the older entry is claimed first. A round of
+the pick ends when no entry is left to be looked at.
+
+Because older is not an order (section 2.4), entries that each wait on an
+older group's entry awaiting its claim can close a cycle, for example two
+groups 32,768 apart whose missing packets' other contexts hold each other's
+entry. A round that ends with no claim granted and with every entry that
+awaits its claim passed over can only end on such a cycle, since each of
+those entries waits on another one. The entries passed over in that round
+are then marked until the next claim is granted. The first marked entry
+that is looked at again and whose Co is marked is claimed in mode NONE. Its
+packet is recovered and Co keeps its own equation. The entry that waited on
+the claimed one is claimed once that peel has ended, and the others follow
+back round the cycle, so every packet of the cycle is recovered.
 
 An entry never awaits its claim for ever, and so a packet that waits on it
 never does either. While the packet waits no later packet is decided, because
@@ -608,13 +630,11 @@ arrivals are decided in order, so only the streams already issuing can still
 reach the entry. Once they have ended the entry is claimed, or the timeout of
 section 4.9 makes it DEAD. Its claim can be held off only by a peel or a
 stream that is already running, or by an older group's entry in Co that
-awaits its claim, which is claimed first. A newer group in Co never holds off
-a claim, because the claim then takes mode NONE, so every chain of entries
-that wait on one another is ordered by group and ends at its oldest entry.
-The claim alone ends the wait, so the rule also holds with ``DEC_TIMEOUT`` = 0.
-In simulation with rx_out_ready high, the longest time an entry awaited its
-claim was 235 cycles at ``DEC_BANKS`` = 3 and 207 cycles at 4 and 2, its own
-32-beat parity stream and one peel included.
+awaits its claim. A newer group in Co never holds off a claim, because the
+claim then takes mode NONE, and a cycle of entries that wait on one another
+is ended by a claim in mode NONE as above. Every set of such entries
+therefore holds one that is claimed. The claim alone ends the wait, so the
+rule also holds with ``DEC_TIMEOUT`` = 0.
 
 An OPEN entry with its parity and no missing member is complete. It needs no
 action and can be retagged like any other OPEN entry.
@@ -627,7 +647,9 @@ entry turns PEELING and the peel runs in two phases.
 
 * Record phase. The records of the present members with a position below the
   length, other than m, are read from u_rx_records (at most 7 reads) and XORed
-  with parity_record. The result is written into u_rx_records at X's address.
+  with parity_record. In mode XOR or WRITE the result is written into
+  u_rx_records at X's address. In mode NONE it is not written, because X
+  joins no other equation.
 * Data phase. 32 beats are issued, each a READ of the solved context into the
   recovered FIFO and, in mode XOR or WRITE, the same operation into Co issued
   exactly 4 cycles later with ``cmd_src`` = 1.
@@ -641,6 +663,9 @@ The record store needs no extra protection. A record that a peel of group g
 reads or writes can only be overwritten by a packet of a newer group at the
 same slot and path. That packet's equation of the same kind lies in the
 solved context, which is protected, so the packet waits for the peel to end.
+A peel that ends a wait cycle (section 4.7) writes no record, so the
+equation left in Co still reads its own members' records, even where its
+group shares X's record address.
 
 4.9 Timeout and DEAD entries
 ----------------------------
