@@ -90,6 +90,11 @@ Run    Level      Stage           WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC
 021    fec_top    whole sign-off  +9.1       0         +8.2 (FF)   153       0      5,389         `021-release-1.3`_
 021    block      flat timing     +5.1       0         +1.0 (FF)   n/a       n/a    n/a           `021-release-1.3`_
 020    block      flat timing     +15.2      0         n/a         n/a       n/a    n/a           `020-counter-clear-eco`_
+022    fec_top    sign-off slack  +29.4      0         +6.6 (FF)   n/a       0      n/a           `022-release-1.4`_
+022    block      flat timing     +23.9      0         -4.3 (FF)   n/a       n/a    n/a           `022-release-1.4`_
+022    fec_slice  whole sign-off  +9.5       0         +3.0 (FF)   7         0      14,989        `022-release-1.4`_
+022    fec_top    whole sign-off  +24.6      0         +5.5 (FF)   160       0      5,452         `022-release-1.4`_
+022    block      flat timing     +24.9      0         +4.1 (FF)   n/a       n/a    n/a           `022-release-1.4`_
 =====  =========  ==============  =========  ========  ==========  ========  =====  ============  =====================
 
 .. _001-placement: 001-placement.rst
@@ -110,3 +115,4 @@ Run    Level      Stage           WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC
 .. _019-release-1.1: 019-release-1.1.rst
 .. _020-counter-clear-eco: 020-counter-clear-eco.rst
 .. _021-release-1.3: 021-release-1.3.rst
+.. _022-release-1.4: 022-release-1.4.rst
