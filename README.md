@@ -61,7 +61,7 @@ uncertainty, as the sign-off command times it on extracted parasitics.
 | Slice outline at most 50,000 um2, utilization 63% | 49,502 um2, 64.2% at placement | the same | outline met; utilization 1.2 points over the plan (below) |
 | Block outline at most 245,000 um2, about 5:1 | 1087.344 x 220.86 um, 240,151 um2 (4.92:1) | the same | met |
 | Channels between slices at most 12 um | 5.616 um | the same | met |
-| Pins: data quarters over their slices, sideband and APB in the middle of the south edge, clock in the middle of the north edge | all 466 sideband, ready, APB, reset and scan pins from x = 473.8 to 613.6 um on the south edge of 1087.3 um; `core_clk` at 543.66 um on the north edge | the same pin plan (`make check-layout`) | met |
+| Pins: data quarters over their slices, sideband and APB in the middle of the south edge, clock in the middle of the north edge | all 466 sideband, ready, APB, reset and scan pins from x = 473.8 to 613.6 um on the south edge of 1087.3 um; `core_clk` at 543.66 um on the north edge | the same span, the control pins placed afresh in it (`make check-layout`) | met |
 | Insertion at most 650 ps to every flop and SRAM pin | 598.4 ps at SS | 583.2 ps at SS (flat, `make clock-arrival`) | met |
 | Skew at most 120 ps across the block, 60 ps in a slice | 59.6 ps and 46.3 ps at SS | 56.9 ps and 46.3 ps at SS | met |
 | Hold buffers under 7% of cell area | slice 2.64%, top 3.82%, block 2.74% | slice 2.64%, top 2.91%, block 2.66% (`make cell-mix`) | met |
@@ -85,7 +85,7 @@ Known weaknesses:
 - The requirements put the MAC's sideband and ready pins on the south
   edge, while the MAC lies to the north. No chip wire can cross the block,
   which uses every layer, so these wires run round an end of it: at least
-  about 715 um, some 322 ps of repeated wire, more than the 260 ps budget
+  about 713 um, some 321 ps of repeated wire, more than the 260 ps budget
   towards the MAC. The chip needs a register stage on the way or a longer
   budget agreed with the MAC (integration notes, section 10.1).
 - The APB side reads the snapshot's valid bit through a synchronizer, so
