@@ -115,9 +115,8 @@ Known weaknesses:
   context afterwards, the equation there starts without the rebuilt packet
   and could rebuild it a second time. A cycle needs groups spread round the
   whole group circle at once, so such a packet lies far outside any normal
-  window. The tracker's Murphi model has two groups in
-  strict order, so it cannot show a wait cycle; the rule is covered by the
-  bench alone.
+  window. The tracker's Murphi model has two groups in strict order, so it
+  cannot show a wait cycle; the rule is covered by the bench alone.
 - One mutant of the top survives in the new logic: the candidate's own mark
   held at 1 in the cycle test (`cycle_q[solved_q]`). It differs only for
   an entry that starts awaiting its claim after a round has closed and is
@@ -141,8 +140,9 @@ Known weaknesses:
   the buffers would keep the tree as built; it is not done.
 - The tree stage's estimate of the top's offset against the slices differed
   from flat timing of the routed levels by -5 to +7.5 ps over five builds
-  up to run 017, so the top lands where flat clock arrival shows, and the
-  top's own setup and flat setup trade against it (run 018).
+  up to run 017, by 7.3 ps in run 021 and by 8.2 ps in run 022, so the top
+  lands where flat clock arrival shows, and the top's own setup and flat
+  setup trade against it (run 018).
 - The port-budget allowances of the route stages (8 ps on the top's inputs,
   35 ps on the slices' outputs) are settings measured on one build, not
   derived from the views (run 018).
