@@ -189,8 +189,8 @@ equivalence of each final netlist with its RTL, the scan shift through every
 chain and the early sign-off of each placed level. `make signoff` rebuilds
 both levels, runs both whole sign-off runs and then the project's own
 checks, the port budgets, the hand-off timing and the census; it runs
-outside CI. CI passed in a clean clone of commit `d9e607f` (the design of
-`13aae4f` with its documents) in 12 minutes. Other targets:
+outside CI. CI passed in a clean clone of commit `33d8103` (the design of
+`f5e646d` with its documents) in 12 minutes. Other targets:
 
 | Target | Result |
 |---|---|
