@@ -225,19 +225,44 @@ module fec_dec_claim
 
   // A round in which every entry awaiting its claim was passed over can
   // only end on a cycle, because each of them waits on another such entry.
-  // Its members are kept until the next grant, and the first of them to be
-  // looked at again is claimed.
-  logic closed;
+  // Entries that wait on the cycle through a chain were passed over too, so
+  // a walk from one of them along Co, one step a cycle, is kept up for more
+  // steps than there are contexts and so ends on the cycle. That entry and
+  // its Co are marked until the next grant. The walk stops without a mark
+  // once it reaches an entry that no longer awaits its claim.
+  logic                closed;
+  logic                walking_q;
+  logic [CTX_BITS-1:0] walk_q;
+  logic [CTX_BITS-1:0] steps_q;
 
   assign closed = (eligible == '0) && (deferred_q != '0) && ((awaiting_claim & ~deferred_q) == '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cycle_q <= '0;
+      walking_q <= 1'b0;
+      cycle_q   <= '0;
     end else if (grant || (candidate_q == '0)) begin
-      cycle_q <= '0;
+      walking_q <= 1'b0;
+      cycle_q   <= '0;
+    end else if (walking_q) begin
+      if (!awaiting_claim[walk_q]) begin
+        walking_q <= 1'b0;
+      end else if (steps_q == '1) begin
+        walking_q <= 1'b0;
+        cycle_q   <= (CONTEXTS'(1) << walk_q) | (CONTEXTS'(1) << other[walk_q]);
+      end
     end else if (closed) begin
-      cycle_q <= deferred_q;
+      walking_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walking_q) begin
+      walk_q  <= other[walk_q];
+      steps_q <= steps_q + 1'b1;
+    end else begin
+      walk_q  <= lowest_index(deferred_q);
+      steps_q <= '0;
     end
   end
 
