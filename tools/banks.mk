@@ -3,12 +3,13 @@
 # ============================================================================
 
 # The build has four decoder banks a slice, and the design is accepted from
-# two to four. The bench's group change, data hold and wait cycle tests run
-# on copies of the RTL with DEC_BANKS set to 2 and 3, since which groups share
-# a context follows from it. The sign-off bench covers the build's size.
+# two to four. The bench's group change, data hold, wait cycle and wait chain
+# tests run on copies of the RTL with DEC_BANKS set to 2 and 3, since which
+# groups share a context follows from it. The sign-off bench covers the
+# build's size.
 BANKS_OUT    := $(BUILD)/banks
 BANKS_SIZES  := 2 3
-BANKS_TESTS  := group_change:12 hold_data:13 wait_cycle:14
+BANKS_TESTS  := group_change:12 hold_data:13 wait_cycle:14 wait_chain:15
 BANKS_SIM     = poppy sim --timescale 1ns/1ps --threads 4 --build-threads 4 --top fec_tb
 BANKS_MEMORY := $(FOURSTATE_MEMORY)
 
