@@ -59,6 +59,46 @@ proc hold_delay_cells {} {
       odb::dbWire_destroy $wire
     }
   }
+
+  # Outputs of the core clock, where flat timing takes the budget from a
+  # later register than this level does (setting eco_output_hold_allowance).
+  # The delay cell goes ahead of the port's own buffer.
+  if {[info exists ::eco_output_hold_allowance]} {
+    set clock [get_name [lindex [all_clocks] 0]]
+    set output_target [expr {$eco_hold_target + $::eco_output_hold_allowance}]
+    puts [format "hold cells: %.1f ps on the outputs of %s" $output_target $clock]
+    foreach port [all_outputs] {
+      set hold [get_property $port slack_min]
+      if {$hold eq "" || $hold >= $output_target} {
+        continue
+      }
+      set path [find_timing_paths -path_delay min -to $port]
+      if {[get_name [get_property $path endpoint_clock]] ne $clock} {
+        continue
+      }
+      set setup [get_property $port slack_max]
+      if {$setup ne "" && $setup < $eco_setup_spare} {
+        incr skipped
+        puts [format "hold cells: %s hold %.1f ps, setup %.1f ps, left" \
+          [get_full_name $port] $hold $setup]
+        continue
+      }
+      set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+      set inputs [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+      if {[llength $inputs] != 1} {
+        error "hold cells: the driver of [get_full_name $port] is not a buffer"
+      }
+      set net [$block findNet [get_full_name [get_nets -of_objects $inputs]]]
+      incr index
+      puts [format "hold cells: %s hold %.1f ps" [get_full_name $port] $hold]
+      insert_buffer -buffer_cell $eco_hold_cell -load_pins $inputs \
+        -buffer_name hold_eco_$index -net_name hold_eco_$index
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
   set_dont_use $eco_hold_cell
   puts "hold cells: $index delay cells, $skipped endpoints left for their setup"
 }

@@ -182,6 +182,13 @@ set recount_port_budgets  1
 set eco_hold_cell        HB1xp67_ASAP7_75t_L
 set eco_hold_target      3.0
 set eco_setup_spare      30.0
+# Flat timing takes the budgets of the top's outputs from a register at the
+# block's mean inside a slice, which stands later at FF than the register
+# that this stage takes. The outputs take the hold target plus the
+# difference, measured on the routed top of run 023 (rx_out_epoch[3] and
+# rx_out_epoch[1] read +23.6 and +24.2 ps of hold here, -4.1 and -3.4 ps
+# flat).
+set eco_output_hold_allowance 28.0
 
 # ----------------------------------------------------------------------------
 # Finish
