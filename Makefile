@@ -4,7 +4,7 @@
 
 include tools/tools.mk
 
-RELEASE      := 1.4
+RELEASE      := 1.5
 BUILD        := build
 SHELL        := /bin/bash
 PYTHON       ?= python3
