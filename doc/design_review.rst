@@ -28,8 +28,8 @@ stage, which runs at commit 0e59c8c; since release 1.3 the clear is part of
 the RTL and laid out with it, and its bench runs are part of every bench.
 R7-1 to R7-4 are
 faults of release 1.2 in the decoder, the output stages, the configuration
-loop and the pin plan. R8-1 is a fault of release 1.3 in the decoder's claim
-rule. Every fix below is part of the Kongur-FEC Block
+loop and the pin plan. R8-1 and R8-2 are faults of releases 1.3 and 1.4 in
+the decoder's claim rule. Every fix below is part of the Kongur-FEC Block
 Specification. A finding is rated high when it loses or corrupts data or
 breaks a limit, and medium when it costs rate or margin, or breaks a rule at
 the ports or in the pin plan without loss of data.
@@ -291,6 +291,15 @@ R8-1   Groups 32,768 apart are each older than   high      A round of the pick t
        of their contexts and every newer epoch             so the equation left in Co keeps its  and by make bench-banks at 2
        waits for ever. Four groups 16,384 apart            members' records                      and 3
        close a ring in the same way
+R8-2   Under R8-1 every entry passed over in a   medium    The claim path walks from the lowest  bench run wait_chain (a chain
+       closed round was marked, also one that              entry passed over along Co for more   of one or two entries into a
+       waits on the cycle without lying on it.             steps than any chain into the cycle   pair 32,768 apart, the last
+       Row 0 of group a+32770, waiting on                  can have, and marks only the entry    parity swept from 0 to 16
+       diagonal 1 of a+32768, which forms a                it ends on and that entry's Co, so    cycles, the waiting row moved
+       cycle with row 1 of a, was claimed first            the claim in mode NONE lies on the    to rows 2 to 7, and the
+       in mode NONE, so its packet left rx_out             cycle                                 ordinary order) in the repairs
+       ahead of the older ones it waits on and                                                   run at DEC_BANKS 4, and by
+       did not join its diagonal                                                                 make bench-banks at 2 and 3
 =====  ========================================  ========  ====================================  ==============================
 
 The tracker model checks DR-1, DR-4, R2-4 and R2-5 at its smallest size, and

@@ -496,11 +496,14 @@ member
 Peel of group g whose other equation's  The older equation is claimed and
 context holds an older equation with    peeled first. The peel of group g
 its parity and one missing member       follows, so both packets are recovered
-Peels whose equations each wait on      One of the equations is peeled first
-the next one's claim round a cycle      and leaves the next one untouched. The
-(for example groups 32,768 apart,       others follow, so every packet is
-each holding the other's other          recovered, with any ``DEC_TIMEOUT``
-equation)
+Peels whose equations each wait on      One of the equations on the cycle is
+the next one's claim round a cycle      peeled first and leaves the next one
+(for example groups 32,768 apart,       untouched. The others follow, so every
+each holding the other's other          packet is recovered, with any
+equation)                               ``DEC_TIMEOUT``. An equation that waits
+                                        on the cycle without lying on it is
+                                        peeled after the one it waits on, as
+                                        in the row above
 Peel of group g whose other equation's  The recovered packet is delivered. The
 context holds a newer group             newer equation is left untouched
 Two peels whose lost packets share one  The second becomes SOLVABLE only after

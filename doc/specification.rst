@@ -593,9 +593,9 @@ older group, not protected and not awaiting its     retagged to g, OPEN, members
 claim                                               64, lock and peel_target set
 holds a newer group                                 none                                         NONE
 OPEN with an older group and awaiting its claim,    not solvable yet, passed over by the pick
-outside a wait cycle
+not both marked on a wait cycle
 OPEN with an older group and awaiting its claim,    none                                         NONE
-both entries in a wait cycle
+both entries marked on a wait cycle
 protected and holding another group                 not solvable yet
 ==================================================  ===========================================  =====
 
@@ -615,14 +615,22 @@ the pick ends when no entry is left to be looked at.
 Because older is not an order (section 2.4), entries that each wait on an
 older group's entry awaiting its claim can close a cycle, for example two
 groups 32,768 apart whose missing packets' other contexts hold each other's
-entry. A round that ends with no claim granted and with every entry that
-awaits its claim passed over can only end on such a cycle, since each of
-those entries waits on another one. The entries passed over in that round
-are then marked until the next claim is granted. The first marked entry
-that is looked at again and whose Co is marked is claimed in mode NONE. Its
-packet is recovered and Co keeps its own equation. The entry that waited on
-the claimed one is claimed once that peel has ended, and the others follow
-back round the cycle, so every packet of the cycle is recovered.
+entry. Other entries can wait on the cycle through a chain without lying on
+it. A round that ends with no claim granted and with every entry that awaits
+its claim passed over can only end on such a cycle, since each of those
+entries waits on another one. The claim path then walks from the lowest
+entry passed over in that round to its Co, one entry a cycle, for 31 steps
+at three and four banks and 15 at two. No chain into the cycle is that long,
+so the walk ends on an entry of the cycle, and that entry and its Co are
+marked until the next claim is granted. A walk that reaches an entry no
+longer awaiting its claim stops without a mark, and the next round that
+closes walks again. The first marked entry that is looked at and whose Co is
+marked is claimed in mode NONE, so the claim that ends the cycle lies on it.
+Its packet is recovered and Co keeps its own equation. The entry that waited
+on the claimed one is claimed once that peel has ended, and the others
+follow back round the cycle. Each entry of a chain is claimed after the
+entry it waits on, in the mode that the table gives for what its Co then
+holds, so every packet of the cycle and of its chains is recovered.
 
 An entry never awaits its claim for ever, and so a packet that waits on it
 never does either. While the packet waits no later packet is decided, because
