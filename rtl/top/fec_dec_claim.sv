@@ -227,7 +227,7 @@ module fec_dec_claim
   // only end on a cycle, because each of them waits on another such entry.
   // Entries that wait on the cycle through a chain were passed over too, so
   // a walk from one of them along Co, one step a cycle, is kept up for more
-  // steps than there are contexts and so ends on the cycle. That entry and
+  // steps than any chain can have and so ends on the cycle. That entry and
   // its Co are marked until the next grant. The walk stops without a mark
   // once it reaches an entry that no longer awaits its claim.
   logic                closed;
