@@ -19,14 +19,14 @@ behaviour are given in the Kongur-FEC Interface Specification, and its
 internals and budgets in the Kongur-FEC Block Specification. These notes give
 what the chip around the block must provide.
 
-Release 1.4 mends one fault of the decoder's claim path (section 11). Only
+Release 1.5 mends one fault of the decoder's claim path (section 11). Only
 the top's RTL changed, so the top was laid out again by a new run of the
-flow, and the slice is that of release 1.3, whose final DEF the unchanged RTL
+flow, and the slice is that of release 1.4, whose final DEF the unchanged RTL
 rebuilt byte for byte. The outline, the slice positions and the data pins
 are those of release 1.1, and every sideband, ready, APB, reset and scan pin
 is on the south edge, where the pin placement step has placed the control
 pins afresh (section 2.2). The figures below are those of the build of
-commit f5e646d (release 1.4, run 022) unless another source is named.
+commit 4b8cd4c (release 1.5, run 023) unless another source is named.
 
 =====================  =====================================================
 Item                   Value
@@ -39,7 +39,7 @@ Routing                M1 to M7 for signals, M8 and M9 for supply, all
                        closed to the chip over the whole outline
 Clocks                 ``core_clk`` at 741 ps, ``apb_clk`` at 10 ns,
                        asynchronous to each other
-Power                  447.8 mW at the typical corner (section 5.2)
+Power                  447.5 mW at the typical corner (section 5.2)
 =====================  =====================================================
 
 The regions of the outline are listed below, in um from the west edge. The
@@ -82,7 +82,7 @@ do ``tx_out_data[n]`` and ``tx_in_data[n]``, so the receive and transmit lanes
 run straight through the block.
 
 The x of the lowest and highest bit of every quarter is listed below, in um,
-from the DEF of run 022.
+from the DEF of run 023. They are unchanged from release 1.4.
 
 ============  =====  ===================  ===================  ===================  ===================
 Port          Edge   Quarter 0            Quarter 1            Quarter 2            Quarter 3
@@ -106,30 +106,30 @@ on its middle at x = 543.672 um. They are the sideband and ready pins of all
 four streams, 206 for the MAC (rx_in and tx_out) and 163 for the transport
 engine (tx_in and rx_out), and the 97 APB, scan and reset pins. ``core_clk``
 alone is on the north edge, at its middle. Their groups are listed below,
-from the DEF of run 022.
+from the DEF of run 023.
 
 =================================  =====  =====  ====================
 Group                              Edge   Pins   x range (um)
 =================================  =====  =====  ====================
-rx_in sideband and rx_in_ready     south  103    521.244 to 547.280
-tx_out sideband                    south  102    491.868 to 550.044
-tx_out_ready                       south  1      513.372
+rx_in sideband and rx_in_ready     south  103    521.680 to 550.620
+tx_out sideband                    south  102    504.732 to 571.164
+tx_out_ready                       south  1      518.352
 core_clk                           north  1      543.660
-tx_in sideband and tx_in_ready     south  68     511.452 to 548.892
-rx_out sideband and rx_out_ready   south  95     513.564 to 559.644
-APB, apb_clk and apb_rst_n         south  83     473.808 to 612.252
-core_rst_n                         south  1      514.256
-scan_en, scan_in, scan_out         south  13     482.268 to 613.596
+tx_in sideband and tx_in_ready     south  68     519.376 to 544.208
+rx_out sideband and rx_out_ready   south  95     516.304 to 560.604
+APB, apb_clk and apb_rst_n         south  83     474.012 to 613.596
+core_rst_n                         south  1      554.448
+scan_en, scan_in, scan_out         south  13     473.808 to 610.524
 =================================  =====  =====  ====================
 
-Of the 466 control pins, 266 are on M5 and 200 on M7, and the clock is on
+Of the 466 control pins, 263 are on M5 and 203 on M7, and the clock is on
 M5. An M5 pin is 0.024 um by 0.084 um and an M7 pin 0.032 um by 0.069 um.
 
 The order of these pins is left to the pin placement step and is not by bit.
 The groups also interleave, so the LEF of the block is the only reference
 for the position of each pin. The span is wider than the gap between the
-data quarters of slices 1 and 2 (x = 516.684 um to 570.108 um), so 135 pins
-(75 on M5, 60 on M7) lie beyond that gap, among the ``tx_in_data`` pins of
+data quarters of slices 1 and 2 (x = 516.684 um to 570.108 um), so 131 pins
+(70 on M5, 61 on M7) lie beyond that gap, among the ``tx_in_data`` pins of
 quarter 1 and the ``rx_out_data`` pins of quarter 2, those on M5 between the
 data pins and those on M7 over them. The transport engine's pin plan must
 leave room for these pins, and the MAC's sideband and ready wires must reach
@@ -143,7 +143,7 @@ the south edge around the block (section 10.1).
 ---------------
 
 ``core_clk`` enters on M5 at x = 543.660 um in the middle of the north edge.
-``apb_clk`` enters on M5 at x = 482.076 um on the south edge. The two clocks
+``apb_clk`` enters on M5 at x = 604.956 um on the south edge. The two clocks
 are asynchronous to each other, and every crossing between them is inside the
 block.
 
@@ -153,9 +153,9 @@ edge. Buffers in series at the head of the only branch that reaches no
 slice bring the top's own registers near the slices' registers. The clock
 tree stage derives their number from the slices' register mean, which each
 slice view session measures, and adds a buffer ahead of each slice clock
-pin where the top would otherwise lag. In release 1.4 its estimate put the
-top's registers 2.7 ps behind the slices' mean, inside its window, so it
-added neither (run 022).
+pin where the top would otherwise lag. In release 1.5 its estimate put the
+top's registers 5.5 ps ahead of the slices' mean, inside its window, so it
+added neither (run 023).
 The block's port budgets count from the mean clock arrival at the block's
 registers. The chip's clock tree must therefore reach the MAC's and the
 transport engine's interface registers that much later than it reaches the
@@ -163,10 +163,10 @@ transport engine's interface registers that much later than it reaches the
 against the budgets of section 8. The timing views carry the block's own
 latency.
 
-The arrivals and the latency budget are given in section 7. In run 022,
-timed flat, the slices' flops are reached 508.4 ps after the pin at SS and
-349.6 ps at FF on average, and the top's own registers at 502.8 ps and
-341.0 ps.
+The arrivals and the latency budget are given in section 7. In run 023,
+timed flat, the slices' flops are reached 514.1 ps after the pin at SS and
+358.1 ps at FF on average, and the top's own registers at 501.1 ps and
+341.1 ps.
 
 3.2 Resets
 ----------
@@ -270,7 +270,8 @@ epoch went back (the Kongur-FEC Interface Specification, section 5).
 ---------------
 
 The block has one supply pair, VDD and VSS. Its pins are the M9 straps of the
-top's grid, 51 for each net, listed below from the DEF of run 022.
+top's grid, 51 for each net, listed below from the DEF of run 023. They are
+unchanged from release 1.4.
 
 =====  ===================  ======  =======  ==============================
 Net    Westmost strap (um)  Width   Pitch    Length
@@ -298,18 +299,19 @@ middle of its M6 pins (the Kongur-FEC Block Specification, section 8.5).
 The power of each level at the typical corner (TT, 0.7 V, 25 C) is listed
 below, from the testbench's workload run on the final netlists with their
 parasitics, in the two whole sign-off runs of the release run of commit
-f5e646d (run 022), beside those of release 1.0 (commit 87045a4, run 009),
-release 1.1 (commit f932aec, run 019) and release 1.3 (commit 13aae4f, run
-021). The top's run counts each slice at the slice run's figure.
+4b8cd4c (run 023), beside those of release 1.0 (commit 87045a4, run 009),
+release 1.1 (commit f932aec, run 019), release 1.3 (commit 13aae4f, run
+021) and release 1.4 (commit f5e646d, run 022). The top's run counts each
+slice at the slice run's figure, which is that of release 1.4.
 
-=========================  ===========  ===========  ===========  ===========  ================
-Part                       Release 1.0  Release 1.1  Release 1.3  Release 1.4  Current at 0.7 V
-=========================  ===========  ===========  ===========  ===========  ================
-One slice                  127.9 mW     108.1 mW     107.6 mW     107.6 mW     154 mA
-Four slices                511.7 mW     432.2 mW     430.5 mW     430.5 mW     615 mA
-Top logic and records      24.7 mW      17.3 mW      16.9 mW      17.3 mW      25 mA
-Block                      536.4 mW     449.5 mW     447.5 mW     447.8 mW     640 mA
-=========================  ===========  ===========  ===========  ===========  ================
+=========================  ===========  ===========  ===========  ===========  ===========  ================
+Part                       Release 1.0  Release 1.1  Release 1.3  Release 1.4  Release 1.5  Current at 0.7 V
+=========================  ===========  ===========  ===========  ===========  ===========  ================
+One slice                  127.9 mW     108.1 mW     107.6 mW     107.6 mW     107.6 mW     154 mA
+Four slices                511.7 mW     432.2 mW     430.5 mW     430.5 mW     430.5 mW     615 mA
+Top logic and records      24.7 mW      17.3 mW      16.9 mW      17.3 mW      17.0 mW      24 mA
+Block                      536.4 mW     449.5 mW     447.5 mW     447.8 mW     447.5 mW     639 mA
+=========================  ===========  ===========  ===========  ===========  ===========  ================
 
 The macros count 3 mW for each 256x128 and 1.5 mW for each 128x64, which is
 147 mW of the total. Release 1.1 stops each SRAM's clock in the cycles in
@@ -337,14 +339,15 @@ The figures are listed below.
 Level  Share   Worst drop                  Source
 =====  ======  ==========================  =========================================
 Slice  1%      0.41% on VDD, 0.40% on VSS  slice's whole sign-off run, release run
-                                           of commit f5e646d (run 022)
+                                           of commit 4b8cd4c (run 023)
 Top    2%      0.85% on VDD, 0.86% on VSS  top's whole sign-off run of the same
                                            release run
 =====  ======  ==========================  =========================================
 
 Both figures are static drops at the typical corner, from the sign-off
 command, which feeds each level over its own supply pins and draws each
-slice's current at the middle of its M6 pins in the top's analysis.
+slice's current at the middle of its M6 pins in the top's analysis. Every
+figure equals that of release 1.4.
 
 Inside the slice, a row that ends at an SRAM's halo takes its rail current
 from the first M5 strap that crosses it, which can stand up to 5.2 um inside
@@ -352,7 +355,7 @@ the row end, since the strap nearer the SRAM falls between the grid's halo
 and the rows' halo. Release 1.1's first build had a large clock buffer on
 such an unfed end and read 1.02% and 1.04% (run 014). The clock tree stage
 now moves clock buffers off any row end that reaches more than 2.7 um
-beyond its first strap (run 016). In run 022 the worst points are clock
+beyond its first strap (run 016). In run 023 the worst points are clock
 buffers (``clkbuf_5_3_0_core_clk`` on VDD, ``clkbuf_6_2__f_core_clk`` on
 VSS).
 
@@ -445,8 +448,8 @@ same layout, and sign-off's run must have read the files that are built
 now. The typical corner is not timed by this check.
 
 The figures are listed below, in ps, from ``make handoff-timing`` in the
-release run of commit f5e646d (run 022), compared with that run's two whole
-sign-off runs.
+release run of commit 4b8cd4c (run 023), compared with that run's two whole
+sign-off runs. The slice's figures equal those of release 1.4.
 
 =========  =====  ======  ===============  ===============  ==============  ==============
 Level      Mode   Corner  Setup, hand-off  Setup, sign-off  Hold, hand-off  Hold, sign-off
@@ -455,10 +458,10 @@ fec_slice  func   SS      9.539            9.539            9.495           9.49
 fec_slice  func   FF      53.976           53.976           3.035           3.035
 fec_slice  shift  SS      4584.225         4584.225         9.495           9.495
 fec_slice  shift  FF      4744.733         4744.733         4.174           4.174
-fec_top    func   SS      24.566           24.566           29.670          29.670
-fec_top    func   FF      163.780          163.780          5.526           5.526
-fec_top    shift  SS      4189.690         4189.690         29.670          29.670
-fec_top    shift  FF      4512.306         4512.306         5.526           5.526
+fec_top    func   SS      20.843           20.843           22.084          22.084
+fec_top    func   FF      159.488          159.488          8.675           8.675
+fec_top    shift  SS      4205.477         4205.477         22.084          22.084
+fec_top    shift  FF      4516.420         4516.420         8.675           8.675
 =========  =====  ======  ===============  ===============  ==============  ==============
 
 Every figure equals sign-off's to 0.001 ps. On release 1.0's files
@@ -501,7 +504,7 @@ and the slice's setup in shift mode 11.7 ps.
 
 The latency budget of the Kongur-FEC Block Specification, section 6.2, is
 listed below beside the arrivals that ``make clock-arrival`` measured in run
-022, with both levels timed flat on their extracted parasitics. All figures
+023, with both levels timed flat on their extracted parasitics. All figures
 are in ps and count from the block's ``core_clk`` pin, except the slice
 segments, which count from the slice clock pin. The target and its window
 hold at SS. Each measured figure is a range of arrivals midway between early
@@ -511,41 +514,52 @@ the range of their four means.
 ==============================  ==========  ==================  ===================  ===================  ===================
 Segment                         Target      Window or limit     SS                   TT                   FF
 ==============================  ==========  ==================  ===================  ===================  ===================
-Block pin to slice clock pin    280         272.5 to 287.5,     224.3 to 235.0       178.1 to 191.3       153.9 to 168.9
+Block pin to slice clock pin    280         272.5 to 287.5,     227.2 to 240.2       185.1 to 198.0       163.1 to 175.9
                                             all four within 15
-Slice pin to slice flops        260         230 to 290          (278.7 in slice 0)   (219.1 in slice 0)   (187.6 in slice 0)
-Slice pin to SRAM clock pins    230 to 260  up to 30 ahead of   (283.2 in slice 0)   (219.1 in slice 0)   (184.6 in slice 0)
+Slice pin to slice flops        260         230 to 290          (278.6 in slice 0)   (219.1 in slice 0)   (187.6 in slice 0)
+Slice pin to SRAM clock pins    230 to 260  up to 30 ahead of   (283.1 in slice 0)   (219.1 in slice 0)   (184.6 in slice 0)
                                             nearby flops
-Block pin to any slice sink     540         502.5 to 577.5      488.6 to 545.5       382.7 to 432.6       325.9 to 377.6
-                                                                (508.4)              (404.4)              (349.6)
-Block pin to top registers      540         within 22.5 of the  494.0 to 514.6       388.0 to 406.1       331.0 to 352.0
-                                            slices' mean        (502.8)              (397.0)              (341.0)
-Latest late arrival, any sink               650                 583.2                462.0                402.8
-Skew across the block                       120                 56.9                 49.9                 51.7
+Block pin to any slice sink     540         502.5 to 577.5      491.9 to 550.7       389.9 to 439.3       335.5 to 384.6
+                                                                (514.1)              (411.9)              (358.1)
+Block pin to top registers      540         within 22.5 of the  488.4 to 518.4       385.0 to 409.4       329.5 to 353.6
+                                            slices' mean        (501.1)              (396.5)              (341.1)
+Latest late arrival, any sink               650                 589.2                469.2                410.4
+Skew across the block                       120                 62.3                 54.3                 55.1
 Skew within each slice                      60                  46.3                 36.8                 36.6
 ==============================  ==========  ==================  ===================  ===================  ===================
 
 The limits of the requirements are met at every corner. The top's registers
-lie 5.5 ps ahead of the slices' mean at SS and 8.6 ps ahead at FF, inside the
-22.5 ps of the plan. The clock tree stage sets the number of buffers at the
+lie 13.0 ps ahead of the slices' mean at SS and 17.0 ps ahead at FF, inside
+the 22.5 ps of the plan, and the top's earliest register is the earliest
+sink of the block, so the skew across the block runs from it to the latest
+flop of slice 0. The clock tree stage sets the number of buffers at the
 head of the only branch that reaches no slice, and ahead of each slice clock
 pin, from the slices' register mean and its own estimate after the tree,
 one buffer at a time on the side that brings the top towards a window of
 -4 to +6 ps; a buffer on each side together moves it about 2 ps. Its
-estimate put the top 2.7 ps behind, so it added no buffer, and flat timing of
-the routed levels puts it 5.5 ps ahead. The ECO stage of the top's flow
+estimate put the top 5.5 ps ahead, so it added no buffer, and flat timing of
+the routed levels puts it 13.0 ps ahead. The ECO stage of the top's flow
 gives pins fed from a port the top's lag at FF as extra hold target, since
 flat timing counts the port budgets from the slices' mean. In this release
 the top does not lag at FF, so those pins keep the 3 ps target.
 
+Flat timing also holds the top's outputs against a register at the block's
+mean inside a slice, which stands later at FF than the register that the
+top's own stages take. Since release 1.5 the ECO stage therefore gives every
+output of ``core_clk`` the 3 ps target plus an allowance of 28 ps, and puts
+a delay cell ahead of each output that it reads under 31 ps, where the
+output's setup can spare it. The allowance was measured on one build of the
+top and is not derived. In run 023, 18 sideband outputs of rx_out and tx_out
+took a cell, and without them flat hold at FF had missed by up to 4.1 ps.
+
 Some windows of the plan are not met, and none of them breaks a limit. The
-top tree reaches the slice clock pins 38 to 48 ps earlier than its window at
-SS, and the earliest slice flops arrive 14 ps before the window for any
-slice sink, while the latest stays 66.8 ps under the limit. The four slice
-pins' means spread over 10.7 ps, inside 15 ps. The SRAM clock pins of a
+top tree reaches the slice clock pins 32 to 45 ps earlier than its window at
+SS, and the earliest slice flops arrive 10.6 ps before the window for any
+slice sink, while the latest stays 60.8 ps under the limit. The four slice
+pins' means spread over 13.0 ps, inside 15 ps. The SRAM clock pins of a
 slice, behind their clock gates, trail the slice's flops by about 4.5 ps on
 average at SS, where the plan lets them lead by up to 30 ps, so they stand
-283.2 ps after the slice pin, later than their target of 230 to 260 ps. The
+283.1 ps after the slice pin, later than their target of 230 to 260 ps. The
 skew within a slice is 46.3 ps at SS against 60 ps. It was 35.2 ps in
 release 1.1's first build (run 014), before the clock tree stage began to
 move clock buffers off the rows' unfed ends (section 5.3), since the moved
@@ -563,26 +577,26 @@ The block's ports are timed on the flat block, both levels routed with their
 parasitics. Setup is timed at SS and hold at FF, both with 5% OCV and the
 uncertainties of the requirements. Each budget is read from the external delay
 of the worst path of its group, so it shows the constraint that was applied.
-All figures are in ps, from ``make budgets`` in run 022.
+All figures are in ps, from ``make budgets`` in run 023.
 
 ========================  ===  ==============  ==========  =========
 Ports                     Dir  Budget min,     Setup at    Hold at
                                max             SS          FF
 ========================  ===  ==============  ==========  =========
-rx_in_data                in   0, 260          128.5       23.4
-rx_in sideband            in   0, 260          132.2       25.5
-rx_in_ready               out  0, 260          145.6       28.6
-tx_out_data               out  0, 260          34.1        15.0
-tx_out sideband           out  0, 260          200.4       8.5
-tx_out_ready              in   0, 260          29.1        17.1
-tx_in_data                in   0, 330          31.2        20.6
-tx_in sideband            in   0, 330          41.3        13.4
-tx_in_ready               out  0, 330          175.9       17.5
-rx_out_data               out  0, 330          38.9        25.6
-rx_out sideband           out  0, 330          126.7       9.1
-rx_out_ready              in   0, 330          32.6        16.6
-APB inputs                in   0, 5000         4263.5      11.4
-APB outputs               out  0, 5000         4681.7      38.0
+rx_in_data                in   0, 260          97.8        29.6
+rx_in sideband            in   0, 260          132.5       40.4
+rx_in_ready               out  0, 260          223.0       9.5
+tx_out_data               out  0, 260          29.6        19.1
+tx_out sideband           out  0, 260          175.2       8.5
+tx_out_ready              in   0, 260          8.8         45.2
+tx_in_data                in   0, 330          9.3         30.0
+tx_in sideband            in   0, 330          32.6        24.2
+tx_in_ready               out  0, 330          178.0       12.7
+rx_out_data               out  0, 330          33.3        28.9
+rx_out sideband           out  0, 330          114.7       4.5
+rx_out_ready              in   0, 330          8.1         36.0
+APB inputs                in   0, 5000         4205.2      10.9
+APB outputs               out  0, 5000         4711.8      43.2
 ========================  ===  ==============  ==========  =========
 
 Every group of the block meets its budget. The chip may therefore use the
@@ -591,7 +605,7 @@ from the mean clock arrival at the block's registers (section 3.1).
 
 The slice's own budgets (the Kongur-FEC Block Specification, section 9.2) are
 listed below in the same way, from the slice timed alone on its parasitics.
-The slice is unchanged, and every figure equals that of run 021.
+The slice is unchanged, and every figure equals that of runs 021 and 022.
 
 ========================  ===  ==============  ==========  =========
 Ports                     Dir  Budget min,     Setup at    Hold at
@@ -617,7 +631,7 @@ the shift mode was not timed by this target. Hold at SS is not in the table.
 The block has six scan chains of muxed scan flops. Each chain stays inside one
 level and one clock domain and has its own bit of ``scan_in`` and
 ``scan_out``. The chains are listed below, with the lengths that the clock
-tree stage of each level reported in run 022.
+tree stage of each level reported in run 023.
 
 =====  ==============  ========  ================
 Bit    Chain           Clock     Flops
@@ -626,7 +640,7 @@ Bit    Chain           Clock     Flops
 1      slice 1         core_clk  28,777
 2      slice 2         core_clk  28,777
 3      slice 3         core_clk  28,777
-4      top core        core_clk  7,169
+4      top core        core_clk  7,180
 5      top APB         apb_clk   476
 =====  ==============  ========  ================
 
@@ -635,7 +649,7 @@ longest, so one load of every chain takes 28,777 shift cycles, 287.77 us, and
 unloading the previous pattern overlaps the next load. The shift constraints
 give every input, ``scan_in`` among them, and every output half of the
 period outside the block, counted from the mean clock arrival. The scan shift
-simulation through every chain passed on the netlists of run 022.
+simulation through every chain passed on the netlists of run 023.
 
 The scan stage stitches each chain over a rough placement, and the clock
 tree stage stitches it again down the built tree, so that each hop stays
@@ -658,14 +672,15 @@ a chain inverts from one flop to the next, and patterns must account for that.
 10.1 Open items
 ---------------
 
-The release run of commit f5e646d (run 022) signed off release 1.4: SIGNOFF
+The release run of commit 4b8cd4c (run 023) signed off release 1.5: SIGNOFF
 PASS at both levels (28 and 29 checks), every project check passed, both
-levels route without a router marker, flat timing closes with +24.92 ps of
+levels route without a router marker, flat timing closes with +8.10 ps of
 setup at SS and +4.14 ps of hold at FF, and the clock targets are met at SS,
 TT and FF. The release runs of release 1.0 (commit 87045a4), release 1.1
-(commit f932aec, run 019) and release 1.3 (commit 13aae4f, run 021) signed
-off both levels; release 1.2 (the counter clear ECO, run 020) passed its
-whole sign-off runs but had no release run.
+(commit f932aec, run 019), release 1.3 (commit 13aae4f, run 021) and
+release 1.4 (commit f5e646d, run 022) signed off both levels; release 1.2
+(the counter clear ECO, run 020) passed its whole sign-off runs but had no
+release run.
 Release 1.1's first release run (commit 2d6cb9d, run 017) signed off too and
 left flat setup
 2.19 ps under release 1.0's until run 018 mended it. The first build of
@@ -680,10 +695,10 @@ Item                        Figure and run                            Effect on 
 ==========================  ========================================  ==========================================
 MAC registers               the MAC's 206 sideband and ready pins     no chip signal may cross the outline, so
                             lie in the middle of the south edge       these wires run round an end of the block,
-                            (section 2.2), at least 491.9 um from     at least about 713 um from the pin to the
+                            (section 2.2), at least 504.7 um from     at least about 726 um from the pin to the
                             either end of the 220.9 um high block     north edge. Each 100 um of repeated wire
                                                                       costs about 45 ps, so that length alone
-                                                                      takes about 321 ps, more than the 260 ps
+                                                                      takes about 327 ps, more than the 260 ps
                                                                       budget, and the chip needs a register
                                                                       stage on the way or a longer budget agreed
                                                                       with the MAC
@@ -725,15 +740,17 @@ Seven unread beat_bad flags in       every packet has 32 beats, so its last beat
 ``fec_rx_header``                    entry 7 of the eight and only that flag is read
 Narrow window on the slice's         the ready budgets (Kongur-FEC Block Specification, section
 ``rx_out_ready``                     9.1) leave the read pointer a window of about 23 ps: +8.7 ps
-                                     of setup at SS and +14.5 ps of hold at FF in runs 021 and
-                                     022, and a shorter slice tree moves it
+                                     of setup at SS and +14.5 ps of hold at FF in runs 021 to
+                                     023, and a shorter slice tree moves it
 Port paths between the levels        each level alone reads its ports otherwise than flat
                                      timing: the top counts the budgets from its own registers'
                                      mean, and a slice leaves out the top's clock tree and its
                                      derates. The route stages take the top's input budgets
                                      8 ps and the slices' output budgets 35 ps longer for setup
-                                     repair, so that both readings are met (run 018); the
-                                     allowances are settings, measured on one build, not derived
+                                     repair, so that both readings are met (run 018), and the
+                                     ECO stage gives the top's outputs 28 ps more hold target
+                                     (run 023, section 7). The allowances are settings, measured
+                                     on one build, not derived
 Route-stage parasitics               the router's own extraction gives the vias no resistance,
                                      and setting the cut layers' resistance does not change it:
                                      the top's route stage read the ready path into slice 3
@@ -746,8 +763,9 @@ Top clock offset estimate            the clock tree stage's estimate of the top'
                                      the slices differed from flat timing of the routed levels
                                      by -5 to +7.5 ps over five builds up to release 1.1's first
                                      release run, by 7.3 ps in run 021 (+2.0 ps estimated,
-                                     +9.3 ps in flat timing) and by 8.2 ps in run 022 (-2.7 ps
-                                     estimated, +5.5 ps), so the top lands where flat clock
+                                     +9.3 ps in flat timing), by 8.2 ps in run 022 (-2.7 ps
+                                     estimated, +5.5 ps) and by 7.5 ps in run 023 (+5.5 ps
+                                     estimated, +13.0 ps), so the top lands where flat clock
                                      arrival shows and not where the stage aimed. The top's own
                                      setup and flat setup trade against it: with the flow's
                                      final reading of the top 4.6 ps behind they were +8.9 and
@@ -758,6 +776,31 @@ Skew within a slice                  46.3 ps at SS against 60 ps, since moving c
 
 11 Release history
 ==================
+
+Release 1.5 mends one fault of release 1.4 in the top's claim path (run
+023). An entry can wait on a wait cycle through a chain without lying on it.
+Release 1.4 marked every entry passed over in the round that closed, so the
+claim in mode NONE that ends the cycle could go to such an entry. Its packet
+then left rx_out ahead of the packet whose claim its equation waits on and
+did not join its other equation, although no packet was lost. The claim
+path now walks along the other contexts from the lowest entry passed over,
+for more steps than any chain into a cycle can have, and marks only the
+entry where the walk ends and that entry's other context. Both lie on the
+cycle, so the claim that ends it does too (the Kongur-FEC Block
+Specification, section 4.7, and the Kongur-FEC Interface Specification,
+section 7.1). The slice's RTL is unchanged and its final DEF was rebuilt
+byte for byte, so only the top was laid out again, by a new run of the same
+flow. Its ECO stage now also puts a delay cell ahead of each output of
+``core_clk`` whose hold it reads under the target plus 28 ps, which placed
+18 cells on sideband outputs (section 7). The top's hold cells rose from
+2.91% to 4.96% of its cell area (4,244 cells), because the clock tree stage
+left the top's registers 5.5 ps ahead of the slices' mean by its estimate,
+where release 1.4 had them 2.7 ps behind, and hold repair then delayed the
+inputs that run from the ports into the slices and SRAMs. Flat timing
+closes with +8.10 ps of setup at SS, where release 1.4 had +24.92 ps, and
++4.14 ps of hold at FF, as before. The outline, the slice positions and the
+data and supply pins are those of release 1.4, and the pin placement step
+has placed the control pins afresh within the same span (section 2.2).
 
 Release 1.4 mends one fault of release 1.3 in the top's claim path (run
 022). Groups 32,768 apart each count as older than the other, so two

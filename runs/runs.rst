@@ -95,6 +95,12 @@ Run    Level      Stage           WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC
 022    fec_slice  whole sign-off  +9.5       0         +3.0 (FF)   7         0      14,989        `022-release-1.4`_
 022    fec_top    whole sign-off  +24.6      0         +5.5 (FF)   160       0      5,452         `022-release-1.4`_
 022    block      flat timing     +24.9      0         +4.1 (FF)   n/a       n/a    n/a           `022-release-1.4`_
+023    fec_top    sign-off slack  +20.8      0         +8.7 (FF)   119       0      n/a           `023-release-1.5`_
+023    block      flat timing     +9.4       0         -4.1 (FF)   n/a       n/a    n/a           `023-release-1.5`_
+023    block      flat timing     +8.1       0         +4.1 (FF)   n/a       n/a    n/a           `023-release-1.5`_
+023    fec_slice  whole sign-off  +9.5       0         +3.0 (FF)   7         0      14,989        `023-release-1.5`_
+023    fec_top    whole sign-off  +20.8      0         +8.7 (FF)   119       0      5,483         `023-release-1.5`_
+023    block      flat timing     +8.1       0         +4.1 (FF)   n/a       n/a    n/a           `023-release-1.5`_
 =====  =========  ==============  =========  ========  ==========  ========  =====  ============  =====================
 
 .. _001-placement: 001-placement.rst
@@ -116,3 +122,4 @@ Run    Level      Stage           WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC
 .. _020-counter-clear-eco: 020-counter-clear-eco.rst
 .. _021-release-1.3: 021-release-1.3.rst
 .. _022-release-1.4: 022-release-1.4.rst
+.. _023-release-1.5: 023-release-1.5.rst

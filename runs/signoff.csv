@@ -13,19 +13,19 @@ fec_slice,synth_cells,62757
 fec_slice,timed_endpoints,119657
 fec_slice,wire_length_um,909403
 fec_top,bench_rx_cycles_per_beat,1.998
-fec_top,cell_area_um2,5451.64
+fec_top,cell_area_um2,5483.09
 fec_top,core_area_um2,237330
 fec_top,die_area_um2,240151
 fec_top,excepted_endpoints,1620
 fec_top,exceptions,19
-fec_top,hold_slack_ns,0.005526
+fec_top,hold_slack_ns,0.008675
 fec_top,max_delays_ns,10.741
 fec_top,period_ns,0.741
-fec_top,power_mw,447.794
-fec_top,setup_slack_ns,0.024566
-fec_top,synth_cells,26316
-fec_top,timed_endpoints,40212
-fec_top,wire_length_um,410745
+fec_top,power_mw,447.544
+fec_top,setup_slack_ns,0.020843
+fec_top,synth_cells,25577
+fec_top,timed_endpoints,40256
+fec_top,wire_length_um,402089
 fec_top_eco,bench_rx_cycles_per_beat,1.998
 fec_top_eco,cell_area_um2,5353.98
 fec_top_eco,core_area_um2,237330

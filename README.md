@@ -12,67 +12,75 @@ the slices in lockstep.
 
 ![Routed block: four slices in a row, top logic and its two SRAMs in the centre](doc/images/fec_top_routed.png)
 
-This is release 1.4 of the block (`RELEASE` in the Makefile), built and
-signed off from commit `f5e646d` (run 022). Release 1.4 repairs one fault of
-release 1.3. Groups 32,768 apart each count as older than the other, so two
-equations that each had their parity and one missing packet, with the other
-equation's group in their other context, waited for each other's claim for
-ever: neither packet was rebuilt and, with `DEC_TIMEOUT` = 0, the receive
-stream stopped. Four groups 16,384 apart close a ring in the same way. The
-claim path now ends such a cycle by claiming one of its entries in mode
-NONE, and a peel in mode NONE no longer writes the rebuilt record into the
-record store, where it could overwrite a record that the equation left in
-the other context still reads (the Kongur-FEC Block Specification,
-sections 2.4, 4.3, 4.7 and 4.8).
+This is release 1.5 of the block (`RELEASE` in the Makefile), built and
+signed off from commit `4b8cd4c` (run 023). Release 1.5 repairs one fault of
+release 1.4. Groups 32,768 apart each count as older than the other, so
+equations can wait on each other's claims round a cycle, which the claim
+path ends by a claim in mode NONE. Release 1.4 gave that claim to the lowest
+entry passed over in the round, which could be one that only waits on the
+cycle through a chain: its packet left rx_out ahead of the older packets it
+waits on and did not join its other equation. The claim path now walks
+along the other contexts from an entry passed over, for more steps than any
+chain can have, and ends the cycle at the entry it reaches, which lies on
+the cycle; the entries of the chain follow the entries they wait on (the
+Kongur-FEC Block Specification, section 4.7).
 
 Only the top's RTL changes, so the top was laid out again by a new run of
-the flow and the slice was rebuilt unchanged; no ECO was needed. Release
-1.3, which repaired four faults of release 1.2, is built from commit
-`13aae4f` (run 021). Release 1.2 made the counter
-clear as an ECO on release 1.1's routed top; its layout stage, patches and
-checks stay in `eco/counter_clear/` outside the build and run at commit
-`0e59c8c` (`git checkout 0e59c8c`, then `make signoff`). Release 1.1 is
-built from commit `f932aec` and release 1.0 from `87045a4`. The runs are in
-[runs/022-release-1.4.rst](runs/022-release-1.4.rst).
+the flow and the slice was rebuilt unchanged. The top's ECO stage also puts
+a delay cell ahead of each output that flat timing reads short of hold at
+FF, which the first build of the mend missed by 4.1 ps on nine sideband
+outputs. Later commits change a comment of the claim path (the synthesized
+netlist is byte-identical), the wait chain test's cases and the documents.
+Release 1.4 is built from commit `f5e646d` (run 022) and release 1.3,
+which repaired four faults of release 1.2, from commit `13aae4f` (run 021).
+Release 1.2 made the counter clear as an ECO on release 1.1's routed top;
+its layout stage, patches and checks stay in `eco/counter_clear/` outside
+the build and run at commit `0e59c8c` (`git checkout 0e59c8c`, then `make
+signoff`). Release 1.1 is built from commit `f932aec` and release 1.0 from
+`87045a4`. The runs are in
+[runs/023-release-1.5.rst](runs/023-release-1.5.rst).
 
-Release 1.4 is signed off by the release run of run 022: one `make signoff`
-in a clean clone of commit `f5e646d` placed beside the project, with an
+Release 1.5 is signed off by the release run of run 023: one `make signoff`
+in a clean clone of commit `4b8cd4c` placed beside the project, with an
 empty build folder, gave SIGNOFF PASS fec_slice (28 checks) and SIGNOFF
 PASS fec_top (29 checks), with `lock` passing at both, and every project
-check of the recipe passed, in 3 h 1 min. Excerpts of the whole runs are in
-[runs/excerpts/signoff_022.rst](runs/excerpts/signoff_022.rst).
+check of the recipe passed, in 3 h 27 min. Excerpts of the whole runs are in
+[runs/excerpts/signoff_023.rst](runs/excerpts/signoff_023.rst). The bench of
+the last commit, with the wait chain cases that the release run did not
+have, passed the sign-off command's bench, coverage and mutant checks of the
+top in a run of its own (run 023).
 
 ## Targets and results
 
-The figures come from run 022, the build and release run of commit
-`f5e646d`; those of release 1.3 from run 021 (commit `13aae4f`). Slack is
+The figures come from run 023, the build and release run of commit
+`4b8cd4c`; those of release 1.4 from run 022 (commit `f5e646d`). Slack is
 at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF)
 for hold unless a corner is named, with 5% OCV, 22 ps setup and 8 ps hold
 uncertainty, as the sign-off command times it on extracted parasitics.
 
-| Target (from the requirements) | Release 1.3 (run 021) | Release 1.4 (run 022, `f5e646d`) | Status |
+| Target (from the requirements) | Release 1.4 (run 022) | Release 1.5 (run 023, `4b8cd4c`) | Status |
 |---|---|---|---|
 | Core clock 741 ps at SS, hold at SS and FF, slice | +9.5 ps setup; hold +9.5 ps at SS, +3.0 ps at FF | the same (the slice's RTL and layout are unchanged) | met |
-| Core clock 741 ps at SS, hold at SS and FF, top | +9.1 ps setup; hold +28.7 ps at SS, +8.2 ps at FF | +24.6 ps setup; hold +29.7 ps at SS, +5.5 ps at FF | met |
-| Flat setup and hold across both levels | +5.08 ps setup at SS, +1.03 ps hold at FF | +24.92 ps setup at SS, +4.14 ps hold at FF (`make flat-timing`) | met |
+| Core clock 741 ps at SS, hold at SS and FF, top | +24.6 ps setup; hold +29.7 ps at SS, +5.5 ps at FF | +20.8 ps setup; hold +22.1 ps at SS, +8.7 ps at FF | met |
+| Flat setup and hold across both levels | +24.92 ps setup at SS, +4.14 ps hold at FF | +8.10 ps setup at SS, +4.14 ps hold at FF (`make flat-timing`) | met |
 | Receive rate, at most 2.0 cycles per 1024-bit beat | 1.998 | 1.998 (bench workload run) | met in RTL simulation |
 | Slice 60,000 cells planned (at most 90,000) | 62,769 synthesized, 76,817 routed | the same | met |
-| Top 25,000 cells planned (at most 37,500) | 25,129 synthesized, 34,471 routed | 26,322 synthesized, 35,207 routed | met |
+| Top 25,000 cells planned (at most 37,500) | 26,322 synthesized, 35,207 routed | 25,583 synthesized, 35,882 routed | met |
 | Slice outline at most 50,000 um2, utilization 63% | 49,502 um2, 64.2% at placement | the same | outline met; utilization 1.2 points over the plan (below) |
 | Block outline at most 245,000 um2, about 5:1 | 1087.344 x 220.86 um, 240,151 um2 (4.92:1) | the same | met |
 | Channels between slices at most 12 um | 5.616 um | the same | met |
 | Pins: data quarters over their slices, sideband and APB in the middle of the south edge, clock in the middle of the north edge | all 466 sideband, ready, APB, reset and scan pins from x = 473.8 to 613.6 um on the south edge of 1087.3 um; `core_clk` at 543.66 um on the north edge | the same span, the control pins placed afresh in it (`make check-layout`) | met |
-| Insertion at most 650 ps to every flop and SRAM pin | 598.4 ps at SS | 583.2 ps at SS (flat, `make clock-arrival`) | met |
-| Skew at most 120 ps across the block, 60 ps in a slice | 59.6 ps and 46.3 ps at SS | 56.9 ps and 46.3 ps at SS | met |
-| Hold buffers under 7% of cell area | slice 2.64%, top 3.82%, block 2.74% | slice 2.64%, top 2.91%, block 2.66% (`make cell-mix`) | met |
-| Delay cells at most 5% in the slice and the block | 2.64% and 2.74% | 2.64% and 2.66% | met |
-| SLVT at most 35% of cells | slice 9.62%, top 12.20%, block 9.88% | slice 9.62%, top 11.47%, block 9.81% | met |
-| Block power | 447.45 mW (slice 107.64 mW, top 16.91 mW) | 447.79 mW (slice 107.64 mW, top 17.25 mW) | met |
+| Insertion at most 650 ps to every flop and SRAM pin | 583.2 ps at SS | 589.2 ps at SS (flat, `make clock-arrival`) | met |
+| Skew at most 120 ps across the block, 60 ps in a slice | 56.9 ps and 46.3 ps at SS | 62.3 ps and 46.3 ps at SS | met |
+| Hold buffers under 7% of cell area | slice 2.64%, top 2.91%, block 2.66% | slice 2.64%, top 4.96%, block 2.83% (`make cell-mix`) | met |
+| Delay cells at most 5% in the slice and the block | 2.64% and 2.66% | 2.64% and 2.83% | met |
+| SLVT at most 35% of cells | slice 9.62%, top 11.47%, block 9.81% | slice 9.62%, top 14.40%, block 10.12% | met |
+| Block power | 447.79 mW (slice 107.64 mW, top 17.25 mW) | 447.54 mW (slice 107.64 mW, top 17.00 mW) | met |
 | Static IR drop (1% slice, 2% top of the 3% per rail) | slice 0.41% on VDD and 0.40% on VSS; top 0.85% and 0.86% | the same | met |
 | Layers: slices M1-M6, top to M7, M8-M9 power | held by the layout check and the sign-off routing check | the same | met |
 | Port budgets of each partition | every port group met at both levels | every port group met at both levels (`make budgets`) | met |
-| Mutants 26 of 30 and 14 of 20, coverage 90% | top 29 of 30 and 20 of 20, slice 26 of 30 and 17 of 20; coverage 99.84% and 99.40% at the top, 100% at the slice | top 29 of 30 and 19 of 20 (one more proved equivalent), slice 26 of 30 and 17 of 20; coverage 99.85% and 99.40% at the top, 100% at the slice | met |
-| Sign-off | SIGNOFF PASS at both levels (28 and 29 checks) by the release run | SIGNOFF PASS at both levels (28 and 29 checks, `lock` passed at both) by the release run | met |
+| Mutants 26 of 30 and 14 of 20, coverage 90% | top 29 of 30 and 19 of 20 (one more proved equivalent), slice 26 of 30 and 17 of 20; coverage 99.85% and 99.40% at the top, 100% at the slice | top 29 of 30 and 19 of 20 in the release run, 29 of 30 and 20 of 20 with the last commit's bench (one more proved equivalent in both); slice 26 of 30 and 17 of 20; coverage 99.85% and 99.41% at the top, 100% at the slice | met |
+| Sign-off | SIGNOFF PASS at both levels (28 and 29 checks, `lock` passed at both) by the release run | SIGNOFF PASS at both levels (28 and 29 checks, `lock` passed at both) by the release run | met |
 
 `tb/pending` is empty. The slice's outline is release 1.1's, sized at 63%
 for its synthesized area. Release 1.3's slice synthesizes to 402 more cells
@@ -85,7 +93,7 @@ Known weaknesses:
 - The requirements put the MAC's sideband and ready pins on the south
   edge, while the MAC lies to the north. No chip wire can cross the block,
   which uses every layer, so these wires run round an end of it: at least
-  about 713 um, some 321 ps of repeated wire, more than the 260 ps budget
+  about 726 um, some 327 ps of repeated wire, more than the 260 ps budget
   towards the MAC. The chip needs a register stage on the way or a longer
   budget agreed with the MAC (integration notes, section 10.1).
 - The APB side reads the snapshot's valid bit through a synchronizer, so
@@ -103,35 +111,49 @@ Known weaknesses:
   arrival), which build the next group at a fixed offset that at two banks
   shares the old group's contexts; they were not examined case by case.
   At three banks every run passes. `make bench-banks` runs only the group
-  change, data hold and wait cycle tests at two and three banks.
+  change, data hold, wait cycle and wait chain tests at two and three
+  banks.
 - The time an entry awaits its claim has no closed-form bound: it ends
   when the entry is claimed, which neither a newer entry nor a cycle of
   waits can hold off, or when it ages out. It grows with the number of
-  peels ahead of it: the longest seen in simulation was 427 cycles, in a
-  ring of four groups 16,384 apart with `rx_out_ready` high (run 022); a
-  peel stalls while the output has no credit.
-- The claim that ends a wait cycle takes mode NONE, so its packet does not
-  join its other equation. If a packet of that group still arrives for that
-  context afterwards, the equation there starts without the rebuilt packet
-  and could rebuild it a second time. A cycle needs groups spread round the
-  whole group circle at once, so such a packet lies far outside any normal
-  window. The tracker's Murphi model has two groups in strict order, so it
-  cannot show a wait cycle; the rule is covered by the bench alone.
-- One mutant of the top survives in the new logic: the candidate's own mark
-  held at 1 in the cycle test (`cycle_q[solved_q]`). It differs only for
-  an entry that starts awaiting its claim after a round has closed and is
-  looked at before the next claim is granted. An entry starts awaiting only
-  at an arrival's decision and stays busy for that arrival's 32 beats,
-  while the marked entry is claimed within a few cycles, so no test was
-  found that tells the two apart (run 022). It is listed, not proved.
-- Flat timing holds the top's sideband outputs at FF against the latest
-  slice register's clock arrival, which the top's own hold repair does not
-  see, so their margin moves with each build of the top: a build of this
-  release's first RTL missed by 4.27 ps on `tx_out_epoch[3]`, where the
-  release has +8.5 ps (run 022). No margin was added for it.
-- The top's hold slack at FF (+5.5 ps, `tx_in_record[7]` into the
-  encoder's record register) is thinner than release 1.3's +8.2 ps. It
-  meets, and no further closure was tried.
+  peels ahead of it: the longest seen in simulation was 532 cycles, in a
+  ring of four groups 16,384 apart with `rx_out_ready` high (run 023); a
+  peel stalls while the output has no credit. The walk that finds an entry
+  on a wait cycle adds 32 cycles ahead of the claim that ends it.
+- A wait cycle is ended by a claim in mode NONE of an entry that lies on
+  the cycle, which the claim path finds by a walk of 31 steps (15 at two
+  banks) along the other contexts; the entries that wait on the cycle
+  through a chain are claimed after the entries they wait on. The claim in
+  mode NONE leaves its packet out of its other equation. If a packet of
+  that group still arrives for that context afterwards, the equation there
+  starts without the rebuilt packet and could rebuild it a second time. A
+  cycle needs groups spread round the whole group circle at once, so such
+  a packet lies far outside any normal window. The tracker's Murphi model
+  has two groups in strict order, so it cannot show a wait cycle; the rule
+  is covered by the bench alone.
+- The wait chain test's rings of four, broken by a damaged packet while
+  the walk runs, are tuned to this design's claim-path timing: the gaps
+  (44 to 50 cycles, 37 to 43 at two banks) were found by a sweep, and a
+  walk that ends 2 cycles sooner would fail them although its claims
+  follow the specification. At two banks no gap tells a walk that never
+  stops from the design, so that stop rule is tested at three and four
+  banks only (run 023).
+- Flat timing holds the top's outputs against a register at the block's
+  mean inside a slice, which stands later at FF than the register that the
+  top's own stages take. The ECO stage puts a delay cell ahead of each
+  output whose hold, read there, lies under the target plus an allowance of
+  28 ps, measured on one build (run 023: 18 sideband outputs, which had
+  missed flat hold at FF by up to 4.1 ps). The allowance is not derived
+  from the views.
+- The top's hold cells rose from 2.91% of its cell area to 4.96% (2,372 to
+  4,244 cells), 2,795 of them on paths from the ports into the slices and
+  SRAMs. The clock tree stage put the top's registers 5.5 ps ahead of the
+  slices' mean by its estimate, inside its window of -4 to +6 ps, where
+  release 1.4 had them 2.7 ps behind (a rebuild of release 1.4 gave the
+  same), so those inputs, counted from a register of the top, reach the
+  slices earlier. Moving the top's registers later trades that delay for
+  setup on the same inputs (+20.8 ps at the top, +9.3 ps flat into slice
+  3); it is not done (run 023).
 - The slice's skew is 46.3 ps at SS against 60 ps (35.2 ps in the first
   build of release 1.1): the clock buffers moved off the rows' unfed ends
   stand up to 5 um from where the tree put them, and the latest registers,
@@ -140,7 +162,8 @@ Known weaknesses:
   the buffers would keep the tree as built; it is not done.
 - The tree stage's estimate of the top's offset against the slices differed
   from flat timing of the routed levels by -5 to +7.5 ps over five builds
-  up to run 017, by 7.3 ps in run 021 and by 8.2 ps in run 022, so the top
+  up to run 017, by 7.3 ps in run 021, by 8.2 ps in run 022 and by 7.5 ps
+  in run 023, so the top
   lands where flat clock arrival shows, and the top's own setup and flat
   setup trade against it (run 018).
 - The port-budget allowances of the route stages (8 ps on the top's inputs,
@@ -182,15 +205,15 @@ packages and then calls it). It runs the lock check, the document check, the
 reference-model tests, the four-state simulation of the RTL and of both
 final netlists, the bench with its twelve runs, coverage and mutants
 under the sign-off command (the bench is `tb/` with the patches of `bench/`
-applied to a copy), the group change, data hold and wait cycle tests at two
-and three decoder banks, both levels through detailed routing and GDS with the router
+applied to a copy), the group change, data hold, wait cycle and wait chain
+tests at two and three decoder banks, both levels through detailed routing and GDS with the router
 DRC check, the sign-off slack of each routed level, the layout check, the
 equivalence of each final netlist with its RTL, the scan shift through every
 chain and the early sign-off of each placed level. `make signoff` rebuilds
 both levels, runs both whole sign-off runs and then the project's own
 checks, the port budgets, the hand-off timing and the census; it runs
-outside CI. CI passed in a clean clone of commit `33d8103` (the design of
-`f5e646d` with its documents) in 12 minutes. Other targets:
+outside CI. CI passed in a clean clone of commit `4b8cd4c`, the release
+run's commit, in 16 minutes beside the release run. Other targets:
 
 | Target | Result |
 |---|---|
@@ -198,7 +221,7 @@ outside CI. CI passed in a clean clone of commit `33d8103` (the design of
 | `make views-slice`, `make views-top` | LEF, netlist, parasitics and one timing view a corner of each level |
 | `make handoff` | GDS, LEF, Liberty and SPEF for each corner, netlist and stand-alone SDC of each mode at each corner, for both levels, in `build/handoff/`; `COMMIT` names the checkout |
 | `make bench-copy` | the bench with the patches of `bench/` in `build/bench/`, which the designs' bench lists name |
-| `make bench-banks` | the group change, data hold and wait cycle tests on copies of the RTL at two and three decoder banks |
+| `make bench-banks` | the group change, data hold, wait cycle and wait chain tests on copies of the RTL at two and three decoder banks |
 | `make handoff-timing` | a plain timing session on the hand-off files alone, held within 0.5 ps of sign-off's slack |
 | `make budgets` | worst slack of every port group of both levels against its budget |
 | `make census` | power of each level by group and delay cells for hold by pin kind and cause, from a build and its whole sign-off runs (`CENSUS_BUILD=` reads another build) |
