@@ -213,7 +213,9 @@ chain and the early sign-off of each placed level. `make signoff` rebuilds
 both levels, runs both whole sign-off runs and then the project's own
 checks, the port budgets, the hand-off timing and the census; it runs
 outside CI. CI passed in a clean clone of commit `4b8cd4c`, the release
-run's commit, in 16 minutes beside the release run. Other targets:
+run's commit, in 16 minutes beside the release run, and in a clean clone of
+commit `6753185` (the last design and bench commits with their documents)
+in 14 minutes. Other targets:
 
 | Target | Result |
 |---|---|
